@@ -1,0 +1,192 @@
+Channelizer interface
+=====================
+
+The channelizer takes complex samples on its west edge, splits the band into up to 32 carriers and sends each carrier's decimated samples out of its east edge. Software sets the carriers through an APB3 slave on the north edge. This note gives what is seen at the ports and registers, fully enough to build a testbench from. The arithmetic that fixes every output bit is given in the plan (doc/plan.rst, section "Arithmetic"), and the reference model in model/ follows it.
+
+Ports
+-----
+
+============  ====  =====  ======  ===========================================
+port          dir   width  clock   description
+============  ====  =====  ======  ===========================================
+clk           in    1              core clock, twice the sample rate
+rst_n         in    1      async   core reset, active low
+s_valid       in    1      clk     a sample is offered
+s_data_i      in    12     clk     in-phase sample, two's complement
+s_data_q      in    12     clk     quadrature sample, two's complement
+m_valid       out   1      clk     an output sample is offered
+m_ready       in    1      clk     the demodulator takes the sample
+m_data_i      out   12     clk     in-phase output, two's complement
+m_data_q      out   12     clk     quadrature output, two's complement
+m_tag         out   5      clk     carrier number (table index)
+m_first       out   1      clk     first sample of a carrier's block
+pclk          in    1              APB clock, asynchronous to clk
+presetn       in    1      async   APB reset, active low
+psel          in    1      pclk    APB select
+penable       in    1      pclk    APB enable
+pwrite        in    1      pclk    APB direction, 1 for a write
+paddr         in    12     pclk    byte address, bits 1:0 ignored
+pwdata        in    32     pclk    write data
+prdata        out   32     pclk    read data
+pready        out   1      pclk    transfer complete
+pslverr       out   1      pclk    transfer error
+scan_mode     in    1      static  test mode, bypasses the reset synchronizers
+scan_en       in    1      clk     scan shift enable
+scan_in       in    8      clk     scan chain inputs (chain 7 on pclk)
+scan_out      out   8      clk     scan chain outputs (chain 7 on pclk)
+============  ====  =====  ======  ===========================================
+
+In functional use ``scan_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is don't care.
+
+West port
+---------
+
+A sample is accepted at a rising edge of ``clk`` where ``s_valid`` is high and the core is out of reset. There is no back-pressure. The front-end delivers at most one sample every two cycles. A sample offered in the cycle right after an accepted sample is dropped, and the sticky bit ``STATUS.input_error`` is set. Gaps of any length are allowed.
+
+Accepted samples are numbered j = 0, 1, 2, ... from the first one after the core reset. Block b holds samples 256b to 256b + 511, so consecutive blocks overlap by 256 samples. Block 0 is the first block whose 512 samples all arrived after the reset, and no sample or memory content from before a reset ever reaches a port.
+
+East port
+---------
+
+The east port is a valid/ready stream. A sample is transferred at a rising edge of ``clk`` where ``m_valid`` and ``m_ready`` are both high. While ``m_valid`` is high and ``m_ready`` is low, ``m_data_i``, ``m_data_q``, ``m_tag`` and ``m_first`` hold their values. ``m_valid`` is low while the core is in reset.
+
+For each block b, the carriers that are served send one output block each, in table order. A carrier of size N sends N/2 samples per block, and ``m_first`` is high on the first of them. The blocks of one carrier follow in block order, so each carrier's samples form a continuous stream at N/512 of the input sample rate, with the carrier's center at DC.
+
+``m_ready`` may be low for up to 16 cycles per 512-cycle block without any loss. If it is held low longer, the carrier scheduler falls behind and blocks are skipped by the overrun rule below. Output data is never corrupted or reordered by back-pressure.
+
+Carriers
+--------
+
+A carrier is set by one table entry: center bin k0, size N in {8, 16, 32, 64, 128} and profile number. Its bins are k0 - N/2 to k0 + N/2 - 1, modulo 512. The profile holds the passband half-width W and three transition coefficients H1, H2, H3. The real mask value for a bin at offset d = k - k0 (from -N/2 to N/2 - 1) is:
+
+========================  =========
+offset                    mask
+========================  =========
+abs(d) <= W               1
+abs(d) = W + 1            H1
+abs(d) = W + 2            H2
+abs(d) = W + 3            H3
+abs(d) > W + 3            0
+========================  =========
+
+The defaults of H1 to H3 are the K = 4 frequency-sampling prototype of "A Flexible FS-FBMC Receiver for Dynamic Access in the TVWS" (Berg, Doré, Noguet), section II: 0.971960, 1/sqrt(2) and 0.235147.
+
+Once per block, the carrier scheduler walks the table from entry 0 to 31 and takes the enabled entries in order.
+
+- **Snapshot.** The entry and its profile are copied into the carrier's working context when the scheduler starts the carrier. A register write takes effect at the next start of that carrier and never within a block.
+- **Configuration error.** A carrier whose size code is not 0 to 4, or whose mask does not fit (W + 3 > N/2 - 1), is not started. ``STATUS.config_error`` is set and the walk goes on with the next entry.
+- **Admission.** A carrier is started only if its first-pass bin reads end before the forward transform can start refilling the bank pair that holds the block. Let R be the cycle in which the last bin of block b is written to the bin store. The pair cannot be refilled before cycle R + 513. The carrier whose first bin read would be issued in cycle t is admitted if t + N/2 + 4 <= R + 512. If it is not, it and every later entry of the block are skipped, ``STATUS.overrun`` is set and ``OVERRUN_COUNT`` is incremented once for the block. A skipped carrier sends nothing of that block. Carriers that were already started finish normally.
+- **Guarantee.** Every block is served whole when the enabled carriers add up to at most 200 points (sum of N) and ``m_ready`` is low for no more than 16 cycles per block. Above that, carriers are served in table order until admission fails.
+
+Because admission depends on the cycle at which each carrier starts, the set of carriers served in an overloaded block is not predicted exactly. It is always a prefix of that block's valid enabled entries in table order.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Bits not listed read 0 and ignore writes.
+
+==========  ==================  ====  ==========  =========================================
+address     name                type  reset       description
+==========  ==================  ====  ==========  =========================================
+0x000       ID                  RO    0x43484E01  block identifier
+0x004       STATUS              W1C   0           sticky event bits
+0x008       OVERRUN_COUNT       RW    0           blocks with skipped carriers, bits 15:0
+0x00C       BLOCK_COUNT         RO    0           blocks transformed since the core reset
+0x100+4n    CARRIER[n]          RW    0           carrier table entry, n = 0 to 31
+0x200+8p    PROFILE_A[p]        RW    see below   profile p, first word, p = 0 to 7
+0x204+8p    PROFILE_B[p]        RW    see below   profile p, second word
+==========  ==================  ====  ==========  =========================================
+
+STATUS:
+
+===  ============  ========================================================
+bit  name          set by
+===  ============  ========================================================
+0    config_error  a carrier that was not started for its size or mask
+1    overrun       a block whose remaining carriers were skipped
+2    input_error   a sample dropped for arriving one cycle after another
+===  ============  ========================================================
+
+Writing 1 to a bit clears it. If an event sets a bit in the same cycle as the write that clears it, the bit stays set.
+
+OVERRUN_COUNT counts up by one for each block with skipped carriers and stops at 0xFFFF. A write of any value clears it. An overrun in the same cycle as the write is counted after the clear, so the register then reads 1.
+
+BLOCK_COUNT counts the blocks whose 512 bins have been written to the bin store, and wraps at 2^32.
+
+CARRIER[n]:
+
+=======  ======  ===========================================================
+bits     field   description
+=======  ======  ===========================================================
+8:0      k0      center bin
+14:12    size    size code: 0 to 4 for N = 8, 16, 32, 64, 128; 5 to 7 invalid
+18:16    prof    profile number
+31       enable  1 to serve the carrier
+=======  ======  ===========================================================
+
+PROFILE_A[p] and PROFILE_B[p]:
+
+=========  =======  =====  ==========================================
+register   bits     field  reset
+=========  =======  =====  ==========================================
+A          5:0      W      0
+A          31:16    H1     63698 (0.971960 x 65536, rounded)
+B          15:0     H2     46341 (0.707107 x 65536, rounded)
+B          31:16    H3     15411 (0.235147 x 65536, rounded)
+=========  =======  =====  ==========================================
+
+H1 to H3 are unsigned fractions of 65536. A write to PROFILE_A[p] goes into a staging register of profile p and changes nothing that the scheduler reads. A write to PROFILE_B[p] updates profile p as a whole, from the staged first word and the written second word. Reads return the active profile, never the staged word. The staging registers reset to the reset value of PROFILE_A.
+
+APB transfers
+-------------
+
+The slave follows APB3. In the access phase ``pready`` is low until the transfer completes in the core domain, and is then high for one ``pclk`` cycle together with ``prdata`` (reads) and ``pslverr``. A transfer takes about 8 ``pclk`` cycles at 40 MHz and 113 MHz. ``prdata`` is 0 whenever ``pready`` is low or the transfer is a write.
+
+- A transfer to an address outside the table above completes with ``pslverr`` = 1, writes nothing and reads 0.
+- A write to ID or BLOCK_COUNT is ignored and completes without error.
+- While the core is in reset, a transfer completes with ``pslverr`` = 1, writes nothing and reads 0.
+- While ``presetn`` is low, ``pready`` and ``pslverr`` are low and no transfer is accepted.
+
+Where requests meet
+-------------------
+
+================================  ===============================================================
+requests                          outcome
+================================  ===============================================================
+APB write against a carrier's     The copy is taken either before or after the write, never a
+snapshot                          mix of both. A carrier started after the write's ``pready``
+                                  uses the new value. One started while the transfer is in
+                                  flight may use either.
+PROFILE_B write against a         The same rule, for the profile as a whole.
+snapshot
+Bin-store refill against first-   Never meet: admission ends every first-pass read before the
+pass reads                        earliest refill of that pair.
+Output FIFO against ``m_ready``   The FIFO holds the formatter's samples while ``m_ready`` is
+                                  low. When it is full the inverse engine waits. Nothing is
+                                  dropped.
+STATUS write against an event     The event wins and the bit stays set.
+OVERRUN_COUNT write against an    The write clears first and the overrun is counted after it.
+overrun
+================================  ===============================================================
+
+Resets
+------
+
+``rst_n`` resets the whole core domain, the registers included. It is asserted asynchronously and released through a two-flip-flop synchronizer. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core leaves reset after the edge E2 that follows E1, and the first sample can be accepted at the edge after E2. ``presetn`` resets only the APB side of the register bridge, in the same way on ``pclk``.
+
+====================================  ==========================================================
+event                                 effect
+====================================  ==========================================================
+``rst_n`` low                         Samples are dropped, ``m_valid`` is low, every register
+                                      returns to its reset value, the block count restarts.
+                                      APB transfers complete with ``pslverr``.
+``rst_n`` released                    Output starts with block 0 of the new sample count. The
+                                      first APB transfer after the release is served normally
+                                      once the core side has seen the request low.
+``presetn`` low                       The core keeps running with its registers. ``pready``
+                                      is low. A write whose request had reached the core is
+                                      performed whole, otherwise not at all.
+``presetn`` released                  The next transfer is served normally.
+====================================  ==========================================================
+
+In scan mode (``scan_mode`` = 1) both reset synchronizers are bypassed, so that the reset pins reach the flip-flops directly.
