@@ -1,0 +1,59 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed against the block's requirements by reviewers who had no part in writing it. Each of them worked concrete cases through the plan and reported only the faults they could show. Every finding below has been fixed in doc/plan.rst and doc/interface.rst, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Admission was checked when a carrier started. A 128-point carrier at k0 = 64 that starts 12 cycles before the refill of its bank pair reads bins for 64 cycles, so 52 of its read cycles overlap the refill. Port A then has to read and write in the same cycle about 26 times, and bins 16 and 80 (16, 48, 464 and 496 at k0 = 0) are read after they were overwritten. The mixed block goes out with no overrun flagged. Since 32 carriers of 8 points already make 256 points, overload is a normal case.
+     - high
+     - A carrier is admitted only if its pass-1 reads, N/2 cycles plus the read pipeline, end before the refill of its pair can begin. Otherwise it and the rest of the block are skipped, and the overrun bit and counter are set.
+     - ``overload`` run (32 carriers, a 128-point carrier last at its deadline, no partial block, counter as in the model), and the bin-store assertion in the RTL
+   * - R2
+     - The mask lanes read the profiles live. If W changes from 20 to 40 at cycle 30 of a 128-point carrier's 64-cycle pass 1, the block gets an asymmetric mask. A profile takes two 32-bit writes about 20 core cycles apart, so carriers started between them run whole blocks with the new W and the old coefficients.
+     - medium
+     - The carrier entry and its profile are copied into the slot context when the carrier starts. The first profile register is staged, and the write of the second updates the profile as a whole.
+     - ``rewrite`` run (each block bit-exact with the old or the new setting for the whole block)
+   * - R3
+     - The request rises at a ``pclk`` edge and ``presetn`` asserts 2 ns later, clearing the request with the held address and data. A ``clk`` edge in those 2 ns (about 23% of cases at 8.85 ns) catches the runt request, and the core writes 0 to the control word although no transfer completed. After a core reset the core can likewise act on a request whose master was already answered with ``pslverr``.
+     - medium
+     - The address, data and direction registers are loaded with each request and not reset by ``presetn``. The APB side raises a request only while the synchronized acknowledge is low. The core acts on a request only after seeing it low since its own reset ended. A write in flight at ``presetn`` is performed whole or not at all, as the specification states.
+     - ``core_reset`` and ``apb_reset`` runs (each reset alone at every phase of a write in mid-traffic, then an access in the first cycle after the reset)
+   * - R4
+     - A profile with W = 6, meant for 32 points, on an 8-point carrier passes every bin at gain 1 and takes bin k0 - 4 but not k0 + 4. The rectangle aliases into the valid half.
+     - low
+     - The mask must fit the carrier, W + 3 <= N/2 - 1. A carrier that breaks this is not started, and the sticky configuration-error bit is set.
+     - ``wide_mask`` run (nothing sent, bit set, other carriers bit-exact)
+   * - R5
+     - Rev B tightens every setup check by 0.34 ns. With Rev A synthesized and repaired to 8.85 ns, a path left at +0.10 ns is at -0.24 ns in Rev B. The ECO may only resize and buffer, and 5% is about 1,600 cells, which a few hundred endpoints at about four cells each use up.
+     - high
+     - Rev A repairs setup against 8.51 ns, a setup margin of 0.34 ns on its 8.85 ns constraints, and is signed off at 8.85 ns. Every closure run records the endpoints with less than 0.34 ns of Rev A slack.
+     - the endpoint count in the runs table for every Rev A run, and the touched-cell count of the Rev B ECO against 5%
+   * - R6
+     - On the first outline (core 1849 um by 1233 um) the two 703 um columns left a middle band 443 um wide, 0.546 mm\ :sup:`2` or 0.306 mm\ :sup:`2` of cells at 56%. The 4,064 delay flip-flops of the forward stages alone are 0.258 mm\ :sup:`2` and need 0.46 mm\ :sup:`2`, while the 703 um by 649 um region under FD1 had no unit.
+     - medium
+     - Forward stages 3 to 9 with their delay flip-flops and multipliers are placed under FD1, whose pins face that region. Each region gets an area budget from trial synthesis, none planned above about 60%.
+     - the cell area and density of each region in the trial placement report, and the global-route congestion map of the channels
+   * - R7
+     - The plan's utilization (cells over core less macros) gives 0.76 / (2.28 - 0.92) = 56%, while the figure the sign-off tool reports (cells and macros over the core) gives 74% for the same floorplan.
+     - medium
+     - We keep the stricter definition at 56% because the block is packed tight. Our floorplan check measures it, both figures are recorded, and the outline is derived from it at RTL freeze.
+     - CI floorplan check, which fails above 56% plus its stated tolerance
+   * - R8
+     - A 3:2 core of 1849 um by 1233 um with 15 um margins made a die of 1879 um by 1263 um, a ratio of 1.488.
+     - low
+     - The die is 3:2, 1887 um by 1258 um for the same core area, with the core 15 um inside it.
+     - CI floorplan check, which holds the die ratio to 3:2 within one placement site
+   * - R9
+     - The east edge has ``m_valid``, ``m_ready``, 24 data bits, 5 tag bits and ``m_first``, which make 32 pins, not the 33 first listed.
+     - low
+     - The pin counts are corrected to 32 east and 160 in all.
+     - CI floorplan check, which counts the pins on each edge against the port table

@@ -1,0 +1,421 @@
+Channelizer plan
+================
+
+The channelizer is a fast-convolution filter bank for the return-link demodulator. Complex samples arrive on the west edge at half the core clock. The block cuts them into 512-sample windows that advance by 256 (overlap-save), transforms each window with a 512-point forward transform, and stores the bins. For each of up to 32 carriers it then picks the carrier's N bins around its center bin, shapes them with a real mask, and transforms them back with an N-point inverse transform (N from 8 to 128). The middle half of each inverse block is the valid part, and it leaves on the east edge with the carrier's number. Ports, registers and the rules where requests meet are in doc/interface.rst.
+
+The block is one flat level, ``channelizer``, in IHP SG13G2. It has two clocks: ``clk`` for the whole datapath and ``pclk`` for the APB side of the register bridge.
+
+Data flow
+---------
+
+========================  ===================================  =====================  ============================
+unit                      job                                  memories               rate
+========================  ===================================  =====================  ============================
+``overlap_buffer``        writes samples, reads each window    OVB: 2P 512x32         1 write per 2 cycles,
+                          once                                                        1 read per cycle
+``fwd_fft``               512-point radix-2^2 single-path      FD0, FD1: 2P 256x32    1 point per cycle
+                          delay feedback, 9 stages
+``bin_store``             two blocks of bins, one filling      BS0 to BS3: 2P 256x32  1 write, 2 reads per cycle
+                          and one being read
+``bin_crossbar``          two lane reads from any bank                                2 bins per cycle
+``mask_lane`` (2)         real mask coefficient and block                             1 bin per cycle each
+                          sign
+``inverse_engine``        memory-based radix-4, radix-2 last   IW0, IW1: 2P 256x32    1 butterfly per 2 cycles
+                          pass for 8, 32 and 128 points
+``carrier_scheduler``     walks the table, admits carriers,
+                          interleaves two carriers' passes
+``output_formatter``      reads the valid half, rounds to 12                          1 sample per cycle
+                          bits, FIFO, valid/ready
+``config_regs``           table, profiles, status
+``apb_bridge``            APB3 slave and the handshake to clk
+========================  ===================================  =====================  ============================
+
+Wrappers: ``sram_2p_512x32``, ``sram_2p_256x32`` (tie A_DLY and B_DLY to 1 and the BIST inputs to 0), ``clock_gate`` (the kit's latch-based gate with a test enable), ``sync_2ff`` and ``reset_sync``.
+
+Arithmetic
+----------
+
+This section fixes every output bit. The reference model (model/) implements it, and the RTL must give the same bits.
+
+Notation: ``>>>`` is an arithmetic right shift (floor division by a power of two). A complex word is 16-bit real and 16-bit imaginary, two's complement, packed as ``{re[15:0], im[15:0]}`` in every 32-bit memory word. ``round_half(v)`` is ``(v + 1) >>> 1``.
+
+Twiddle tables
+~~~~~~~~~~~~~~
+
+A twiddle of angle a is stored as two 16-bit signed values, ``c = clamp(floor(32768 cos(a) + 0.5))`` and ``s = clamp(floor(32768 sin(a) + 0.5))``, with clamp to -32768..32767. The forward table holds a = -2 pi i / 512, the inverse table a = +2 pi i / 128. A complex multiply of x by the twiddle (c, s) gives::
+
+    re = (x.re * c - x.im * s + 16384) >>> 15
+    im = (x.re * s + x.im * c + 16384) >>> 15
+
+A twiddle of index 0 is never multiplied: the value passes unchanged.
+
+Overlap buffer
+~~~~~~~~~~~~~~
+
+Each accepted sample becomes ``x.re = s_data_i * 8``, ``x.im = s_data_q * 8`` (a left shift by 3 into 16 bits). Block b is samples 256b to 256b + 511 in order.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+A decimation-in-frequency transform in radix-2^2 form, scaled by 1/2 at every one of its 9 stages. For a sub-transform of length L (L = 512, 128, 32, 8), working on the array positions of that sub-transform:
+
+1. Stage A, for n in 0 to L/2 - 1: ``u = x[n]``, ``v = x[n + L/2]``, then ``x[n] = round_half(u + v)`` and ``x[n + L/2] = round_half(u - v)`` (each of re and im).
+2. Stage B, separately in each half h (h = 0 for the first half, 1 for the second), for n in 0 to L/4 - 1: ``u = x[hL/2 + n]``, ``v = x[hL/2 + n + L/4]``. If h = 1, v is first multiplied by -j exactly (``(re, im)`` becomes ``(im, -re)``). Then ``x[hL/2 + n] = round_half(u + v)`` and ``x[hL/2 + n + L/4] = round_half(u - v)``.
+3. Twiddle: the position ``h L/2 + g L/4 + n`` (g = 0 or 1, n in 0 to L/4 - 1) is multiplied by the forward twiddle of index ``(n (h + 2g)) * (512 / L)``.
+4. Each quarter of length L/4 is then transformed the same way.
+
+After four such steps (L = 512, 128, 32, 8) the last stage is a radix-2 stage on each pair of length 2: ``x[0] = round_half(u + v)``, ``x[1] = round_half(u - v)``. Bin k (natural order) is then at position ``bitreverse9(k)``, and the transform delivers positions 0 to 511 in that order.
+
+The input is at most 2^14 in magnitude on each axis, so a complex value never exceeds 2^14 sqrt(2) (about 23170). Stage scaling and unit twiddles keep it there, and no stage can overflow 16 bits. The RTL carries 16 bits between stages with no saturation.
+
+The result is ``X[k] = (1/512) sum x[n] exp(-2 pi j n k / 512)`` up to rounding.
+
+Mask lanes
+~~~~~~~~~~
+
+For bin k of a carrier with center k0, the offset is ``d = ((k - k0 + N/2) mod 512) - N/2``, from -N/2 to N/2 - 1. With the carrier's snapshot of W, H1, H2, H3:
+
+- ``abs(d) <= W``: the bin passes unchanged.
+- ``abs(d) = W + 1, W + 2, W + 3``: each of re and im becomes ``(v * H + 32768) >>> 16`` with H = H1, H2, H3 (unsigned).
+- otherwise: 0.
+
+If k0 is odd and block b is odd, both parts are then negated. This sign is the phase step of the carrier's center frequency between blocks (256 samples at bin k0 is half a turn per unit of k0). The bin goes to inverse input position ``i = d mod N``.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+An unscaled N-point inverse transform, ``y[m] = sum X[i] exp(+2 pi j i m / N)`` up to rounding and saturation, as decimation-in-frequency passes with saturation to 16 bits after each pass. N = 4^a 2^b with b = 0 or 1: a radix-4 passes run first (L = N, N/4, ...), then one radix-2 pass if b = 1.
+
+Radix-4 pass on sub-transforms of length L, for each sub-transform and each n in 0 to L/4 - 1, with ``x0..x3 = x[n], x[n + L/4], x[n + L/2], x[n + 3L/4]`` (positions within the sub-transform)::
+
+    t0 = x0 + x1 + x2 + x3
+    t1 = x0 + j x1 - x2 - j x3
+    t2 = x0 - x1 + x2 - x3
+    t3 = x0 - j x1 - x2 + j x3
+
+The sums are exact (18 bits). ``t_q`` is multiplied by the inverse twiddle of index ``(n q) * (128 / L)`` (index 0 passes unchanged), then each of re and im saturates to -32768..32767 and is written to position ``n + q L/4``.
+
+Radix-2 pass on pairs: ``x0 + x1`` and ``x0 - x1``, each saturated to 16 bits.
+
+After the last pass, position p holds y[m] with m the digit reversal of p (radix-4 digits first, least significant digit of m in the most significant digit of p, and the radix-2 digit, when there is one, as the least significant digit of p and the most significant bit of m). Only m = N/4 to 3N/4 - 1 is kept.
+
+Output formatter
+~~~~~~~~~~~~~~~~
+
+Each kept value becomes ``clamp12((v + 4) >>> 3)`` on re and im, clamp12 being -2048..2047, and the samples leave in order of m. A full-scale tone in the carrier's passband therefore comes out at its input amplitude.
+
+Valid half
+~~~~~~~~~~
+
+The mask is real and symmetric, so each carrier's filter has a zero-phase impulse response centered on time 0 of the block. Circular wrap spoils both ends of the inverse block, and the middle half (m = N/4 to 3N/4 - 1) is kept. Block b's middle half covers input time 256b + 128 to 256b + 383, so consecutive blocks join without a gap or an overlap.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk`` (or a gated copy of it) with the synchronized core reset ``rst_n`` (active low, asynchronous assertion), except the APB half of ``apb_bridge``. All strobes are one cycle wide. Complex words are ``{re[15:0], im[15:0]}``.
+
+==================  =====================================================================================
+from, to            signals
+==================  =====================================================================================
+overlap_buffer,     ``ob_valid``, ``ob_first``, ``ob_data[31:0]``: one block is 512 consecutive valid cycles,
+fwd_fft             with ``ob_first`` on sample 256b.
+overlap_buffer,     ``input_error_event``
+config_regs
+fwd_fft,            ``fft_valid``, ``fft_first``, ``fft_bin[8:0]`` (natural index k), ``fft_data[31:0]``: one
+bin_store           block is 512 consecutive valid cycles in bit-reversed order.
+bin_store,          ``blk_done``, ``blk_parity``: ``blk_done`` is high in the first cycle after the last bin
+carrier_scheduler,  of a block was written (cycle R + 1 of doc/interface.rst), and ``blk_parity`` is the
+config_regs         block number modulo 2, which is also the bank pair that holds it.
+carrier_scheduler   ``lane_req_valid``, ``lane_req_pair``, ``lane_req_bin0[8:0]``, ``lane_req_bin1[8:0]``,
+(inverse side),     ``lane_req_offset0[7:0]``, ``lane_req_offset1[7:0]`` (signed d), ``lane_req_negate``,
+bin_crossbar and    ``ctx_w[5:0]``, ``ctx_h1[15:0]``, ``ctx_h2[15:0]``, ``ctx_h3[15:0]``.
+mask lanes
+mask lanes,         ``lane_out_valid``, ``lane_out_data0[31:0]``, ``lane_out_data1[31:0]``, exactly 6 cycles
+inverse_engine      after the request (a request sampled at edge t is answered in the cycle after edge
+                    t + 5).
+carrier_scheduler,  ``cfg_carrier_index[4:0]`` out, ``cfg_carrier_entry[31:0]`` back in the same cycle;
+config_regs         ``cfg_profile_index[2:0]`` out, ``cfg_profile_w[5:0]``, ``cfg_profile_h1[15:0]``,
+                    ``cfg_profile_h2[15:0]``, ``cfg_profile_h3[15:0]`` back in the same cycle;
+                    ``overrun_event``, ``config_error_event``.
+apb_bridge,         ``acc_valid``, ``acc_write``, ``acc_addr[11:2]``, ``acc_wdata[31:0]`` to the registers;
+config_regs         ``acc_rdata[31:0]``, ``acc_error`` back in the same cycle.
+output_formatter,   ``m_valid``, ``m_ready``, ``m_data_i``, ``m_data_q``, ``m_tag``, ``m_first``.
+east port
+==================  =====================================================================================
+
+The inverse engine and each mask lane run on their own gated clock from a ``clock_gate`` wrapper, with ``scan_en`` on the gate's test enable.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the only clock of the datapath, and the configuration registers run on it too. The inverse engine and the two mask lanes take gated copies of it from ``clock_gate`` wrappers. The gate's test enable is tied to ``scan_en``, so every gated flip-flop is clocked while a chain shifts.
+
+``pclk`` clocks only the APB half of ``apb_bridge``. An access reaches the ``clk`` domain by a four-phase request and acknowledge, each passing through a ``sync_2ff`` on the receiving side. ``pready`` stays low until the acknowledge comes back. The address, write data and direction are held while the request is high and are sampled only after the request has passed its synchronizer, so they cross as qualified data without synchronizers of their own.
+
+The handshake must survive either reset alone. We use three rules:
+
+- The address, data and direction registers are loaded with each request and are not cleared by ``presetn``. Whatever request the core catches carries the transfer that the master actually started.
+- The APB side raises a request only while its synchronized acknowledge is low.
+- After its own reset ends, the core side ignores the request until it has seen it low once.
+
+With these rules a write that is in flight when ``presetn`` is asserted is performed whole or not at all, as doc/interface.rst states. A request left over from before a core reset, whose master was already answered with ``pslverr``, is never acted on.
+
+``rst_n`` resets the whole core domain, the registers included. ``presetn`` resets only the APB side. Each enters through a ``reset_sync`` wrapper on its own clock, with asynchronous assertion and release on the second edge. In test mode (``scan_mode`` = 1) the wrapper passes the reset pin straight to the flip-flops, so the tester holds both resets inactive from the pins during shift and capture.
+
+The constraints have two modes:
+
+=====  ===================================  ======  =========  ===========  =========================
+mode   ``clk``                              pclk    scan_en    scan_mode    use
+=====  ===================================  ======  =========  ===========  =========================
+func   8.85 ns (Rev A), 8.51 ns (Rev B)     25 ns   0          0            mission
+shift  40 ns                                40 ns   1          1            scan load and unload
+=====  ===================================  ======  =========  ===========  =========================
+
+``clk`` and ``pclk`` are asynchronous in ``func``. The block is one flat level with no hardened partition, so timing is closed and signed off on the flat netlist, and there is no timing across a hierarchy to check.
+
+Memories
+--------
+
+The block has nine two-port SRAMs of the kit, all clocked by ``clk`` on both ports.
+
+============  ====================  =====  ========================  ====================================  ====================================
+memory        wrapper               words  use                       port A                                port B
+============  ====================  =====  ========================  ====================================  ====================================
+OVB           ``sram_2p_512x32``    512    sample window             sample writes, 1 per 2 cycles         window reads, 1 per cycle
+FD0           ``sram_2p_256x32``    256    forward stage 1 delay     delay writes                          delay reads
+FD1           ``sram_2p_256x32``    128    forward stage 2 delay     delay writes                          delay reads
+BS0 to BS3    ``sram_2p_256x32``    256    bins of two blocks        writes to the pair being filled,      lane 0 reads of the pair being read
+                                                                     lane 1 reads of the pair being read
+IW0, IW1      ``sram_2p_256x32``    256    inverse work and output   reads (passes 2 on, and read-out)     butterfly writes
+============  ====================  =====  ========================  ====================================  ====================================
+
+Forward stages 3 to 9 need 64 + 32 + 16 + 8 + 4 + 2 + 1 = 127 words of delay, which are kept in flip-flops (127 x 32 = 4,064 of them). The bin store places bin k of block b in bank 2p + k[8] at address k[7:0], where p is b modulo 2. Each IW bank holds two carrier slots of 128 words, split into a 64-word work region and a 64-word output region, and a carrier's points are spread over both banks so that each cycle of a butterfly reads one point from each bank.
+
+The macros have no conflict handling between their ports. The two ports of one macro must therefore never address the same word in the same cycle, and the delay lines keep their read address ahead of the write address.
+
+Every SRAM output goes straight into a register placed at the macro's pins, with no logic in front of it. The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, as the kit requires, set the bit masks to all ones and tie every BIST input to 0.
+
+Working pass pipeline
+---------------------
+
+The specification bounds a working pass at 9 cycles from the read address of the working banks to the write of the same points. We stage it as follows.
+
+=====  =====================================================
+cycle  stage
+=====  =====================================================
+0      read address register drives IW0 and IW1
+1      SRAM access
+2      read data register at the macro pins
+3      second pair of the butterfly arrives
+4      radix-4 additions
+5      twiddle multiply, first stage
+6      twiddle multiply, second stage
+7      scaling and write data register
+8      write of the first pair (the second pair is written in cycle 9)
+=====  =====================================================
+
+The second pair is read one cycle after the first, so it also meets the 9-cycle bound. One butterfly starts every two cycles, and each bank then gives one read and one write per cycle.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A pass over N points is N/4 radix-4 butterflies of 2 cycles each, or N/2 cycles. The radix-2 pass of 8, 32 and 128 points takes the same N/2 cycles, two pairs per butterfly slot. A 128-point carrier has 128 = 4 x 4 x 4 x 2, so three radix-4 passes and one radix-2 pass, each of 32 butterflies and 64 cycles.
+
+We count three resources per block:
+
+- IW write cycles. Every pass writes N/2 cycles, except the last, which writes only the valid half in N/4 cycles.
+- IW read cycles. Pass 1 takes its inputs from the mask lanes, so it reads no bank. Passes 2 on read N/2 cycles each, and the read-out of the N/2 valid points takes N/2 cycles at one point a cycle.
+- Crossbar cycles. Pass 1 reads two bins a cycle, N/2 cycles.
+
+=====  ======  =============  =============  =========
+N      passes  IW writes      IW reads       crossbar
+=====  ======  =============  =============  =========
+8      2       4 + 2 = 6      4 + 4 = 8      4
+64     3       2 x 32 + 16    2 x 32 + 32    32
+               = 80           = 96
+128    4       3 x 64 + 32    3 x 64 + 64    64
+               = 224          = 256
+=====  ======  =============  =============  =========
+
+The two loads of 200 points that bound the guarantee then give:
+
+=============  =========  ========  =========  ==========================
+carriers       IW writes  IW reads  crossbar   estimate with latency
+=============  =========  ========  =========  ==========================
+128 + 64 + 8   310        360       100        400 to 465
+25 x 8         150        200       100        about 390 (latency bound)
+=============  =========  ========  =========  ==========================
+
+For the large mix, the 128-point carrier alone takes about 76 + 3 x 73 + 64 = 359 cycles from its first bin read to its last output (pass 1 with its 12-cycle latency, three working passes of 64 + 9 cycles, and the read-out). The other slot runs the 64- and 8-point carriers in the gaps. With the 16 cycles that ``m_ready`` may hold the east port, the worst estimate leaves 512 - 465 - 16 = 31 cycles.
+
+Small carriers are bound by latency, not by the ports. An 8-point carrier keeps its slot for about 30 cycles: 4 cycles of bin reads, about 12 cycles of pass-1 latency, and 4 cycles of pass 2 with its 9-cycle pipeline. One slot would need about 25 x 30 = 750 cycles for 25 of them. With two slots in flight, one carrier's passes fill the other's pipeline gaps, and the block takes about 390 cycles. That is why each IW bank holds two slots.
+
+Timing budget
+-------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with a 5% derate. The setup uncertainty is 3% of 8.85 ns, 0.2655 ns, and Rev B keeps the same figure. Rev B then tightens every setup check by 8.85 - 8.51 = 0.34 ns.
+
+The SRAM read paths set the pipeline. The clock-to-output figures below are from the kit's Liberty at the slow corner and a light load.
+
+==============================  =======  =======  =============================
+path                            slow     derated  left at 8.51 ns
+==============================  =======  =======  =============================
+512x32 clock to data out        6.56 ns  6.89 ns  8.51 - 6.89 - 0.27 = 1.35 ns
+256x32 clock to data out        5.32 ns  5.59 ns  8.51 - 5.59 - 0.27 = 2.65 ns
+==============================  =======  =======  =============================
+
+What is left covers the wire to the read data register, its setup (about 0.3 ns at slow for the kit's scan flip-flop) and clock skew. That leaves about 1.0 ns on the 512x32 paths, and it is why each SRAM output goes straight into a register at the pins.
+
+The SRAM inputs need 0.85 to 1.03 ns of hold at slow and 0.34 to 0.40 ns at fast (kit Liberty, sharp edges). We clock the SRAM pins ahead of the register leaves by a planned lead, starting at 0.6 ns at slow. The lead adds to the read paths above and covers most of the input hold without delay chains. The address and data paths into the macros lose the same amount, and they have several nanoseconds to spare.
+
+Each 16 x 16 multiply with its complex addition gets two pipeline stages. The port budgets are:
+
+==========================  ==============  ==========  =============================================
+interface                   outside         inside      structure
+==========================  ==============  ==========  =============================================
+west inputs                 3.4 ns          4.84 ns     captured in a flip-flop at once
+east outputs                4.3 ns          3.94 ns     driven from flip-flops
+``m_ready``                 4.3 ns          3.94 ns     feeds only the FIFO and the output enables
+APB, both ways              11 ns of 25 ns  13.25 ns    registered on ``pclk``
+==========================  ==============  ==========  =============================================
+
+The inside figures are at 8.51 ns less the setup uncertainty, and for APB 25 ns less the 0.75 ns uncertainty of ``pclk``. ``m_ready`` has the east interface's share because it comes from the same demodulator.
+
+The RTL is pipelined for Rev B's 8.51 ns, because Rev B may not change it. Rev A is signed off at 8.85 ns, but synthesis and repair work against 8.51 ns, which is a setup margin of 0.34 ns on the 8.85 ns constraints. Without that margin repair stops each path just past 8.85 ns, and a path at +0.10 ns in Rev A is at -0.24 ns in Rev B. A few hundred such endpoints at about four cells each already exceed the 5% that the Rev B ECO may touch (about 1,600 cells). Every closure run therefore records how many endpoints have less than 0.34 ns of Rev A slack.
+
+Floorplan
+---------
+
+Data flows west to east. Samples enter on the west edge, the forward transform fills the bin store in the east, and the carriers leave on the east edge. APB is on the north edge and clock, reset and scan are on the south edge.
+
+The nine macros are strips of 703 um by 137 um (OVB 685 um by 220 um) with every pin on one long edge, on Metal2. In R0 the pins face south. The macros block Metal1 to Metal4. We place them in two columns, flush with the west and east core edges. Within a column the strips are paired face to face across a channel of at least 80 um that takes their pins and read data registers, and strips that stand back to back are 10 um apart.
+
+==========  ===========  ===================================================
+column      macro        orientation and neighbour to the south
+==========  ===========  ===================================================
+west        OVB          R0, 80 um channel
+west        FD0          MX, 10 um
+west        FD1          R0, region of forward stages 3 to 9
+east        BS0          R0, 80 um channel
+east        BS1          MX, 10 um
+east        BS2          R0, 80 um channel
+east        BS3          MX, 10 um
+east        IW0          R0, 80 um channel
+east        IW1          MX, output formatter and east pins
+==========  ===========  ===================================================
+
+The west input pins are placed on the west edge beside the OVB channel, the east pins on the east edge below IW1, the APB pins along the north edge of the middle band, and clock, reset and scan along its south edge. The edges carry 25 pins west, 32 east, 83 north and 20 south, 160 in all.
+
+The middle band between the columns holds the rest of the logic:
+
+- west side: the rest of the forward transform
+- east side: crossbar, mask lanes and the butterfly
+- north: APB bridge, registers and scheduler
+- south: clock and scan entry
+
+Each region gets an area budget from trial synthesis, and none is planned above about 60% at the floorplan.
+
+Size
+~~~~
+
+Utilization is standard-cell area over core area less macro area, with scan flip-flops counted, and it is 56% at the floorplan. This is stricter than the figure the sign-off tool reports (cells and macros over the core), so our floorplan check measures ours and both are recorded.
+
+The figures below are estimates until trial synthesis replaces them:
+
+- 8,200 scan flip-flops at 63.5 um\ :sup:`2` (``sg13g2_sdfrbpq_1``) and 24,000 other cells at about 10 um\ :sup:`2` give 0.52 + 0.24 = 0.76 mm\ :sup:`2` of cells.
+- The macros are 8 x 703 x 137 um\ :sup:`2` + 685 x 220 um\ :sup:`2` = 0.92 mm\ :sup:`2`.
+- The core is 0.92 + 0.76 / 0.56 = 2.28 mm\ :sup:`2`. The sign-off tool's figure for it is (0.76 + 0.92) / 2.28 = 74%.
+- The die is 3:2, long side east-west, with the core 15 um inside it. A die of 1887 um by 1258 um gives a core of 1857 um by 1228 um.
+
+The columns fit the core height:
+
+=======  =====================================  =======  ========================
+column   stack                                  height   left below, of 1228 um
+=======  =====================================  =======  ========================
+east     6 x 137 + 3 x 80 + 2 x 10              1082 um  146 um
+west     220 + 80 + 137 + 10 + 137              584 um   644 um
+=======  =====================================  =======  ========================
+
+The region under FD1 is 703 um by 644 um, 0.45 mm\ :sup:`2`. The 4,064 delay flip-flops of forward stages 3 to 9 alone are 0.26 mm\ :sup:`2`, 57% of it, so the forward transform (about 0.40 mm\ :sup:`2` of cells) also takes the west half of the middle band. The middle band is 1857 - 2 x 703 = 451 um wide, 0.55 mm\ :sup:`2`.
+
+On these estimates the forward side (region under FD1, west channel, west half of the band) comes to about 50%, and the east side (east half of the band, the three east channels and the strip below IW1, 0.56 mm\ :sup:`2`) to about 64% with the remaining 0.36 mm\ :sup:`2`. The boundary between the two halves of the band is set from the trial synthesis figures to bring both under 60%.
+
+Power grid
+----------
+
+The standard cells are fed by Metal1 rails. TopMetal1 straps run north to south over the whole core, and they are the block's supply pins. Over each macro strip, Metal5 straps run east to west and cross the macro's Metal4 supply pins (VDD, VDDARRAY and VSS), with VDDARRAY joined to VDD. TopMetal2 is left to the chip, and signals stay on Metal1 to Metal5. Over the strips Metal5 is the only signal layer, so the straps there must leave it tracks for the signals that cross the strips.
+
+Static IR drop is at most 3% per rail (36 mV at 1.2 V), with the supply fed where the chip's TopMetal2 straps cross our TopMetal1 straps. Drops at the block and chip levels add. Until the chip gives a budget, we take the full 3% as the block's share, and integration must budget the chip grid's own drop on top of it.
+
+Test
+----
+
+The block has full scan. Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after global placement. The scan ports stand in the RTL, and the chains drive ``scan_out`` after insertion.
+
+=======  ========  ==================================================
+chains   clock     contents
+=======  ========  ==================================================
+0 to 6   ``clk``   core domain, gated clocks included
+7        ``pclk``  APB half of ``apb_bridge``
+=======  ========  ==================================================
+
+No chain mixes clocks, and no chain ends on the first stage of a synchronizer. The flip-flops on gated clocks share the ``clk`` chains, because ``scan_en`` opens every clock gate during shift. The reset synchronizers are bypassed by ``scan_mode``. The SRAMs are not scanned, and their BIST inputs are tied off.
+
+Nearly all of the 8,200 estimated flip-flops are on the seven ``clk`` chains, so a chain is about 1,170 flip-flops long and takes about 47 us to load at 40 ns.
+
+Rev B
+-----
+
+Rev B is a timing ECO on Rev A's routed database, with the Rev B constraints at 8.51 ns. It resizes and buffers only. The clock tree, macros, pins and grid stay unchanged, and at most 5% of the standard cells may be resized, added or moved.
+
+The ECO is a script run on that database, so Rev A's RTL and scripts stay as they are and make rebuilds Rev A first. Rev B has its own sign-off configuration, which includes the same limits, tightens ``clk`` to 8.51 ns and adds a ``[frozen]`` table and its own targets. The ECO writes a change list and reports its touched-cell count against the 5% limit, and both go into the hand-off.
+
+Verification
+------------
+
+The reference model (model/) implements the arithmetic above and the carrier rules of doc/interface.rst, and gives the expected output bit for bit. The self-checking testbench is written from the specification, not by the RTL's author, and compares every output sample, register read and status bit with the model.
+
+===============  ===============================================================================
+run              what it covers
+===============  ===============================================================================
+workload         sustained traffic at full input rate with 200 points of carriers. It measures
+                 the forward and inverse points per 512 cycles and gives the activity for power.
+small25          25 carriers of 8 points, the latency-bound load, every block served whole
+edge_bins        carriers whose bins wrap past bin 0, odd center bins on odd and even blocks
+overload         32 carriers of 8 points, and a 128-point carrier placed last so that it meets
+                 the admission deadline. No partial block leaves, and the overrun bit and counter
+                 match the model.
+rewrite          a carrier entry and its profile rewritten while the carrier runs. Every block
+                 matches the model with either the old or the new setting for the whole block.
+core_reset       ``rst_n`` alone, at every phase of an APB write in mid-traffic, followed by an
+                 access in the first cycle after the reset ends
+apb_reset        the same with ``presetn`` alone
+wide_mask        a carrier whose mask does not fit. It sends nothing and sets
+                 ``STATUS.config_error``, and the other carriers stay bit-exact.
+backpressure     ``m_ready`` low for 16 cycles per block without loss, then longer, with blocks
+                 skipped only by the overrun rule
+gaps             input gaps of any length, and samples offered one cycle after another
+random           random carrier tables, profiles, gaps and back-pressure against the model
+registers        register map, reset values, write-one-to-clear, counters, error responses and
+                 the collisions of doc/interface.rst
+===============  ===============================================================================
+
+An assertion in ``bin_store`` fails if a bank is read in a cycle in which the next block is written to it. A pair is read only once it is complete, so such a read may return a word that the next block has already rewritten. The sign-off command runs the testbench on the RTL and the netlists, with mutants from the first landing at which it passes and coverage from RTL freeze on. A mutant that survives gets a better test.
+
+Our own scripts cover what the sign-off command does not measure:
+
+=============================  ===============================================================
+check                          passes when
+=============================  ===============================================================
+scan shift simulation          a pattern shifted through each of the 8 chains comes out intact
+four-state simulation          no control output (``m_valid``, ``pready``, ``pslverr``) is
+                               unknown after reset
+floorplan check (CI)           utilization by our definition is at most 56% plus the script's
+                               tolerance, the die is 3:2 within one placement site, each edge
+                               has the pin count of the port table, and macro orientation,
+                               keep-outs, chains and routing layers match this plan
+clock report                   skew and insertion delay per clock are reported, with the
+                               lead of every SRAM clock pin
+IR-drop feed points            the supply sources of the IR-drop analysis sit where the chip's
+                               TopMetal2 straps cross our straps
+=============================  ===============================================================
