@@ -7,10 +7,10 @@ module fwd_fft_twiddle #(
     input  wire        in_valid,
     input  wire [8:0]  in_pos,
     input  wire [31:0] in_data,
-    output reg         out_valid,
-    output reg         out_first,
-    output reg  [8:0]  out_pos,
-    output reg  [31:0] out_data
+    output wire        out_valid,
+    output wire        out_first,
+    output wire [8:0]  out_pos,
+    output wire [31:0] out_data
 );
 
     localparam [8:0] QUARTER_MASK = QUARTER - 1;
@@ -25,176 +25,176 @@ module fwd_fft_twiddle #(
     wire       upper_half = |(in_pos & half_bit);
     wire       upper_quarter = |(in_pos & quarter_bit);
     wire [8:0] offset_scaled = offset * STEP;
-    wire [8:0] index_next = (upper_half ? offset_scaled : 9'd0) + (upper_quarter ? {offset_scaled[7:0], 1'b0} : 9'd0);
+    wire [8:0] index = (upper_half ? offset_scaled : 9'd0) + (upper_quarter ? {offset_scaled[7:0], 1'b0} : 9'd0);
 
-    reg  [8:0]  index;
-    reg  [31:0] index_data;
+    wire signed [15:0] in_re = in_data[31:16];
+    wire signed [15:0] in_im = in_data[15:0];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            index <= 9'd0;
-            index_data <= 32'd0;
-        end else begin
-            index <= index_next;
-            index_data <= in_data;
+    generate
+        if (QUARTER == 2) begin : g_diagonal
+
+            // DIAGONAL ROTATION
+
+            // Only indices 0, 64, 128 and 192 occur. The two diagonal ones reduce to
+            // 23170 (the table value at 64) times re + im and im - re, which is exact
+            // before the rounding, so they round like the full multiply.
+            localparam signed [15:0] DIAGONAL = 16'sd23170;
+
+            wire [1:0] turn = index[7:6];
+
+            wire signed [16:0] sum = in_re + in_im;
+            wire signed [16:0] difference = in_im - in_re;
+            wire signed [17:0] first_operand = turn[1] ? difference : sum;
+            wire signed [17:0] second_operand = turn[1] ? -sum : difference;
+            wire signed [30:0] first_product = first_operand * DIAGONAL + 31'sd16384;
+            wire signed [30:0] second_product = second_operand * DIAGONAL + 31'sd16384;
+            wire [15:0] negated_re = -in_data[31:16];
+
+            reg [31:0] result;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    result <= 32'd0;
+                else if (turn == 2'd0)
+                    result <= in_data;
+                else if (turn == 2'd2)
+                    result <= {in_data[15:0], negated_re};
+                else
+                    result <= {first_product[30:15], second_product[30:15]};
+            end
+
+            // SEQUENCE
+
+            reg       valid_delayed;
+            reg       first_delayed;
+            reg [8:0] pos_delayed;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid_delayed <= 1'b0;
+                    first_delayed <= 1'b0;
+                    pos_delayed <= 9'd0;
+                end else begin
+                    valid_delayed <= in_valid;
+                    first_delayed <= in_valid & (in_pos == 9'd0);
+                    pos_delayed <= in_pos;
+                end
+            end
+
+            assign out_valid = valid_delayed;
+            assign out_first = first_delayed;
+            assign out_pos = pos_delayed;
+            assign out_data = result;
+
+        end else begin : g_table
+
+            // COEFFICIENT LOOKUP
+
+            // Every index off the quarter points is rebuilt from the first octant by
+            // mirroring, swapping and negating, which the table generator checks.
+            wire [1:0] quadrant = index[8:7];
+            wire [6:0] rest = index[6:0];
+            wire       mirror = rest[6] & (|rest[5:0]);
+            wire [6:0] octant = mirror ? (7'd0 - rest) : rest;
+
+            wire [15:0] rom_cos;
+            wire [15:0] rom_sin;
+
+            fwd_twiddle_rom u_rom (
+                .index (octant),
+                .cos   (rom_cos),
+                .sin   (rom_sin)
+            );
+
+            wire        swap = mirror ^ quadrant[0];
+            wire        negate_cos = mirror ^ quadrant[1];
+            wire        negate_sin = mirror ^ quadrant[1] ^ quadrant[0];
+            wire [15:0] cos_magnitude = swap ? rom_sin : rom_cos;
+            wire [15:0] sin_magnitude = swap ? rom_cos : rom_sin;
+            wire [15:0] cos_next = negate_cos ? -cos_magnitude : cos_magnitude;
+            wire [15:0] sin_next = negate_sin ? -sin_magnitude : sin_magnitude;
+
+            // Index 128 has sin = -32768, one past the negated octant entry.
+            wire        quarter_turn = (index == 9'd128);
+            wire [15:0] sin_final = quarter_turn ? 16'h8000 : sin_next;
+
+            // Three-multiply form, exact up to the rounding
+            wire signed [16:0] coef_difference_next = $signed(sin_final) - $signed(cos_next);
+            wire signed [16:0] coef_sum_next = $signed(cos_next) + $signed(sin_final);
+            wire signed [16:0] operand_sum_next = in_re + in_im;
+
+            reg signed [15:0] coef_cos;
+            reg signed [16:0] coef_difference;  // sin - cos
+            reg signed [16:0] coef_sum;         // cos + sin
+            reg               bypass;           // index 0
+            reg signed [15:0] operand_re;
+            reg signed [15:0] operand_im;
+            reg signed [16:0] operand_sum;      // re + im
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    coef_cos <= 16'sd0;
+                    coef_difference <= 17'sd0;
+                    coef_sum <= 17'sd0;
+                    bypass <= 1'b0;
+                    operand_re <= 16'sd0;
+                    operand_im <= 16'sd0;
+                    operand_sum <= 17'sd0;
+                end else begin
+                    coef_cos <= cos_next;
+                    coef_difference <= coef_difference_next;
+                    coef_sum <= coef_sum_next;
+                    bypass <= (index == 9'd0);
+                    operand_re <= in_re;
+                    operand_im <= in_im;
+                    operand_sum <= operand_sum_next;
+                end
+            end
+
+            // COMPLEX MULTIPLY
+
+            wire signed [30:0] common = operand_sum * coef_cos;
+            wire signed [30:0] real_sum = common - operand_im * coef_sum + 31'sd16384;
+            wire signed [30:0] imag_sum = common + operand_re * coef_difference + 31'sd16384;
+
+            reg [31:0] result;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    result <= 32'd0;
+                else if (bypass)
+                    result <= {operand_re, operand_im};
+                else
+                    result <= {real_sum[30:15], imag_sum[30:15]};
+            end
+
+            // SEQUENCE
+
+            reg [1:0] valid_pipe;
+            reg [1:0] first_pipe;
+            reg [8:0] pos_pipe;
+            reg [8:0] pos_delayed;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid_pipe <= 2'd0;
+                    first_pipe <= 2'd0;
+                    pos_pipe <= 9'd0;
+                    pos_delayed <= 9'd0;
+                end else begin
+                    valid_pipe <= {valid_pipe[0], in_valid};
+                    first_pipe <= {first_pipe[0], in_valid & (in_pos == 9'd0)};
+                    pos_pipe <= in_pos;
+                    pos_delayed <= pos_pipe;
+                end
+            end
+
+            assign out_valid = valid_pipe[1];
+            assign out_first = first_pipe[1];
+            assign out_pos = pos_delayed;
+            assign out_data = result;
+
         end
-    end
-
-    // TABLE LOOKUP
-
-    wire [15:0] rom_cos;
-    wire [15:0] rom_sin;
-
-    fwd_twiddle_rom u_rom (
-        .index (index),
-        .cos   (rom_cos),
-        .sin   (rom_sin)
-    );
-
-    // Index 0 takes cos = 32768 in 17 bits and sin = 0 instead of the table
-    // entry, so the value passes exactly, because (32768 x + 16384) >>> 15 = x.
-    reg signed [16:0] coef_cos;
-    reg signed [15:0] coef_sin;
-    reg signed [15:0] operand_re;
-    reg signed [15:0] operand_im;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            coef_cos <= 17'sd0;
-            coef_sin <= 16'sd0;
-            operand_re <= 16'sd0;
-            operand_im <= 16'sd0;
-        end else begin
-            coef_cos <= (index == 9'd0) ? 17'sd32768 : {rom_cos[15], rom_cos};
-            coef_sin <= (index == 9'd0) ? 16'sd0 : rom_sin;
-            operand_re <= index_data[31:16];
-            operand_im <= index_data[15:0];
-        end
-    end
-
-    // PARTIAL PRODUCTS
-
-    // Each coefficient is cut into four 5-bit signed digits (unsigned nibbles
-    // below a signed top digit), so that a cycle holds only 16x5 multiplies.
-    wire signed [4:0] cos_digit0 = {1'b0, coef_cos[3:0]};
-    wire signed [4:0] cos_digit1 = {1'b0, coef_cos[7:4]};
-    wire signed [4:0] cos_digit2 = {1'b0, coef_cos[11:8]};
-    wire signed [4:0] cos_digit3 = coef_cos[16:12];
-    wire signed [4:0] sin_digit0 = {1'b0, coef_sin[3:0]};
-    wire signed [4:0] sin_digit1 = {1'b0, coef_sin[7:4]};
-    wire signed [4:0] sin_digit2 = {1'b0, coef_sin[11:8]};
-    wire signed [4:0] sin_digit3 = {coef_sin[15], coef_sin[15:12]};
-
-    reg signed [20:0] re_cos0;
-    reg signed [20:0] re_cos1;
-    reg signed [20:0] re_cos2;
-    reg signed [20:0] re_cos3;
-    reg signed [20:0] im_sin0;
-    reg signed [20:0] im_sin1;
-    reg signed [20:0] im_sin2;
-    reg signed [20:0] im_sin3;
-    reg signed [20:0] re_sin0;
-    reg signed [20:0] re_sin1;
-    reg signed [20:0] re_sin2;
-    reg signed [20:0] re_sin3;
-    reg signed [20:0] im_cos0;
-    reg signed [20:0] im_cos1;
-    reg signed [20:0] im_cos2;
-    reg signed [20:0] im_cos3;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            re_cos0 <= 21'sd0;
-            re_cos1 <= 21'sd0;
-            re_cos2 <= 21'sd0;
-            re_cos3 <= 21'sd0;
-            im_sin0 <= 21'sd0;
-            im_sin1 <= 21'sd0;
-            im_sin2 <= 21'sd0;
-            im_sin3 <= 21'sd0;
-            re_sin0 <= 21'sd0;
-            re_sin1 <= 21'sd0;
-            re_sin2 <= 21'sd0;
-            re_sin3 <= 21'sd0;
-            im_cos0 <= 21'sd0;
-            im_cos1 <= 21'sd0;
-            im_cos2 <= 21'sd0;
-            im_cos3 <= 21'sd0;
-        end else begin
-            re_cos0 <= operand_re * cos_digit0;
-            re_cos1 <= operand_re * cos_digit1;
-            re_cos2 <= operand_re * cos_digit2;
-            re_cos3 <= operand_re * cos_digit3;
-            im_sin0 <= operand_im * sin_digit0;
-            im_sin1 <= operand_im * sin_digit1;
-            im_sin2 <= operand_im * sin_digit2;
-            im_sin3 <= operand_im * sin_digit3;
-            re_sin0 <= operand_re * sin_digit0;
-            re_sin1 <= operand_re * sin_digit1;
-            re_sin2 <= operand_re * sin_digit2;
-            re_sin3 <= operand_re * sin_digit3;
-            im_cos0 <= operand_im * cos_digit0;
-            im_cos1 <= operand_im * cos_digit1;
-            im_cos2 <= operand_im * cos_digit2;
-            im_cos3 <= operand_im * cos_digit3;
-        end
-    end
-
-    // PARTIAL SUMS
-
-    reg signed [26:0] real_low;
-    reg signed [26:0] real_high;
-    reg signed [26:0] imag_low;
-    reg signed [26:0] imag_high;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            real_low <= 27'sd0;
-            real_high <= 27'sd0;
-            imag_low <= 27'sd0;
-            imag_high <= 27'sd0;
-        end else begin
-            real_low <= re_cos0 - im_sin0 + ((re_cos1 - im_sin1) <<< 4) + 27'sd16384;
-            real_high <= re_cos2 - im_sin2 + ((re_cos3 - im_sin3) <<< 4);
-            imag_low <= re_sin0 + im_cos0 + ((re_sin1 + im_cos1) <<< 4) + 27'sd16384;
-            imag_high <= re_sin2 + im_cos2 + ((re_sin3 + im_cos3) <<< 4);
-        end
-    end
-
-    // ROUNDED RESULT
-
-    wire signed [34:0] real_full = (real_high <<< 8) + real_low;
-    wire signed [34:0] imag_full = (imag_high <<< 8) + imag_low;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            out_data <= 32'd0;
-        else
-            out_data <= {real_full[30:15], imag_full[30:15]};
-    end
-
-    // SEQUENCE
-
-    reg [3:0] valid_pipe;
-    reg [3:0] first_pipe;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            valid_pipe <= 4'd0;
-            first_pipe <= 4'd0;
-            out_valid <= 1'b0;
-            out_first <= 1'b0;
-            out_pos <= 9'd0;
-        end else begin
-            valid_pipe <= {valid_pipe[2:0], in_valid};
-            first_pipe <= {first_pipe[2:0], in_valid & (in_pos == 9'd0)};
-            out_valid <= valid_pipe[3];
-            out_first <= first_pipe[3];
-            if (first_pipe[3])
-                out_pos <= 9'd0;
-            else if (valid_pipe[3])
-                out_pos <= out_pos + 9'd1;
-        end
-    end
+    endgenerate
 
 endmodule
