@@ -31,7 +31,7 @@ prdata        out   32     pclk    read data
 pready        out   1      pclk    transfer complete
 pslverr       out   1      pclk    transfer error
 scan_mode     in    1      static  test mode, bypasses the reset synchronizers
-scan_en       in    1      clk     scan shift enable
+scan_en       in    1      both    scan shift enable, also the clock gates' test enable
 scan_in       in    8      clk     scan chain inputs (chain 7 on pclk)
 scan_out      out   8      clk     scan chain outputs (chain 7 on pclk)
 ============  ====  =====  ======  ===========================================
