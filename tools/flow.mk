@@ -1,0 +1,30 @@
+# SYNTHESIS
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/channelizer.v
+SYNTH_THREADS ?= 4
+
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CELL_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=channelizer \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	SYNTH_LEFS="$(CELL_DIR)/lef/sg13g2_tech.lef $(CELL_DIR)/lef/sg13g2_stdcell.lef" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+	  sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp" \
+	SYNTH_SDC=constraints/func.sdc \
+	SIGNOFF_SDC_DIR=/opt/signoff \
+	CLK_PERIOD=$(FLOW_CLK_PERIOD) \
+	SCAN_PORTS_FREE=1 \
+	gatesyn tools/synth.tcl $@ $(SYNTH_DIR)/reports $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -A12 "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# LAYOUT
+
+PNR_EXE := /usr/local/bin/laypnr
