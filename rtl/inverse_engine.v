@@ -31,7 +31,7 @@ module inverse_engine #(
 
     // A granted carrier's lane data reaches the read-data stage LANE_LATENCY
     // cycles after its first request, so its pass enters the issue stage
-    // LANE_LEAD + 1 cycles after the grant.
+    // LANE_LEAD + 1 cycles after the grant. LANE_LATENCY must be 4 or more.
     localparam LANE_LEAD = LANE_LATENCY - 3;
 
     // ENGINE CLOCK
@@ -112,6 +112,8 @@ module inverse_engine #(
     wire [1:0] next_last  = {slot1_pass == last_pass_of(slot1_size), slot0_pass == last_pass_of(slot0_size)};
     wire [1:0] pass_ready = work_active & ~(in_flight & ~finishing) & (~next_last | ~out_busy);
 
+    // The older carrier's pass goes first. A memory pass is issued once the
+    // datapath is free, a first pass up to LANE_LEAD cycles before that.
     wire       bank_go     = (reserve == 7'd0) && (pass_ready != 2'b00);
     wire       pick        = pass_ready[older] ? older : ~older;
     wire [2:0] pick_size   = pick ? slot1_size : slot0_size;
@@ -248,8 +250,8 @@ module inverse_engine #(
     reg [1:0] gen_pass;
     reg [5:0] gen_index;
 
-    wire [5:0] gen_end   = half_of(gen_size) - 7'd1;
-    wire       gen_final = gen_valid && (gen_index == gen_end);
+    wire [6:0] gen_end   = half_of(gen_size) - 7'd1;
+    wire       gen_final = gen_valid && ({1'b0, gen_index} == gen_end);
 
     always @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -319,8 +321,9 @@ module inverse_engine #(
         end
     end
 
-    // Each pair has one point in each bank. The last pass keeps only the
-    // middle half and writes it to the slot's output region.
+    // Each pair has one point in each bank. Slot s works in words s*128 to
+    // s*128 + 63 of both banks, and its last pass writes only the middle half
+    // to the output region in the 64 words above.
     wire       swap       = bank_of(gen_size, position0);
     wire [5:0] word_bank0 = swap ? position1[6:1] : position0[6:1];
     wire [5:0] word_bank1 = swap ? position0[6:1] : position1[6:1];
