@@ -43,11 +43,12 @@ module channelizer_tb;
     // CLOCKS, RESETS AND PORTS
     real clk_period_ns  = 8.85;
     real pclk_period_ns = 25.0;
+    real clk_step_ns    = 0.0;   // slow clk cycle while nonzero
 
     logic clk     = 1'b0;
     logic pclk    = 1'b0;
-    logic rst_n   = 1'b0;
-    logic presetn = 1'b0;
+    logic rst_n   = 1'b1;
+    logic presetn = 1'b1;
 
     logic        s_valid  = 1'b0;
     logic [11:0] s_data_i = 12'd0;
@@ -187,6 +188,7 @@ module channelizer_tb;
 
     // RESET TRACKING
     int core_up_count = 0;
+    int release_edges = 0;
     bit reset_acted   = 1'b0;
     bit apb_acted     = 1'b0;
     int rst_low_edges = 0;
@@ -253,7 +255,7 @@ module channelizer_tb;
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period_ns))
             clk_period_ns = 8.85;
-        forever #(clk_period_ns / 2.0) clk = ~clk;
+        forever #(((clk_step_ns > 0.0) ? clk_step_ns : clk_period_ns) / 2.0) clk = ~clk;
     end
 
     initial begin
@@ -272,6 +274,13 @@ module channelizer_tb;
             core_up_count <= 0;
         else if (core_up_count < 2)
             core_up_count <= core_up_count + 1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            release_edges <= 0;
+        else if (release_edges < 1000)
+            release_edges <= release_edges + 1;
     end
 
     always @(posedge clk) begin
@@ -937,6 +946,10 @@ module channelizer_tb;
     task automatic bring_up();
         model_reset();
         model_take_sizes();
+
+        // Both resets start high and fall before the first clock edges, so that the
+        // asynchronous reset clears flip-flops that start at random before anything is clocked.
+        #1.0;
         rst_n = 1'b0;
         presetn = 1'b0;
         repeat (8) @(posedge clk);
@@ -1333,14 +1346,28 @@ module channelizer_tb;
         @(negedge clk);
         s_valid = 1'b1;
         drive_junk();
+        clk_step_ns = 8.0 * pclk_period_ns;
         @(posedge clk);
         @(negedge clk);
         s_valid = 1'b0;
         if (!core_up())
             fail("core not out of reset two edges after the release");
 
-        // first transfer after the release, then the reset values
+        // first transfer after the release, on a slowed clk
+        // Each clk cycle after E2 lasts eight pclk periods, so every step of the handshake waits
+        // for a clk edge. The core samples the request low at E3 and sees it through its
+        // synchronizer at E4, samples it high at E5 at the earliest, sees it at E6 and sets the
+        // acknowledge at E7, so pready cannot come before the seventh edge after the release.
         apb_check(carrier_addr(entry), 32'd0, "CARRIER written in flight, after core reset");
+        if (apb_result == APB_DONE && release_edges < 7)
+            fail($sformatf("first transfer after the core reset ended at clk edge %0d after the release",
+                           release_edges));
+        else
+            note($sformatf("first transfer after the core reset ended at clk edge %0d after the release",
+                           release_edges));
+        clk_step_ns = 0.0;
+
+        // reset values
         apb_check(ADDR_ID, ID_VALUE, "ID");
         apb_check(ADDR_STATUS, 32'd0, "STATUS after core reset");
         apb_check(ADDR_OVERRUN, 32'd0, "OVERRUN_COUNT after core reset");
@@ -1367,6 +1394,28 @@ module channelizer_tb;
         start_traffic();
         drain();
         end_checks(1'b0, 1'b0);
+
+        // scan mode reset
+        // The synchronizers are bypassed, so the core leaves reset with the pin. The sample
+        // offered for the first edge after the release is accepted, and 512 samples make a block.
+        scan_mode = 1'b1;
+        @(negedge clk);
+        #(clk_period_ns * 0.29);
+        rst_n = 1'b0;
+        apb_expect_error(1'b0, ADDR_BLOCKS, "core in reset, scan mode");
+        @(negedge clk);
+        #(clk_period_ns * 0.13);
+        rst_n = 1'b1;
+        for (int j = 0; j < 512; j++) begin
+            s_valid = 1'b1;
+            drive_junk();
+            @(negedge clk);
+            s_valid = 1'b0;
+            @(negedge clk);
+        end
+        repeat (1600) @(posedge clk);
+        apb_check(ADDR_BLOCKS, 32'd1, "BLOCK_COUNT after 512 samples from a scan mode release");
+        apb_check(ADDR_STATUS, 32'd0, "STATUS after the scan mode reset");
     endtask
 
     task automatic run_registers();
