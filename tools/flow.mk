@@ -4,6 +4,9 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/channelizer.v
 SYNTH_THREADS ?= 4
 
+# The inner stages of synthesis guide the equivalence check.
+SYNTH_STAGES ?= $(SYNTH_DIR)/stages
+
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CELL_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -11,6 +14,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=channelizer \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_STAGES=$(SYNTH_STAGES) \
 	SYNTH_LIBS="$(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	  $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \

@@ -33,7 +33,7 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # SYNTHESIS
 
-synthesize
+synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt
