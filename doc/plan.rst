@@ -109,6 +109,24 @@ Valid half
 
 The mask is real and symmetric, so each carrier's filter has a zero-phase impulse response centered on time 0 of the block. Circular wrap spoils both ends of the inverse block, and the middle half (m = N/4 to 3N/4 - 1) is kept. Block b's middle half covers input time 256b + 128 to 256b + 383, so consecutive blocks join without a gap or an overlap.
 
+Quality
+~~~~~~~
+
+The model compares the bit-exact output with the same fast convolution in floating point and with a floating-point mix, filter and decimate, on a root-raised-cosine QPSK carrier at -6 dBFS (``python3 model/quality.py --sweep --blocks 100``, one carrier at a time with the widest mask that fits):
+
+===========  ======================  =============================
+N            against floating-point  against mix, filter and
+             fast convolution        decimate
+===========  ======================  =============================
+8            67.1 dB                 32.5 dB
+16           66.4 dB                 40.8 dB
+32           65.1 dB                 46.8 dB
+64           63.5 dB                 52.0 dB
+128          61.2 dB                 54.8 dB
+===========  ======================  =============================
+
+The arithmetic must give at least 60 dB against floating-point fast convolution at -6 dBFS for every size. The second column is set by the wrap-around of the 50% overlap, not by the arithmetic: fast convolution in floating point gives the same figure within 1.2 dB.
+
 Unit interfaces
 ---------------
 
@@ -157,6 +175,8 @@ The handshake must survive either reset alone. We use three rules:
 - The address, data and direction registers are loaded with each request and are not cleared by ``presetn``. Whatever request the core catches carries the transfer that the master actually started.
 - The APB side raises a request only while its synchronized acknowledge is low.
 - After its own reset ends, the core side ignores the request until it has seen it low once.
+
+The APB side learns the core's state through two more ``sync_2ff`` on ``pclk`` that the synchronized core reset clears: one says that the core is out of reset, the other carries the core's "request seen low" flag. A transfer that finds the core in reset ends with ``pslverr``, and a new request is raised only once the core has seen the old one low.
 
 With these rules a write that is in flight when ``presetn`` is asserted is performed whole or not at all, as doc/interface.rst states. A request left over from before a core reset, whose master was already answered with ``pslverr``, is never acted on.
 
@@ -320,25 +340,38 @@ Size
 
 Utilization is standard-cell area over core area less macro area, with scan flip-flops counted, and it is 56% at the floorplan. This is stricter than the figure the sign-off tool reports (cells and macros over the core), so our floorplan check measures ours and both are recorded.
 
-The figures below are estimates until trial synthesis replaces them:
+The plan's first estimate was 8,200 scan flip-flops at 63.5 um\ :sup:`2` and 24,000 other cells at about 10 um\ :sup:`2`, which gave 0.76 mm\ :sup:`2` of cells and a core of 0.92 + 0.76 / 0.56 = 2.28 mm\ :sup:`2`. Trial synthesis replaced it:
 
-- 8,200 scan flip-flops at 63.5 um\ :sup:`2` (``sg13g2_sdfrbpq_1``) and 24,000 other cells at about 10 um\ :sup:`2` give 0.52 + 0.24 = 0.76 mm\ :sup:`2` of cells.
-- The macros are 8 x 703 x 137 um\ :sup:`2` + 685 x 220 um\ :sup:`2` = 0.92 mm\ :sup:`2`.
-- The core is 0.92 + 0.76 / 0.56 = 2.28 mm\ :sup:`2`. The sign-off tool's figure for it is (0.76 + 0.92) / 2.28 = 74%.
-- The die is 3:2, long side east-west, with the core 15 um inside it. A die of 1887 um by 1258 um gives a core of 1857 um by 1228 um.
+================================  ===============  =================
+figure                            estimate         trial synthesis
+================================  ===============  =================
+cells                             32,200           57,342
+flip-flops                        8,200            9,695
+standard-cell area, scan counted  0.76 mm²         1.06 mm²
+macro area                        0.92 mm²         0.92 mm²
+core area at 56%                  2.28 mm²         2.83 mm²
+================================  ===============  =================
+
+The multipliers take most of the difference. The kit has no full-adder cell, so a 16 x 16 multiply is about 930 cells, and the block has three general complex multipliers in the forward transform, two in the inverse engine and the four real multipliers of the mask lanes. The forward transform alone is 23,500 cells, of which 3,840 are the flip-flops of the delay lines of stages 3 to 9.
+
+``FWD_POINTS`` stays at 512. At 256 points the block would shrink by roughly one stage pair, half the delay flip-flops and one twiddle unit (about 6,000 cells, still far above 32,000), but the block would last 256 cycles. A 128-point carrier alone then needs 256 engine cycles of four passes in every 256-cycle block, so the 200-point mix of the specification could no longer be served, and the bin spacing would double. The cell count stays an open item against the 32,000 estimate. It is inside the specification's limit of 64,000.
+
+The die is derived from the netlist at every floorplan (``flow/die_size.tcl``). The core is rounded to whole sites (0.48 um) and rows (3.78 um):
+
+- core 4,307 sites by 362 rows, 2067.36 um by 1368.36 um, 2.829 mm\ :sup:`2`
+- die 2098.08 um by 1398.60 um (2.934 mm\ :sup:`2`), with the core 15.36 um inside it east and west and 15.12 um north and south, a ratio of 1.5001
+- utilization 1.063 / (2.829 - 0.921) = 55.7% at the floorplan; the sign-off tool's figure for the same floorplan is (1.063 + 0.921) / 2.829 = 70%
 
 The columns fit the core height:
 
 =======  =====================================  =======  ========================
-column   stack                                  height   left below, of 1228 um
+column   stack                                  height   left below, of 1368 um
 =======  =====================================  =======  ========================
-east     6 x 137 + 3 x 80 + 2 x 10              1082 um  146 um
-west     220 + 80 + 137 + 10 + 137              584 um   644 um
+east     6 x 137 + 3 x 80 + 2 x 10              1082 um  286 um
+west     220 + 80 + 137 + 10 + 137              584 um   784 um
 =======  =====================================  =======  ========================
 
-The region under FD1 is 703 um by 644 um, 0.45 mm\ :sup:`2`. The 4,064 delay flip-flops of forward stages 3 to 9 alone are 0.26 mm\ :sup:`2`, 57% of it, so the forward transform (about 0.40 mm\ :sup:`2` of cells) also takes the west half of the middle band. The middle band is 1857 - 2 x 703 = 451 um wide, 0.55 mm\ :sup:`2`.
-
-On these estimates the forward side (region under FD1, west channel, west half of the band) comes to about 50%, and the east side (east half of the band, the three east channels and the strip below IW1, 0.56 mm\ :sup:`2`) to about 64% with the remaining 0.36 mm\ :sup:`2`. The boundary between the two halves of the band is set from the trial synthesis figures to bring both under 60%.
+The middle band is 2067 - 2 x 703 = 661 um wide. The forward stages 3 to 9 take the 703 um by 784 um region under FD1 and the west half of the band, and the back end, the registers and the formatter take the east half and the 286 um strip under IW1. The placement report gives each region's density (runs/).
 
 Power grid
 ----------

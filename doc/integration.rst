@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+The channelizer is delivered as a hard block with its own supply straps on TopMetal1. The chip routes to its pins on Metal2 to Metal5 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+
+Views
+-----
+
+``make handoff`` writes the views of the signed-off layout into ``build/handoff/``:
+
+=====================  ==============================================================
+view                   content
+=====================  ==============================================================
+``channelizer.gds``    layout, standard cells and SRAMs merged
+``channelizer.lef``    abstract with pins on Metal2 to Metal5 and TopMetal1 supply pins
+``channelizer_*.lib``  timing views at the slow, typical and fast corners
+``channelizer.v``      final netlist with the scan chains
+``channelizer.spef``   parasitics of the final layout, one file per corner
+``channelizer.sdc``    functional and shift constraints as signed off
+=====================  ==============================================================
+
+Each timing view is written in a session with one corner loaded, from constraints without the driving cells of the port budgets, so that the fast view carries fast delays and the clock port's driver is not counted twice.
+
+Pins
+----
+
+==========  ======  ==========================================================
+edge        pins    signals
+==========  ======  ==========================================================
+west        25      ``s_valid``, ``s_data_i``, ``s_data_q``
+east        32      ``m_*``
+north       83      ``pclk``, ``presetn`` and the APB3 signals
+south       20      ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+==========  ======  ==========================================================
+
+Every input drives a single buffer near its pin and every output comes from a buffer driven by a flip-flop, except the scan outputs, which come from the last flip-flop of each chain.
+
+Timing at the boundary
+----------------------
+
+The block is closed against the budgets below, counted from the mean clock arrival at its registers, with 5% derates and the uncertainties of the specification. The chip must meet the other side of each budget.
+
+================================  =====================  ==========================
+ports                             clock                  outside the block
+================================  =====================  ==========================
+``s_*``                           ``clk``                3.4 ns input delay
+``m_*`` outputs, ``m_ready``      ``clk``                4.3 ns
+APB inputs and outputs            ``pclk``               11 ns of the 25 ns period
+``scan_*``                        ``clk`` (chain 7       40% of the period
+                                  ``pclk``)
+``rst_n``, ``presetn``            own clock              50% of the period
+================================  =====================  ==========================
+
+``clk`` and ``pclk`` are asynchronous and need no skew balancing between them. ``clk`` runs at 8.85 ns (113 MHz) on Rev A and 8.51 ns (117.5 MHz) on Rev B. In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` may be asserted at any time and released asynchronously, because each is synchronized inside the block. Either may be used alone. In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pins reach the flip-flops directly, so the tester must hold both high while it shifts.
+
+Power
+-----
+
+The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopMetal1 straps, which run north to south over the whole core. The SRAM array supply is joined to VDD inside the block.
+
+The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points. The static drop inside the block is at most 3% per rail from those points. Drops in the chip grid add to it, so the chip's own budget must leave room for the block's.
+
+Test
+----
+
+Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 is on ``pclk``. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. The SRAMs are not scanned and their BIST inputs are tied off inside the block.
