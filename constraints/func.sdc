@@ -23,14 +23,16 @@ set_timing_derate -late 1.05
 
 # TEST MODE
 
-# The layout flow reads this file with SCAN_PORTS_FREE=1 and leaves both pins free, so
-# that shift paths get hold repair too. Sign-off reads it without the variable.
+# The layout flow reads this file with SCAN_PORTS_FREE=1 and leaves scan_en free, so that
+# shift paths get hold repair too. Sign-off reads it without the variable.
 if {![info exists ::env(SCAN_PORTS_FREE)] || $::env(SCAN_PORTS_FREE) ne "1"} {
     # functional mode, no shift
     set_case_analysis 0 [get_ports scan_en]
-    # functional mode, flip-flops reset through the synchronizers
-    set_case_analysis 0 [get_ports scan_mode]
 }
+
+# functional mode, flip-flops reset through the synchronizers. The flow holds it too,
+# because the reset bypass is timed in shift mode, at 40 ns.
+set_case_analysis 0 [get_ports scan_mode]
 
 # PORT LOADS
 
