@@ -1,0 +1,22 @@
+run,commit_or_state,stage_reached,wns_8p85_ns,tns_8p85_ns,wns_8p51_ns,hold_wns_ns,endpoints_under_0p34,gr_overflow,drc_count,std_cell_area_um2,utilization_pct,notes
+r1 cts,"672b00e + hooks: chain per SRAM, buf_4 tap (variant base)",cts,0.548,0.000,0.208,0.096,0,,,1145755,60.0,one chain per SRAM from a buf_4 tap; leads 0.43 to 0.62 ns and 0.30 behind the gate
+r1 grt,"672b00e + hooks: chain per SRAM, buf_4 tap (variant base)",grt,0.781,0.000,0.441,0.099,0,0,,1148165,60.2,
+r1 route,"672b00e + hooks: chain per SRAM, buf_4 tap (variant base)",final,0.781,0.000,0.441,0.047,0,0,0,1148198,60.2,IW0 clock pin slew 0.144 ns at typical against the 0.15 limit
+r2 cts,672b00e + hooks: buf_16 tap (variant tap16),cts,0.431,0.000,0.091,0.048,0,,,1159764,60.8,buf_16 taps load the tree; FD0 lead 0.32 ns and pin slew 0.44 ns at typical; 2 slew violations
+r2 grt,672b00e + hooks: buf_16 tap (variant tap16),grt,0.619,0.000,0.279,0.059,0,1,,1160684,60.8,stopped at global route
+r3 cts,"672b00e + hooks: buf_8 tap, rounds (variant tap8)",cts,0.579,0.000,0.239,0.098,0,,,1154118,60.5,buf_8 taps and rounds; leads 0.53 to 0.69 ns; OVB pin slew 0.30 ns at typical over a 600 um span
+r4 cts,672b00e + hooks: 400 um spans (variant chain400),cts,0.626,0.000,0.286,0.097,0,,,1159269,60.8,spans of 400 um; IW1 pin slew 0.25 ns at typical and lead 0.16 ns
+r5 cts,672b00e + hooks: buffer at the pins (variant chain2),cts,0.461,0.000,0.121,0.100,0,,,1151837,60.4,last buffer at the pins; slews 0.065 ns at typical; IW1 lead 0.065 ns
+r6 final,672b00e + hooks: channel groups (variant base),final,,,,,,,,,,chains shared by facing SRAMs; IW leads 0.065 ns from a foretold choice; rebuilt before its reports
+r7 cts,RTL of 23:31 after 84d646b + hooks: measured trials (variant base),cts,0.647,0.000,0.307,0.086,0,,,1160229,60.8,measured trials; leads 0.59 to 0.67 ns and 0.25 behind the gate; clock report passes
+r7 grt,RTL of 23:31 after 84d646b + hooks: measured trials (variant base),grt,0.763,0.000,0.423,0.099,0,0,,1158868,60.7,one slew violation on FD0 A_DIN[3] by the routing estimate
+r7 route,RTL of 23:31 after 84d646b + hooks: measured trials (variant base),final,0.770,0.000,0.430,0.042,0,0,0,1158906,60.7,no antenna violation after repair; leads 0.58 to 0.66 ns and 0.22 behind the gate
+r8 cts,731b831 + hooks (variant base),cts,0.766,0.000,0.426,0.100,0,,,1147120,60.1,leads 0.55 to 0.63 ns and 0.32 behind the gate; clock report passes
+r8 grt1,731b831 + hooks (variant base),grt,,,0.383,,,19,,,,Metal2 at 0.65; overflow in the margin east of IW1; the route gate stopped detailed routing
+r8 grt2,731b831 + hooks (variant base),grt,,,,,,19,,,,Metal2 at 0.5: capacity and use there both rose by 3
+r8 grt3,731b831 + hooks (variant base),grt,,,,,,2,,,,"margins closed by region adjustment: east cleared, west still over"
+r8 grt4,731b831 + hooks (variant base),grt,,,,,,78,,,,region per flush macro: only the last region of a layer holds
+r8 grt,731b831 + hooks (variant base),grt,0.976,0.000,0.636,0.100,0,0,,1151799,60.4,obstructions in the margin beside flush macros
+r8 route,731b831 + hooks (variant base),final,1.036,0.000,0.696,0.077,0,0,0,1151816,60.4,sign-off failed one capacitance item: 302.8 fF against 300 on u_overlap_buffer.sample_q[4]
+r9 grt,"731b831 + hooks, 15 % cap and slew margins (variant base)",grt,0.976,0.000,0.636,0.099,0,0,,1151797,60.4,repair from global routing on with the margins
+r9 route,"731b831 + hooks, 15 % cap and slew margins (variant base)",final,1.049,0.000,0.709,0.072,0,0,0,1151814,60.4,leads 0.50 to 0.61 ns and 0.27 behind the gate; the hand-on layout
