@@ -4,6 +4,7 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 FLOW_CLK_PERIOD := $(shell sed -n 's/^export CLK_PERIOD *= *//p' flow/config.mk)
 
 include tools/flow.mk
+include tools/equiv.mk
 
 # LAYOUT
 
@@ -23,7 +24,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-report layout-picture floorplan-check clean-layout
+.PHONY: synth floorplan place place-report layout-picture floorplan-check clean-layout \
+	tree-hooks cts grt route final gds stage-report clock-report cts-report grt-report route-report routed-picture
 
 synth: $(SYNTH_NETLIST)
 
@@ -50,6 +52,59 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 	  | grep -v "^\[INFO" | tee $(FLOW_REPORTS)/3_regions.txt
 	$(MAKE) --no-print-directory layout-picture
 
+# The flow does not see its hooks change, so a tree hook newer than the tree's database
+# clears the tree stage and all after it.
+TREE_HOOKS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock.tcl
+
+tree-hooks: $(FLOW_RESULTS)/1_2_yosys.v
+	@for hook in $(TREE_HOOKS); do \
+	  if [ -f $(FLOW_RESULTS)/4_1_cts.odb ] && [ $$hook -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	    echo "$$hook changed, the tree is built again"; rm -f $(FLOW_RESULTS)/[456]_*; break; \
+	  fi; \
+	done
+
+cts: tree-hooks
+	$(FLOW_MAKE) cts
+
+grt: tree-hooks
+	$(FLOW_MAKE) grt
+
+route: tree-hooks
+	$(FLOW_MAKE) route
+
+final: tree-hooks
+	$(FLOW_MAKE) final
+
+gds: final
+
+# Figures of one saved stage at the sign-off period and at the flow's, as sign-off reads
+# the constraints, and the clock report of the same stage.
+STAGE ?= 4_cts
+
+stage-report:
+	for period in 8.85 8.51; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(STAGE)_figures_$$period \
+	    STAGE=$(STAGE) CLK_PERIOD=$$period SCAN_PORTS_FREE=0 || exit 1; \
+	done
+
+clock-report:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(STAGE)_clocks \
+	  STAGE=$(STAGE) SCAN_PORTS_FREE=0
+
+cts-report:
+	$(MAKE) --no-print-directory stage-report clock-report STAGE=4_cts
+
+grt-report:
+	$(MAKE) --no-print-directory stage-report STAGE=5_1_grt
+
+route-report:
+	$(MAKE) --no-print-directory stage-report clock-report STAGE=6_final
+	$(MAKE) --no-print-directory routed-picture
+
+routed-picture: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< LAYOUT_PICTURE=doc/layout_routed.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
 layout-picture: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< LAYOUT_PICTURE=doc/layout_placed.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
@@ -62,3 +117,46 @@ clean-layout:
 	  $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/objects/ihp-sg13g2/channelizer/$(FLOW_VARIANT)
+
+# CONTINUOUS INTEGRATION
+
+# CI synthesizes afresh into its own folder and places the netlist in the ci variant. The
+# scan chains are stitched and the placement checks run at global placement. Detailed
+# placement follows, since the floorplan check needs cells that keep out of the macro
+# halos, and its netlist and DEF are the ones that CI checks.
+CI_DIR := build/ci
+CI_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci
+CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=ci SYNTH_DIR=$(CI_DIR)/synth
+
+.PHONY: ci
+
+ci:
+	@echo "CI $$(date +%T) front end"
+	rm -rf $(CI_DIR)
+	signoff run signoff/channelizer.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+	@echo "CI $$(date +%T) synthesis and placement"
+	$(CI_MAKE) clean-layout
+	$(CI_MAKE) place
+	@echo "CI $$(date +%T) equivalence"
+	$(CI_MAKE) equiv EQUIV_STAGE=3_place
+	@echo "CI $$(date +%T) early sign-off"
+	signoff run signoff/channelizer.toml --early $(CI_RESULTS)/3_place.def --out $(CI_DIR)/early \
+	  > $(CI_DIR)/early.log 2>&1 || { cat $(CI_DIR)/early.log; exit 1; }
+	cat $(CI_DIR)/early.log
+	grep -q "SIGNOFF PARTIAL" $(CI_DIR)/early.log
+	@echo "CI $$(date +%T) floorplan check"
+	$(CI_MAKE) floorplan-check
+	@echo "CI $$(date +%T) passed"
+
+# GATE-LEVEL CHECKS
+
+# The scan shift runs on a netlist written from the latest DEF of the variant, against the
+# chain lengths that the stitching reported. The X check runs on the synthesized netlist
+# unless XPROP_NETLIST names another.
+.PHONY: scan-sim xprop-sim
+
+scan-sim:
+	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift_sim.sh build/scan
+
+xprop-sim:
+	scripts/xprop_sim.sh build/xprop
