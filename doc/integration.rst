@@ -8,16 +8,21 @@ Views
 
 ``make handoff`` writes the views of the signed-off layout into ``build/handoff/``:
 
-=====================  ==============================================================
-view                   content
-=====================  ==============================================================
-``channelizer.gds``    layout, standard cells and SRAMs merged
-``channelizer.lef``    abstract with pins on Metal2 to Metal5 and TopMetal1 supply pins
-``channelizer_*.lib``  timing views at the slow, typical and fast corners
-``channelizer.v``      final netlist with the scan chains
-``channelizer.spef``   parasitics of the final layout, one file per corner
-``channelizer.sdc``    functional and shift constraints as signed off
-=====================  ==============================================================
+====================================  ==============================================================
+view                                  content
+====================================  ==============================================================
+``channelizer.gds``                   layout, standard cells and SRAMs merged
+``channelizer.lef``                   abstract with signal pins on Metal3 and Metal4 and TopMetal1
+                                      supply pins
+``channelizer_<corner>.lib``          timing views at slow_1p08V_125C, typ_1p20V_25C and
+                                      fast_1p32V_m40C
+``channelizer.v``                     final netlist with the scan chains
+``channelizer_<corner>.spef``         parasitics of the final layout at each corner
+``channelizer.sdc``                   functional constraints as signed off
+``channelizer_shift.sdc``             scan shift constraints as signed off
+====================================  ==============================================================
+
+The constraints load the sign-off tool's port-budget helper (``/opt/signoff/sdc.tcl``), so the integrator needs it too, or must replace ``at_mean_arrival`` by the clock and reference pin it stands for. The platform's extraction rules have one model, so the three SPEF files hold the same values. The sign-off tool scales the capacitance by 1.12 at slow and 0.88 at fast.
 
 Each timing view is written in a session with one corner loaded, from constraints without the driving cells of the port budgets, so that the fast view carries fast delays and the clock port's driver is not counted twice.
 
