@@ -160,3 +160,64 @@ scan-sim:
 
 xprop-sim:
 	scripts/xprop_sim.sh build/xprop
+
+# HAND-OFF
+
+# Views of the routed layout for the chip. Each timing view is written in a session of its
+# own with only that corner loaded, since with several corners loaded the fast view took
+# the slow delays. The port drivers are left out of its constraints because
+# write_timing_model counts the clock port's driver into every arc. scan_en is left free
+# there, so that the scan inputs get their arcs, and the period is the sign-off one.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LAYOUT ?= $(FLOW_RESULTS)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC := $(HANDOFF_DIR)/timing_views.sdc
+HANDOFF_RUN = $(FLOW_MAKE) run NUM_CORES=4 \
+	HANDOFF_LAYOUT=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+
+# Yosys rejects the specify blocks of the kit's cell models, so the netlist is parsed
+# against the Liberty views.
+HANDOFF_CELL_LIBS := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: handoff
+
+handoff: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds v) constraints/func.sdc constraints/shift.sdc
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/channelizer.gds
+	cp $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF_DIR)/channelizer.v
+	cp constraints/func.sdc $(HANDOFF_DIR)/channelizer.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/channelizer_shift.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) CLK_PERIOD=8.85 SCAN_PORTS_FREE=1 \
+	    || exit 1; \
+	done
+	rm $(HANDOFF_SDC)
+	yosys -q -p "read_liberty -lib $(HANDOFF_CELL_LIBS); read_verilog $(HANDOFF_DIR)/channelizer.v; \
+	  hierarchy -check -top channelizer"
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_CORNERS)
+
+# SIGN-OFF
+
+# From a clean checkout: the layout to GDS, the whole sign-off, then the project's own
+# checks and the hand-off views. Every step runs even when one before it failed, so that
+# one run lists every miss, and the target fails if any step did.
+SIGNOFF_OUT := build/signoff/channelizer
+
+.PHONY: signoff
+
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory route-report || status=1; \
+	signoff run signoff/channelizer.toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	python3 scripts/utilization.py $(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
