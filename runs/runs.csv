@@ -20,3 +20,7 @@ r8 grt,731b831 + hooks (variant base),grt,0.976,0.000,0.636,0.100,0,0,,1151799,6
 r8 route,731b831 + hooks (variant base),final,1.036,0.000,0.696,0.077,0,0,0,1151816,60.4,sign-off failed one capacitance item: 302.8 fF against 300 on u_overlap_buffer.sample_q[4]
 r9 grt,"731b831 + hooks, 15 % cap and slew margins (variant base)",grt,0.976,0.000,0.636,0.099,0,0,,1151797,60.4,repair from global routing on with the margins
 r9 route,"731b831 + hooks, 15 % cap and slew margins (variant base)",final,1.049,0.000,0.709,0.072,0,0,0,1151814,60.4,leads 0.50 to 0.61 ns and 0.27 behind the gate; the hand-on layout
+r10 route,"94d1213 + flow holds scan_mode at 0 (variant base)",grt,0.966,0.000,0.626,0.099,0,4,,1141000,59.8,global route overflowed by 4 tracks along the west column's inner edge; the route gate stopped it
+r10 route,"94d1213 + half-density strip on the column edges (variant base)",grt,,,,,0,1,,,,one track of overflow left at the south-west corner of the east column
+r10 final,"c5de0e5 + strips reaching one width below the columns (variant base)",final,1.153,0.000,0.813,-0.039,0,0,0,1140760,59.8,sign-off: setup +1.077; one hold miss of 15 ps at IW0 B_DIN[30]; IR drop 0.095 %; 98 mW
+r11 final,"r10 with HOLD_SLACK_MARGIN 0.2 (variant base)",final,1.134,0.000,,-0.019,0,0,0,1199507,62.9,7074 hold buffers and the IW0 input still at 0 ns; margin taken back
