@@ -373,6 +373,11 @@ west     220 + 80 + 137 + 10 + 137              584 um   784 um
 
 The middle band is 2067 - 2 x 703 = 661 um wide. The forward stages 3 to 9 take the 703 um by 784 um region under FD1 and the west half of the band, and the back end, the registers and the formatter take the east half and the 286 um strip under IW1. The placement report gives each region's density (runs/).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4cb0942. The netlist of that RTL sets the outline above, and the sign-off configuration holds the die to it (die_area_um2 at most 2,934,375 um\ :sup:`2`, 2098.08 um by 1398.60 um). From here on an RTL change needs a reason from a report, a review or a failing test, and a new outline follows only from a new netlist.
+
 Power grid
 ----------
 
