@@ -204,20 +204,45 @@ handoff: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds v) constraints/func.sdc 
 
 # SIGN-OFF
 
-# From a clean checkout: the layout to GDS, the whole sign-off, then the project's own
-# checks and the hand-off views. Every step runs even when one before it failed, so that
-# one run lists every miss, and the target fails if any step did.
+# From a clean checkout: the layout to GDS and the hold ECO on it, the whole sign-off of
+# the ECO variant, then the project's own checks and the hand-off views. Every step runs
+# even when one before it failed, so that one run lists every miss, and the target fails
+# if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
+SIGNED := FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
 .PHONY: signoff
 
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory route-report || status=1; \
-	signoff run signoff/channelizer.toml || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory eco-hold || status=1; \
+	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
+	signoff run signoff/channelizer.toml --record || status=1; \
+	$(MAKE) --no-print-directory $(SIGNED) scan-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(FLOW_RESULTS)_eco || status=1; \
 	exit $$status
+
+# POST-ROUTE ECO
+
+# Delay cells in front of the hold endpoints that keep less than 0.03 ns at either corner,
+# placed and routed into the routed layout of FLOW_VARIANT without running the flow again.
+# The result is the ECO variant's fill stage, from which the flow's own final step and GDS
+# merge write its 6_final files. Those files are the layout that is signed off.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(ECO_VARIANT)
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-hold
+
+eco-hold: $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef)
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  ECO_SOURCE=$(FLOW_RESULTS) CLK_PERIOD=8.85 SCAN_PORTS_FREE=0
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) do-6_report do-gds
