@@ -29,11 +29,16 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(SYNTH_NETLIST)
 
+# A netlist or constraint file that is only newer, with the same content, keeps the layout.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[1-6]_*
-	cp $(SYNTH_NETLIST) $@
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	if cmp -s $(SYNTH_NETLIST) $@ && cmp -s constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	  touch $@; \
+	else \
+	  rm -f $(FLOW_RESULTS)/[1-6]_*; \
+	  cp $(SYNTH_NETLIST) $@; \
+	  cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	fi
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) floorplan
