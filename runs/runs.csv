@@ -1,4 +1,6 @@
 run,commit_or_state,stage_reached,wns_8p85_ns,tns_8p85_ns,wns_8p51_ns,hold_wns_ns,endpoints_under_0p34,gr_overflow,drc_count,std_cell_area_um2,utilization_pct,notes
+p1 place,"672b00e, first full RTL (variant base)",place,0.581,0.000,0.241,,0,,,,58.6,first placement of the full RTL; ideal clocks; worst path OVB read into ob_data
+p12 place,"f40e0a0 (variant base)",place,0.689,0.000,0.349,,0,,,,58.7,placement of the R12 netlist with the column-edge strips; ideal clocks
 r1 cts,"672b00e + hooks: chain per SRAM, buf_4 tap (variant base)",cts,0.548,0.000,0.208,0.096,0,,,1145755,60.0,one chain per SRAM from a buf_4 tap; leads 0.43 to 0.62 ns and 0.30 behind the gate
 r1 grt,"672b00e + hooks: chain per SRAM, buf_4 tap (variant base)",grt,0.781,0.000,0.441,0.099,0,0,,1148165,60.2,
 r1 route,"672b00e + hooks: chain per SRAM, buf_4 tap (variant base)",final,0.781,0.000,0.441,0.047,0,0,0,1148198,60.2,IW0 clock pin slew 0.144 ns at typical against the 0.15 limit

@@ -1,0 +1,31 @@
+Synthesis counts
+================
+
+Every count is from the synthesis script in tools/ at the slow corner, with registers kept
+under their RTL names and the clock at the flow's 8.51 ns. Scan flip-flops are swapped in
+after the floorplan, so the flip-flops below are plain ones.
+
+========================================  ======  ==========  =======  ===============
+netlist                                   cells   flip-flops  buffers  cell area, um2
+========================================  ======  ==========  =======  ===============
+first full synthesis, FWD_POINTS = 512    71,948  11,461      4,650    1,132,733
+forward twiddles rebuilt (7635906)        56,990  9,695       2,044    919,584
+RTL freeze (4cb0942)                      57,342  9,695                921,581
+========================================  ======  ==========  =======  ===============
+
+The first count put the forward transform at 33,500 cells, of which each of its four
+twiddle multipliers took about 6,100 (written as 16 x 5 partial products) and their
+pipeline 1,700 flip-flops. Rebuilding them from an octant table, in the three-multiply
+form, with the last unit reduced to exact special cases, took the transform to 23,500
+cells with the same output bits, and the whole block to 57,000.
+
+We keep ``FWD_POINTS`` at 512. A 256-point transform would save about 6,000 cells, still
+far from the planned 32,000, but it would halve the block length, and the 200-point mix
+could no longer be served (doc/plan.rst, "Size"). The count stays open against the plan
+and is inside the specification's limit of 64,000.
+
+The estimate of the synthesis tool at RTL freeze met 8.51 ns with 0.15 ns to spare, the
+latest path running through the third forward twiddle unit::
+
+    Note: [FLOW-040] 57342 cells, 9695 of them registers, area 1842364.0; the clock of
+    8.51 ns is met with 0.15 ns to spare, by an estimate of the layout
