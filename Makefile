@@ -223,7 +223,8 @@ signoff: final
 	$(MAKE) --no-print-directory eco-hold || status=1; \
 	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
 	signoff run signoff/channelizer.toml --record || status=1; \
-	$(MAKE) --no-print-directory $(SIGNED) scan-sim || status=1; \
+	STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
+	  $(MAKE) --no-print-directory $(SIGNED) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)/report.json || status=1; \
