@@ -252,3 +252,22 @@ eco-hold: $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds
+
+# REV B
+
+# The Rev B round runs on the signed-off Rev A layout (the ECO variant) with the clock at
+# 8.51 ns. The flow's own final step and GDS merge then write the Rev B variant's files.
+REVB_VARIANT ?= $(FLOW_VARIANT)_revb
+REVB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB_VARIANT)
+REVB_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB_VARIANT)
+
+.PHONY: revb
+
+revb: $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef)
+	mkdir -p $(REVB_RESULTS)
+	rm -f $(REVB_RESULTS)/6_*
+	$(REVB_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_revb \
+	  ECO_SOURCE=$(ECO_RESULTS) CLK_PERIOD=8.51 SCAN_PORTS_FREE=0
+	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
+	$(REVB_MAKE) do-6_report do-gds
