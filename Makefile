@@ -210,9 +210,9 @@ handoff: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds v) constraints/func.sdc 
 # SIGN-OFF
 
 # From a clean checkout: the layout to GDS and the hold ECO on it, the whole sign-off of
-# the ECO variant, then the project's own checks and the hand-off views. Every step runs
-# even when one before it failed, so that one run lists every miss, and the target fails
-# if any step did.
+# the ECO variant (Rev A), the Rev B round and its sign-off, then the project's own checks
+# and the hand-off views. Every step runs even when one before it failed, so that one run
+# lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
 SIGNED := FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
@@ -223,6 +223,8 @@ signoff: final
 	$(MAKE) --no-print-directory eco-hold || status=1; \
 	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
 	signoff run signoff/channelizer.toml --record || status=1; \
+	$(MAKE) --no-print-directory revb || status=1; \
+	signoff run signoff/channelizer_revb.toml --record || status=1; \
 	STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
 	  $(MAKE) --no-print-directory $(SIGNED) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
