@@ -273,3 +273,4 @@ revb: $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef)
 	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds
+	python3 scripts/eco_diff.py $(ECO_RESULTS)/6_final.def $(REVB_RESULTS)/6_final.def
