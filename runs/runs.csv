@@ -28,3 +28,4 @@ r10 final,"c5de0e5 + strips reaching one width below the columns (variant base)"
 r11 final,"r10 with HOLD_SLACK_MARGIN 0.2 (variant base)",final,1.134,0.000,,-0.019,0,0,0,1199507,62.9,7074 hold buffers and the IW0 input still at 0 ns; margin taken back
 r12 final,"f40e0a0 = r10 layout (variant base)",final,1.153,0.000,0.813,-0.039,0,0,0,1140760,59.8,r10 rebuilt from global routing after r11; same figures
 r12 eco,"f40e0a0 hold ECO on r12 (variant base_eco)",final,1.153,0.000,0.813,0.047,0,0,0,1140775,59.8,one delay cell at IW0 B_DIN[30]; sign-off slack 39 of 39 (hold +0.047 fast)
+revb final,"4ff338c Rev B round on the r12 ECO layout (variant base_revb)",final,,,0.813,0.047,0,0,0,1140775,59.8,no cell changed; sign-off at 8.51: setup +0.737 hold +0.047; frozen refused an unchanged start

@@ -12,7 +12,8 @@ Figures below come from commit 68aa5f3, rebuilt from a clean checkout by `make s
 
 - **Closed.** Specification, bit-exact reference model, full-size RTL of every unit with the nine SRAMs, the self-checking testbench (12 runs, bit-exact, 512 forward and 200 inverse points per 512 cycles), mutants and coverage in CI, constraints by mode, synthesis, floorplan, scan (8 chains), clock trees with the SRAM clock lead, routing, GDS, the hold ECO stage, the project's own checks and the hand-off views. The RTL is frozen at 4cb0942, with a die of 2098.08 um by 1398.60 um.
 - **Rev A at 8.85 ns (113 MHz) is signed off.** The whole sign-off of a clean checkout of 68aa5f3 gave SIGNOFF PASS (runs/signoff_rev_a.rst), and the project's own checks passed: scan shift through all 8 chains, four-state reset check, floorplan and scan check, utilization, clock report and hand-off views. The scan shift first failed to start in that run, because its make target looked for the chain report in the wrong folder; it passed when rerun on the same layout after the fix (e56b627).
-- **Open.** Rev B at 8.51 ns (117.5 MHz) is not signed off: its timing ECO is not written yet. The cell count is 57,342 against the planned 32,000 (inside the limit of 64,000; see runs/synthesis.rst). The Rev A layout already has +0.81 ns of setup slack at 8.51 ns by the flow's extraction. The kit's extra DRC decks are left out of the sign-off runs, as a release run leaves them out at this size. signoff/pending lists the open items.
+- **Rev B at 8.51 ns (117.5 MHz) is not signed off.** The Rev B round on the Rev A layout found nothing to mend and changed no cell, and the Rev B sign-off passed every check of timing, DRC, LVS, bench and equivalence, but its whole run ended SIGNOFF FAIL: power and IR drop ran the workload at the wrong period (fixed, and passed when run again with `--only`), and the frozen check refuses a start equal to the final layout, which an empty ECO gives. That check and its goal stand as `tool:` rows in signoff/pending, with scripts/eco_diff.py in their place (0 of 67,121 cells touched). See runs/signoff_rev_b.rst.
+- **Open.** The cell count is 57,342 against the planned 32,000 (inside the limit of 64,000; see runs/synthesis.rst). The kit's extra DRC decks are left out of the sign-off runs, as a release run leaves them out at this size. signoff/pending lists the open items.
 
 ## Targets and results
 
@@ -20,7 +21,7 @@ Figures below come from commit 68aa5f3, rebuilt from a clean checkout by `make s
 |---|---|---|---|
 | core clock, Rev A | 8.85 ns, setup at slow, hold at slow and fast | setup +1.077 ns, hold +0.158 ns slow, +0.047 ns fast (sign-off, extracted, 5% OCV) | R12 ECO |
 | core clock, flow target | repair against 8.51 ns | setup +0.813 ns at 8.51 ns (flow, extracted); 0 endpoints under 0.34 ns at 8.85 ns | R12 |
-| core clock, Rev B | 8.51 ns by timing ECO | not started | |
+| core clock, Rev B | 8.51 ns by timing ECO, at most 5% of cells touched | setup +0.737 ns, hold +0.047 ns (sign-off); 0 cells touched; not signed off (frozen check refused, see status) | Rev B round |
 | throughput | 512 forward, 200 inverse points per 512 cycles | 512 and 200 (bench, workload run) | bench |
 | quality | at least 60 dB against floating-point fast convolution | 61.2 to 67.1 dB over N = 8 to 128 | model |
 | size | about 32,000 cells, nine SRAMs | 57,342 cells at synthesis, 67,121 placed with scan, tree, repair and hold cells; nine SRAMs | synthesis, R12 ECO |
