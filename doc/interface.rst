@@ -75,10 +75,15 @@ Once per block, the carrier scheduler walks the table from entry 0 to 31 and tak
 
 - **Snapshot.** The entry and its profile are copied into the carrier's working context when the scheduler starts the carrier. A register write takes effect at the next start of that carrier and never within a block.
 - **Configuration error.** A carrier whose size code is not 0 to 4, or whose mask does not fit (W + 3 > N/2 - 1), is not started. ``STATUS.config_error`` is set and the walk goes on with the next entry.
-- **Admission.** A carrier is started only if its first-pass bin reads end before the forward transform can start refilling the bank pair that holds the block. Let R be the cycle in which the last bin of block b is written to the bin store. The pair cannot be refilled before cycle R + 513. The carrier whose first bin read would be issued in cycle t is admitted if t + N/2 + 4 <= R + 512. If it is not, it and every later entry of the block are skipped, ``STATUS.overrun`` is set and ``OVERRUN_COUNT`` is incremented once for the block. A skipped carrier sends nothing of that block. Carriers that were already started finish normally.
-- **Guarantee.** Every block is served whole when the enabled carriers add up to at most 200 points (sum of N) and ``m_ready`` is low for no more than 16 cycles per block. Above that, carriers are served in table order until admission fails.
+- **Admission.** A carrier is started only if both of these hold:
 
-Because admission depends on the cycle at which each carrier starts, the set of carriers served in an overloaded block is not predicted exactly. It is always a prefix of that block's valid enabled entries in table order.
+  - The carriers already started for the block and this one add up to at most 200 points (sum of N). This keeps every block's work within one block, so that an overloaded block never delays the carriers of the next one.
+  - Its first-pass bin reads end before the forward transform can start refilling the bank pair that holds the block. Let R be the cycle in which the last bin of block b is written to the bin store. The pair cannot be refilled before cycle R + 513. The carrier whose first bin read would be issued in cycle t is admitted if t + N/2 + 4 <= R + 512.
+
+  If a carrier is not admitted, it and every later entry of the block are skipped, ``STATUS.overrun`` is set and ``OVERRUN_COUNT`` is incremented once for the block. Later entries are not examined, so they raise no configuration error. A skipped carrier sends nothing of that block. Carriers that were already started finish normally.
+- **Guarantee.** Every block is served whole when its enabled carriers add up to at most 200 points and ``m_ready`` is low for no more than 16 cycles per block, whatever the load of the blocks before it. Above 200 points, carriers are served in table order while they fit in 200 points.
+
+Within the back-pressure limit the deadline is never the binding rule, so the carriers served in an overloaded block are exactly the longest prefix of its valid enabled entries that fits in 200 points. Under longer back-pressure the deadline can cut a block shorter, and the served carriers are still a prefix of that block's valid enabled entries in table order.
 
 Registers
 ---------
@@ -145,6 +150,7 @@ The slave follows APB3. In the access phase ``pready`` is low until the transfer
 - A transfer to an address outside the table above completes with ``pslverr`` = 1, writes nothing and reads 0.
 - A write to ID or BLOCK_COUNT is ignored and completes without error.
 - While the core is in reset, a transfer completes with ``pslverr`` = 1, writes nothing and reads 0.
+- A core reset during a transfer, of any length and at any phase, ends it in one of two ways. If the core had already performed the access, the transfer completes with the core's own result (the value read, or the write done). Otherwise it completes with ``pslverr`` = 1. A read never returns data that the core did not read.
 - While ``presetn`` is low, ``pready`` and ``pslverr`` are low and no transfer is accepted.
 
 Where requests meet

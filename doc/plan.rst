@@ -176,7 +176,9 @@ The handshake must survive either reset alone. We use three rules:
 - The APB side raises a request only while its synchronized acknowledge is low.
 - After its own reset ends, the core side ignores the request until it has seen it low once.
 
-The APB side learns the core's state through two more ``sync_2ff`` on ``pclk`` that the synchronized core reset clears: one says that the core is out of reset, the other carries the core's "request seen low" flag. A transfer that finds the core in reset ends with ``pslverr``, and a new request is raised only once the core has seen the old one low.
+The APB side learns the core's state through two more ``sync_2ff`` on ``pclk`` that the synchronized core reset clears: one says that the core is out of reset, the other carries the core's "request seen low" flag. Because the clear can come at any time, the two outputs are sampled once more by ``pclk`` flip-flops before the transfer logic reads them, so that every flip-flop of that logic sees a core reset at the same edge. A transfer that finds the core in reset ends with ``pslverr`` after five edges, which lets a transfer that starts just as the core leaves reset wait for the synchronizers instead. A new request is raised only once the core has seen the old one low, and the request itself is held clear from the core reset until then.
+
+The core's read data and error flag have no reset and load only with a new access. A core reset that comes after the acknowledge has left the core therefore cannot change them while ``pclk`` takes them: the transfer ends either with the value that the core read or, once the sampled core state shows the reset, with ``pslverr``.
 
 With these rules a write that is in flight when ``presetn`` is asserted is performed whole or not at all, as doc/interface.rst states. A request left over from before a core reset, whose master was already answered with ``pslverr``, is never acted on.
 
@@ -267,6 +269,8 @@ carriers       IW writes  IW reads  crossbar   estimate with latency
 =============  =========  ========  =========  ==========================
 
 For the large mix, the 128-point carrier alone takes about 76 + 3 x 73 + 64 = 359 cycles from its first bin read to its last output (pass 1 with its 12-cycle latency, three working passes of 64 + 9 cycles, and the read-out). The other slot runs the 64- and 8-point carriers in the gaps. With the 16 cycles that ``m_ready`` may hold the east port, the worst estimate leaves 512 - 465 - 16 = 31 cycles.
+
+Each block starts carriers only while they add up to 200 points, the load that the estimates above cover. Its work then ends within the block, so an overloaded block cannot carry passes into the next one. Without this budget, twenty 8-point carriers followed by two 128-point carriers were all admitted by the first-pass deadline, and the six remaining 128-point passes ran about 300 cycles into the next block, whose own carriers then missed their deadline although they added up to only 160 points.
 
 Small carriers are bound by latency, not by the ports. An 8-point carrier keeps its slot for about 30 cycles: 4 cycles of bin reads, about 12 cycles of pass-1 latency, and 4 cycles of pass 2 with its 9-cycle pipeline. One slot would need about 25 x 30 = 750 cycles for 25 of them. With two slots in flight, one carrier's passes fill the other's pipeline gaps, and the block takes about 390 cycles. That is why each IW bank holds two slots.
 

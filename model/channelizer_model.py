@@ -3,6 +3,7 @@ import math
 BLOCK = 512
 HOP = 256
 SIZES = (8, 16, 32, 64, 128)
+BLOCK_POINTS = 200
 
 ID_VALUE = 0x43484E01
 DEFAULT_H1 = 63698
@@ -458,9 +459,16 @@ class CarrierContext:
 
 
 def walk_table(registers):
-    """Started contexts in table order and the config_error flag of the walk."""
+    """Started contexts in table order, and the config_error and overrun flags of the walk.
+
+    A block starts carriers only while their sizes add up to at most BLOCK_POINTS. The first
+    valid carrier that would exceed it is skipped with every later entry, as a carrier that
+    misses the first-pass deadline is.
+    """
     started = []
     config_error = False
+    overrun = False
+    points = 0
     for tag, word in enumerate(registers.carriers):
         if not word >> 31:
             continue
@@ -468,8 +476,12 @@ def walk_table(registers):
         if context.config_error():
             config_error = True
             continue
+        if points + context.size > BLOCK_POINTS:
+            overrun = True
+            break
+        points += context.size
         started.append(context)
-    return started, config_error
+    return started, config_error, overrun
 
 
 def mask_carrier(bins, context, b):
@@ -512,10 +524,12 @@ class Channelizer:
     def __init__(self, registers=None):
         self.registers = registers if registers is not None else Registers()
         self.config_error = False
+        self.overrun_blocks = 0
 
     def block(self, b, bins, stats=None):
-        started, error = walk_table(self.registers)
+        started, error, overrun = walk_table(self.registers)
         self.config_error |= error
+        self.overrun_blocks += overrun
         return [CarrierBlock(b, c, carrier_output(bins, c, b, stats)) for c in started]
 
     def run(self, samples, stats=None):

@@ -30,12 +30,14 @@ module apb_bridge (
 
     wire apb_rst_n;
     wire ack_apb;         // core acknowledge, synchronized
-    wire core_alive_apb;  // core out of reset, synchronized
-    wire core_ready_apb;  // core has seen the request low, synchronized
+    wire core_alive_sync; // core out of reset, synchronized
+    wire core_ready_sync; // core has seen the request low, synchronized
+    reg  core_alive;
+    reg  core_ready;
 
     reg        request;
     reg        active;      // the request belongs to the current transfer
-    reg        down;        // core seen in reset at the last edge
+    reg [2:0]  refuse_wait; // edges with the core seen in reset
     reg [1:0]  settle;
     reg [11:2] held_addr;
     reg [31:0] held_wdata;
@@ -66,23 +68,37 @@ module apb_bridge (
         .clk   (pclk),
         .rst_n (rst_n),
         .d     (1'b1),
-        .q     (core_alive_apb)
+        .q     (core_alive_sync)
     );
 
     sync_2ff u_ready_sync (
         .clk   (pclk),
         .rst_n (rst_n),
         .d     (seen_low),
-        .q     (core_ready_apb)
+        .q     (core_ready_sync)
     );
+
+    // A core reset clears both synchronizers at any time, so their outputs are sampled once
+    // more before the transfer logic uses them. Otherwise a reset near a pclk edge could
+    // reach pready, pslverr and prdata differently.
+    always @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            core_alive <= 1'b0;
+            core_ready <= 1'b0;
+        end else begin
+            core_alive <= core_alive_sync;
+            core_ready <= core_ready_sync;
+        end
+    end
 
     // transfer decode
     wire access   = psel & penable & ~pready;
-    wire idle     = settle[1] & core_alive_apb & core_ready_apb & ~request & ~active;
+    wire idle     = settle[1] & core_alive & core_ready & ~request & ~active;
     wire start    = idle & psel & ~pready & ~ack_apb;
-    wire finish   = settle[1] & core_alive_apb & request & ack_apb;
-    wire abandon  = settle[1] & active & ~core_alive_apb;
-    wire in_reset = settle[1] & ~active & access & ~core_alive_apb;
+    wire finish   = settle[1] & core_alive & active & ack_apb;
+    wire leftover = settle[1] & core_alive & ~active & request & ack_apb;
+    wire abandon  = settle[1] & active & ~core_alive;
+    wire in_reset = settle[1] & ~active & access & ~core_alive;
 
     // The acknowledge synchronizer restarts from 0 after presetn, so nothing
     // is decided until it holds real samples.
@@ -98,14 +114,14 @@ module apb_bridge (
     // already have seen always runs the whole handshake. It is held low from a
     // core reset until the core has seen it low. In scan mode the core reset
     // pin clears it instead, because shifting the synchronizer must not.
-    wire request_rst_n = scan_mode ? rst_n : core_ready_apb;
+    wire request_rst_n = scan_mode ? rst_n : core_ready_sync;
 
     always @(posedge pclk or negedge request_rst_n) begin
         if (!request_rst_n) begin
             request <= 1'b0;
         end else if (start) begin
             request <= 1'b1;
-        end else if (finish) begin
+        end else if (finish || leftover) begin
             request <= 1'b0;
         end
     end
@@ -121,13 +137,13 @@ module apb_bridge (
     end
 
     // completion
-    // A transfer that meets the core in reset fails only after two edges, so
+    // A transfer that meets the core in reset fails only after five edges, so
     // that one started right after the core reset ends is not refused while
-    // the release is still in the synchronizer.
+    // the release is still in the synchronizers.
     always @(posedge pclk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
             active <= 1'b0;
-            down <= 1'b0;
+            refuse_wait <= 3'd0;
             pready <= 1'b0;
             pslverr <= 1'b0;
             prdata <= 32'd0;
@@ -135,7 +151,7 @@ module apb_bridge (
             pready <= 1'b0;
             pslverr <= 1'b0;
             prdata <= 32'd0;
-            down <= in_reset & ~down;
+            refuse_wait <= in_reset ? refuse_wait + 3'd1 : 3'd0;
 
             if (abandon) begin
                 active <= 1'b0;
@@ -144,7 +160,7 @@ module apb_bridge (
                     pslverr <= 1'b1;
                 end
             end else if (in_reset) begin
-                if (down) begin
+                if (refuse_wait == 3'd4) begin
                     pready <= 1'b1;
                     pslverr <= 1'b1;
                 end
@@ -152,7 +168,7 @@ module apb_bridge (
                 active <= 1'b1;
             end else if (finish) begin
                 active <= 1'b0;
-                if (active && access) begin
+                if (access) begin
                     pready <= 1'b1;
                     pslverr <= error_core;
                     if (!held_write) begin
@@ -199,14 +215,19 @@ module apb_bridge (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_core <= 1'b0;
-            rdata_core <= 32'd0;
-            error_core <= 1'b0;
         end else if (acc_valid) begin
             ack_core <= 1'b1;
-            rdata_core <= acc_rdata;
-            error_core <= acc_error;
         end else if (ack_core && !request_core) begin
             ack_core <= 1'b0;
+        end
+    end
+
+    // The read data and error have no reset, so that a core reset after the acknowledge
+    // cannot change them while pclk may be taking them. They load only for a new access.
+    always @(posedge clk) begin
+        if (acc_valid) begin
+            rdata_core <= acc_rdata;
+            error_core <= acc_error;
         end
     end
 

@@ -49,6 +49,13 @@ module carrier_scheduler (
             elapsed <= elapsed + 10'd1;
     end
 
+    // BLOCK POINTS
+    // A block starts carriers only while their sizes add up to 200 points. Its work then
+    // ends within the block, so an overloaded block never delays the next one.
+    localparam [8:0] BLOCK_POINTS = 9'd200;
+
+    reg [7:0] started_points;
+
     // TABLE READ
     // The walk scans ahead one entry a cycle and holds on an enabled entry,
     // which it then rereads every cycle until the carrier is resolved, so
@@ -81,7 +88,9 @@ module carrier_scheduler (
     wire        size_error  = entry_size > 3'd4;
     wire        mask_error  = ({1'b0, entry_w} + 7'd4) > entry_half;
     wire [10:0] entry_end   = {1'b0, elapsed} + {4'd0, entry_half};
-    wire        admissible  = !walk_closed && (entry_end <= 11'd507);
+    wire [7:0]  entry_points = {entry_half, 1'b0};
+    wire [8:0]  points_end  = {1'b0, started_points} + {1'b0, entry_points};
+    wire        admissible  = !walk_closed && (entry_end <= 11'd507) && (points_end <= BLOCK_POINTS);
 
     wire hold_check   = walk_on && holding && entry_valid;
     wire entry_good   = hold_check && entry_enable && !size_error && !mask_error;
@@ -177,6 +186,15 @@ module carrier_scheduler (
             entry_h2     <= cfg_profile_h2;
             entry_h3     <= cfg_profile_h3;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            started_points <= 8'd0;
+        else if (walk_start)
+            started_points <= 8'd0;
+        else if (start_req && start_grant)
+            started_points <= points_end[7:0];
     end
 
     // EVENTS
