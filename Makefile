@@ -138,6 +138,7 @@ CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=ci SYNTH_DIR=$(CI_DIR)/synth
 ci:
 	@echo "CI $$(date +%T) front end"
 	rm -rf $(CI_DIR)
+	python3 model/test_model.py
 	signoff run signoff/channelizer.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 	@echo "CI $$(date +%T) synthesis and placement"
 	$(CI_MAKE) clean-layout

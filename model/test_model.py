@@ -175,7 +175,7 @@ def test_format_and_registers():
     regs.write(0x20C, 0)
     regs.write(0x210, 4)
     regs.write(0x214, 0)
-    started, error = cm.walk_table(regs)
+    started, error, _ = cm.walk_table(regs)
     check([c.tag for c in started] == [0, 3] and error, 'config errors and disabled entries are skipped')
 
 
@@ -194,6 +194,118 @@ def test_channel():
     check(error <= 2, 'tone at an odd center comes out at DC with its amplitude (error %d)' % error)
 
 
+# VALID HALF
+
+TONE_AMPLITUDE = 1000
+ARITHMETIC_ALLOWANCE = 4  # LSB, about 1 LSB rms with a crest factor of 4
+
+
+def filter_taps(size, profile):
+    """Zero-phase taps h[n], n = -256 to 255, of a carrier's mask at the input rate."""
+    offsets = np.arange(-size // 2, size // 2)
+    mask = np.zeros(size)
+    mask[np.abs(offsets) <= profile.w] = 1.0
+    for step, h in enumerate((profile.h1, profile.h2, profile.h3), 1):
+        mask[np.abs(offsets) == profile.w + step] = h / 65536
+    n = np.arange(-256, 256)
+    return (mask[None, :] * np.exp(2j * np.pi * offsets[None, :] * n[:, None] / 512)).sum(axis=1) / 512
+
+
+def wrap_bound(taps):
+    # A kept sample at p = 128 to 383 in its window loses the taps beyond 128 on one side
+    # and applies them to samples 512 later instead, so its error is at most twice the
+    # input peak times the sum of |h[n]| over that tail.
+    n = np.arange(-256, 256)
+    tail = max(np.abs(taps[n > 128]).sum(), np.abs(taps[n < -128]).sum())
+    return 2 * tail + ARITHMETIC_ALLOWANCE / TONE_AMPLITUDE
+
+
+def tone_samples(frequency, length):
+    """12-bit complex tone, frequency in bins."""
+    tone = TONE_AMPLITUDE * np.exp(2j * np.pi * frequency * np.arange(length) / 512)
+    return list(zip(np.round(tone.real).astype(int).tolist(), np.round(tone.imag).astype(int).tolist()))
+
+
+def linear_reference(samples, k0, taps):
+    """Mixed down by k0 and filtered with taps, indexed by input time t."""
+    x = to_complex(samples)
+    mixed = x * np.exp(-2j * np.pi * k0 * np.arange(len(x)) / 512)
+    return np.convolve(mixed, taps)[256:256 + len(x)]
+
+
+def carrier_halves(samples, k0, size, profile):
+    """Per block: the channelizer output, and the last half of the same inverse block."""
+    regs = cm.Registers()
+    regs.write(0x200, profile.word_a())
+    regs.write(0x204, profile.word_b())
+    regs.write(0x100, cm.carrier_word(k0, cm.size_code_of(size), 0))
+    middle = {b: blocks[0].samples for b, blocks in cm.Channelizer(regs).run(samples)}
+
+    context = cm.walk_table(regs)[0][0]
+    last = {}
+    for b in middle:
+        bins = cm.forward_transform(cm.block_words(samples, b))
+        _, y = cm.inverse_transform(size, cm.mask_carrier(bins, context, b))
+        last[b] = [cm.format_sample(y[m]) for m in range(size // 2, size)]
+    return middle, last
+
+
+def joined(outputs, first, size, blocks):
+    """Samples of the given blocks in order, and the input time t of each."""
+    times = [cm.HOP * b + (first + r) * 512 // size for b in blocks for r in range(size // 2)]
+    return to_complex([s for b in blocks for s in outputs[b]]), np.array(times)
+
+
+def test_valid_half():
+    # Input x8, forward 1/512, unscaled inverse and output >>> 3 give an overall gain of 1,
+    # so an output sample is y(t) in input LSB. The sign on odd blocks of an
+    # odd k0 takes out the half turn that 256 samples at bin k0 leave after mixing.
+    k0 = 301
+    block_total = 14
+    length = 512 + cm.HOP * (block_total - 1)
+    blocks = range(1, block_total - 1)
+    for size in cm.SIZES:
+        profile = cm.Profile(w=size // 2 - 4)
+        taps = filter_taps(size, profile)
+        bound = wrap_bound(taps)
+
+        # scale and sign
+        samples = tone_samples(k0 + 1, length)
+        reference = linear_reference(samples, k0, taps)
+        middle, _ = carrier_halves(samples, k0, size, profile)
+        error = 0.0
+        gains = []
+        for parity in (0, 1):
+            got, times = joined(middle, size // 4, size, blocks[parity::2])
+            error = max(error, np.abs(got - reference[times]).max())
+            gains.append(np.vdot(reference[times], got) / np.vdot(reference[times], reference[times]))
+        check(error <= ARITHMETIC_ALLOWANCE and all(abs(g - 1) < 0.002 for g in gains),
+              'N = %d: tone on a bin matches the linear filter (error %.2f LSB, gain %.4f even, %.4f odd)'
+              % (size, error, gains[0].real, gains[1].real))
+
+        # tones between bins
+        middle_errors = []
+        last_errors = []
+        for offset in (0.25, 0.5, profile.w - 0.5):
+            samples = tone_samples(k0 + offset, length)
+            reference = linear_reference(samples, k0, taps)
+            middle, last = carrier_halves(samples, k0, size, profile)
+            got, times = joined(middle, size // 4, size, blocks)
+            middle_errors.append(np.abs(got - reference[times]).max() / TONE_AMPLITUDE)
+            got, times = joined(last, size // 2, size, blocks)
+            last_errors.append(np.abs(got - reference[times]).max() / TONE_AMPLITUDE)
+            print('     N = %3d, W = %2d, tone at k0 %+6.2f: middle half %6.1f dB, last half %6.1f dB'
+                  % (size, profile.w, offset, 20 * np.log10(middle_errors[-1]),
+                     20 * np.log10(last_errors[-1])))
+        check(max(middle_errors) <= bound,
+              'N = %d: middle half within the wrap bound of %.1f dB' % (size, 20 * np.log10(bound)))
+
+        # At N = 8 the single-bin mask spreads over the whole window, and both halves
+        # see about the same wrap, so only the larger sizes can tell them apart.
+        if size >= 16:
+            check(min(last_errors) > bound, 'N = %d: last half is rejected by the same bound' % size)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--break-twiddle', type=int, metavar='INDEX',
@@ -210,6 +322,7 @@ def main():
     test_mask()
     test_format_and_registers()
     test_channel()
+    test_valid_half()
     if failures:
         print('%d check(s) failed' % len(failures))
         sys.exit(1)
