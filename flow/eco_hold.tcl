@@ -53,9 +53,12 @@ foreach pin $endpoints {
     puts $report [format "  %-60s slow %+.3f  fast %+.3f" $pin \
         [endpoint_slack $pin slow min] [endpoint_slack $pin fast min]]
 }
+# A layout with no endpoint under the margin goes on unchanged.
 if {[llength $endpoints] == 0} {
+    puts $report "no change"
     close $report
-    error "no hold endpoint under $margin ns, nothing to change"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
 }
 
 # DELAY CELLS
