@@ -1,4 +1,8 @@
 # Writes every file under tests/cases; regenerate them with: python3 model/gen_cases.py
+# Runs small25, overload and backpressure have further segments (suffix 2 or 3, laid out as the
+# first), each run by the bench after a core reset and checked exactly, as overload's lists now are.
+# Overload's heavy2.hex holds a mask of the blocks walked with the heavy table (bit b for block b)
+# and the APB writes that make it heavy, and config2.hex's values for those addresses make it light.
 import argparse
 import os
 import sys
@@ -71,8 +75,18 @@ class Config:
         return regs
 
     def served(self):
-        started, _ = cm.walk_table(self.registers())
+        started, _, _ = cm.walk_table(self.registers())
         return started
+
+    def overrun(self):
+        _, _, overrun = cm.walk_table(self.registers())
+        return overrun
+
+    def enabled(self):
+        regs = self.registers()
+        contexts = [cm.CarrierContext(tag, word, regs.profiles[(word >> 16) & 7])
+                    for tag, word in enumerate(regs.carriers) if word >> 31]
+        return [c for c in contexts if not c.config_error()]
 
 
 def config_words(writes):
@@ -170,9 +184,8 @@ def expected_stream(samples, config, update=None, received=None):
 
 def write_run(run, config, samples, update=None, received=None, suffix='', overload=False):
     for table in (config, update or config):
-        points = sum(c.size for c in table.served())
-        if points > 200 and not overload:
-            raise ValueError('%s serves %d points, beyond what is guaranteed' % (run, points))
+        if table.overrun() and not overload:
+            raise ValueError('%s enables more than the 200 points that are guaranteed' % run)
     expected = expected_stream(samples, config, update, received)
     write_hex(run, 'config%s.hex' % suffix, config_words(config.writes()))
     write_hex(run, 'samples%s.hex' % suffix, [sample_word(i, q) for i, q in samples])
@@ -180,9 +193,30 @@ def write_run(run, config, samples, update=None, received=None, suffix='', overl
     if update:
         changed = [pair for pair in update.writes() if pair not in config.writes()]
         write_hex(run, 'update.hex', [received] + config_words(changed))
-    print('%-12s %2d blocks %4d groups %6d words %3d saturated %3d at the rails'
-          % (run + suffix, cm.block_count(len(samples)), expected.groups, len(expected.words),
-             expected.stats.get('saturated', 0), expected.rails))
+    report(run + suffix, samples, expected)
+
+
+def report(name, samples, expected, note=''):
+    print('%-12s %2d blocks %4d groups %6d words %3d saturated %3d at the rails%s'
+          % (name, cm.block_count(len(samples)), expected.groups, len(expected.words),
+             expected.stats.get('saturated', 0), expected.rails, note))
+
+
+def write_heavy_run(run, light, heavy, heavy_blocks, samples, suffix):
+    """A segment whose table turns heavy for the listed blocks and light again for the others."""
+    models = (cm.Channelizer(light.registers()), cm.Channelizer(heavy.registers()))
+    expected = Expected()
+    for b in range(cm.block_count(len(samples))):
+        bins = cm.forward_transform(cm.block_words(samples, b))
+        for block in models[b in heavy_blocks].block(b, bins, expected.stats):
+            expected.add(block)
+    mask = sum(1 << b for b in heavy_blocks)
+    changed = [pair for pair in heavy.writes() if pair not in light.writes()]
+    write_hex(run, 'config%s.hex' % suffix, config_words(light.writes()))
+    write_hex(run, 'samples%s.hex' % suffix, [sample_word(i, q) for i, q in samples])
+    write_hex(run, 'expected%s.hex' % suffix, expected.words)
+    write_hex(run, 'heavy%s.hex' % suffix, [mask] + config_words(changed))
+    report(run + suffix, samples, expected, ' %3d overrun' % models[1].overrun_blocks)
 
 
 def run_workload():
@@ -215,6 +249,25 @@ def run_small25():
     signal = carrier_tones(rng, sample_total(10), config.served())
     write_run('small25', config, quantize(signal))
 
+    # the other 200-point loads, with the large carriers where they hurt most
+    late = Config().profile(1, 0, 61000, 41000, 11000).profile(4, 58)
+    for tag in range(9):
+        late.carrier(tag, 17 + 57 * tag, 8, 1)
+    late.carrier(9, 266, 128, 4)
+    assert [c.size for c in late.served()] == [8] * 9 + [128]
+    signal = carrier_tones(rng, sample_total(24), late.served())
+    write_run('small25', late, quantize(signal), suffix='2')
+
+    mixed = (Config()
+             .profile(2, 27)
+             .profile(3, 20, 60000, 38000, 10000)
+             .carrier(0, 70, 64, 2)
+             .carrier(1, 199, 64, 3)
+             .carrier(2, 330, 64, 2)
+             .carrier(3, 457, 8, 0))
+    signal = carrier_tones(rng, sample_total(24), mixed.served())
+    write_run('small25', mixed, quantize(signal), suffix='3')
+
 
 def run_edge_bins():
     rng = np.random.default_rng(103)
@@ -234,9 +287,24 @@ def run_overload():
     for tag in range(31):
         config.carrier(tag, 8 + 16 * tag + tag % 3, 8, 2 * (tag % 2))
     config.carrier(31, 300, 128, 1)
-    assert len(config.served()) == 32
-    signal = carrier_tones(rng, sample_total(10), config.served())
+    assert len(config.served()) == 25 and config.overrun()
+    signal = carrier_tones(rng, sample_total(10), config.enabled())
     write_run('overload', config, quantize(signal), overload=True)
+
+    # The two large carriers overload every block in which they are enabled. The light
+    # blocks that follow must still be served whole.
+    tables = []
+    for enable in (False, True):
+        table = Config().profile(1, 44).profile(2, 0, 60000, 42000, 13000)
+        for tag in range(20):
+            table.carrier(tag, 5 + 25 * tag + tag % 4, 8, 2)
+        tables.append(table.carrier(20, 140, 128, 1, enable).carrier(21, 390, 128, 1, enable))
+    light, heavy = tables
+    assert not light.overrun() and heavy.overrun()
+    assert [c.tag for c in heavy.served()] == [c.tag for c in light.served()] == list(range(20))
+    heavy_blocks = (1, 3, 4, 7, 8, 9, 12, 14, 17, 18, 22)
+    signal = carrier_tones(rng, sample_total(24), heavy.enabled())
+    write_heavy_run('overload', light, heavy, heavy_blocks, quantize(signal), '2')
 
 
 def run_rewrite():
@@ -318,6 +386,18 @@ def run_backpressure():
               .carrier(2, 310, 64, 1)
               .carrier(3, 445, 8, 0))
     write_run('backpressure', config, quantize(carrier_tones(rng, sample_total(10), config.served())))
+
+    # A large carrier first, so that small carriers reuse a working slot while its samples
+    # are still being read out.
+    reuse = (Config()
+             .profile(1, 52)
+             .profile(2, 0, 57000, 33000, 8000)
+             .carrier(0, 300, 128, 1))
+    for tag in range(1, 10):
+        reuse.carrier(tag, 11 + 47 * tag, 8, 2 * (tag % 2))
+    assert sum(c.size for c in reuse.served()) == 200
+    signal = carrier_tones(rng, sample_total(30), reuse.served())
+    write_run('backpressure', reuse, quantize(signal), suffix='2')
 
 
 def run_gaps():

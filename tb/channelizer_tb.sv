@@ -32,10 +32,16 @@ module channelizer_tb;
     localparam int DRAIN_CYCLES     = 3000;
     localparam int QUIET_CYCLES     = 400;
     localparam int APB_TIMEOUT      = 400;
+    localparam int APB_RESET_BOUND  = 40;    // pclk cycles of a transfer cut by a core reset
     localparam int MAX_PRINTED_FAIL = 40;
 
+    // Stall phases in cycles from the first sample of a segment. A longer stall swept over the
+    // phases loses a carrier block soonest at these two, after 256 and 388 cycles.
+    localparam int WORST_PHASE_LATE  = 68;
+    localparam int WORST_PHASE_MIXED = 11;
+
     typedef enum int {MODE_EXACT, MODE_BLOCK_PREFIX, MODE_STREAM_PREFIX} check_mode_t;
-    typedef enum int {READY_ALWAYS, READY_BURST, READY_RANDOM} ready_mode_t;
+    typedef enum int {READY_ALWAYS, READY_BURST, READY_RANDOM, READY_SWEEP} ready_mode_t;
     typedef enum int {INPUT_STEADY, INPUT_GAPS} input_mode_t;
     typedef enum int {APB_DONE, APB_ABORTED, APB_TIMEOUT_HIT} apb_result_t;
     typedef enum int {VECTOR_SAMPLES, VECTOR_EXPECTED, VECTOR_CONFIG, VECTOR_CONFIG2, VECTOR_UPDATE} vector_t;
@@ -173,12 +179,16 @@ module channelizer_tb;
     int     burst_left        = 0;
 
     int     ready_offset     = 300;
+    int     ready_step       = 0;
+    bit     ready_anchored   = 1'b0;  // stall phases count from the first sample of the segment
+    longint traffic_anchor   = 0;
     longint stall_from       = 0;
     longint stall_to         = 0;
 
     int     transfers          = 0;
     longint last_transfer_cycle = 0;
     int     carrier_blocks_seen = 0;
+    int     segment_transfers   = 0;
 
     longint first_transfer_cycle = -1;
     longint inverse_from   = 0;
@@ -207,6 +217,7 @@ module channelizer_tb;
     logic        apb_err    = 1'b0;
     apb_result_t apb_result = APB_DONE;
     bit          apb_busy   = 1'b0;
+    int          apb_wait   = 0;      // pclk cycles in the access phase
 
     // REPORTING
 
@@ -398,7 +409,9 @@ module channelizer_tb;
 
     function automatic logic ready_for(input longint edge_cycle);
         int phase;
-        phase = int'(edge_cycle % 512);
+        longint since;
+        since = edge_cycle - (ready_anchored ? traffic_anchor : 0);
+        phase = int'(since % 512);
         if (edge_cycle >= stall_from && edge_cycle < stall_to)
             return 1'b0;
         case (ready_mode)
@@ -407,6 +420,10 @@ module channelizer_tb;
             // so any 512 consecutive cycles hold at most 16 of them.
             READY_RANDOM: return !(phase >= ready_offset && phase < ready_offset + 16
                                    && random_next() % 3 != 0);
+            // Stalls 512 + ready_step cycles apart from the first output of the segment come
+            // ready_step cycles later in each block, and any 512 cycles still hold 16 at most.
+            READY_SWEEP:  return first_transfer_cycle < 0 || edge_cycle < first_transfer_cycle + ready_offset
+                                 || (edge_cycle - first_transfer_cycle - ready_offset) % (512 + ready_step) >= 16;
             default:      return 1'b1;
         endcase
     endfunction
@@ -466,6 +483,8 @@ module channelizer_tb;
             samples_sent = j + 1;
             samples_total++;
             last_sample_cycle = cycle + 1;
+            if (j == 0)
+                traffic_anchor = cycle + 1;
 
             // An extra sample right after an accepted one must be dropped.
             extra_taken = extra_after(j);
@@ -495,6 +514,7 @@ module channelizer_tb;
         apb_result = APB_DONE;
         apb_rdata = 32'd0;
         apb_err = 1'b0;
+        apb_wait = 0;
 
         // setup phase
         @(negedge pclk);
@@ -538,6 +558,7 @@ module channelizer_tb;
                     end
                     @(negedge pclk);
                     waited++;
+                    apb_wait = waited;
                 end
             end
         end
@@ -632,6 +653,28 @@ module channelizer_tb;
             end
         end
         return bad;
+    endfunction
+
+    // 200-point admission of one walk
+    function automatic bit model_overrun();
+        int size_code;
+        int points;
+        int total;
+        int width;
+        total = 0;
+        for (int n = 0; n < 32; n++) begin
+            if (carrier_reg[n][31]) begin
+                size_code = int'(carrier_reg[n][14:12]);
+                width = int'(profile_a[carrier_reg[n][18:16]][5:0]);
+                points = 8 << size_code;
+                if (size_code <= 4 && width + 3 <= points / 2 - 1) begin
+                    if (total + points > 200)
+                        return 1'b1;
+                    total += points;
+                end
+            end
+        end
+        return 1'b0;
     endfunction
 
     function automatic void model_take_sizes();
@@ -1002,14 +1045,14 @@ module channelizer_tb;
         close_check();
     endtask
 
-    task automatic end_checks(input bit overrun_allowed, input bit input_error_expected);
+    task automatic end_checks(input int overruns, input bit input_error_expected);
         logic [31:0] expected_status;
         expected_status = 32'd0;
         expected_status[STATUS_CONFIG_ERROR] = config_error_expected && block_total > 0;
-        expected_status[STATUS_OVERRUN] = overrun_allowed && cut_blocks > 0;
+        expected_status[STATUS_OVERRUN] = overruns > 0;
         expected_status[STATUS_INPUT_ERROR] = input_error_expected;
         apb_check(ADDR_STATUS, expected_status, "STATUS");
-        apb_check(ADDR_OVERRUN, overrun_allowed ? 32'(cut_blocks) : 32'd0, "OVERRUN_COUNT");
+        apb_check(ADDR_OVERRUN, 32'(overruns), "OVERRUN_COUNT");
         apb_check(ADDR_BLOCKS, 32'(block_total), "BLOCK_COUNT");
     endtask
 
@@ -1024,25 +1067,80 @@ module channelizer_tb;
     endtask
 
     // Common body of the stream runs: configure, send, drain and read the status back.
-    task automatic stream_run(input bit overrun_allowed);
+    // Every block is walked with the same table, so either all of them overrun or none.
+    task automatic stream_run();
         configure_from_vectors();
         start_traffic();
         drain();
-        end_checks(overrun_allowed, extras_sent > 0);
+        end_checks(model_overrun() ? block_total : 0, extras_sent > 0);
     endtask
 
-    task automatic load_case(input bit update_allowed);
+    task automatic load_case(input bit update_allowed, input string suffix = "");
         bit present;
-        load_writes("config.hex", VECTOR_CONFIG, present);
+        load_writes({"config", suffix, ".hex"}, VECTOR_CONFIG, present);
         if (!present)
-            fail($sformatf("missing vector file %s/config.hex", case_dir));
-        load_samples("samples.hex");
-        load_expected("expected.hex");
-        load_writes("update.hex", VECTOR_UPDATE, present);
-        if (present && !update_allowed)
-            note("update.hex ignored in this run");
-        update_present = present && update_allowed;
+            fail($sformatf("missing vector file %s/config%s.hex", case_dir, suffix));
+        load_samples({"samples", suffix, ".hex"});
+        load_expected({"expected", suffix, ".hex"});
+        update_present = 1'b0;
+        if (suffix == "") begin
+            load_writes("update.hex", VECTOR_UPDATE, present);
+            if (present && !update_allowed)
+                note("update.hex ignored in this run");
+            update_present = present && update_allowed;
+        end
     endtask
+
+    // SEGMENTS
+
+    // core reset between segments
+    task automatic core_restart();
+        @(negedge clk);
+        #(clk_period_ns * 0.29);
+        rst_n = 1'b0;
+        repeat (6) @(posedge clk);
+        @(negedge clk);
+        #(clk_period_ns * 0.13);
+        rst_n = 1'b1;
+        while (!core_up())
+            @(negedge clk);
+        repeat (10) @(posedge pclk);
+        model_reset();
+        model_take_sizes();
+        config_error_expected = 1'b0;
+        first_transfer_cycle = -1;
+        stall_from = 0;
+        stall_to = 0;
+    endtask
+
+    task automatic start_segment(input string suffix, input check_mode_t mode);
+        core_restart();
+        check_mode = mode;
+        load_case(1'b0, suffix);
+        set_watchdog(sample_count);
+        segment_transfers = transfers;
+        note($sformatf("segment %s, %0d blocks", suffix, block_total));
+    endtask
+
+    // expected samples up to the end of block index bi
+    function automatic int samples_through(input int bi);
+        int total;
+        total = 0;
+        for (int b = 0; b <= bi && b < expected_blocks; b++)
+            for (int s = block_first_slot[b]; s < block_first_slot[b] + block_slots[b]; s++)
+                total += group_length[(slot_option0[s] >= 0) ? slot_option0[s] : slot_option1[s]];
+        return total;
+    endfunction
+
+    // last value written by the configuration
+    function automatic logic [31:0] config_value(input logic [11:0] addr);
+        logic [31:0] value;
+        value = 32'd0;
+        for (int i = 0; i + 1 < WRITE_WORDS && config_word[i] != END_MARK; i += 2)
+            if (config_word[i][11:0] == addr)
+                value = config_word[i + 1];
+        return value;
+    endfunction
 
     // UPDATE MID-RUN
 
@@ -1066,7 +1164,19 @@ module channelizer_tb;
         load_case(1'b0);
         set_watchdog(sample_count);
         bring_up();
-        stream_run(1'b0);
+        stream_run();
+    endtask
+
+    // other 200-point loads, stalled at their worst phase
+    task automatic run_small25();
+        run_plain();
+        ready_mode = READY_BURST;
+        ready_anchored = 1'b1;
+        for (int segment = 2; segment <= 3; segment++) begin
+            start_segment($sformatf("%0d", segment), MODE_EXACT);
+            ready_offset = (segment == 2) ? WORST_PHASE_LATE : WORST_PHASE_MIXED;
+            stream_run();
+        end
     endtask
 
     task automatic run_wide_mask();
@@ -1130,7 +1240,7 @@ module channelizer_tb;
         end
 
         drain();
-        end_checks(1'b0, 1'b0);
+        end_checks(0, 1'b0);
 
         // output counted from just before block 1 to just before the last block
         inverse = 0;
@@ -1148,12 +1258,14 @@ module channelizer_tb;
 
     task automatic run_overload();
         logic [31:0] status;
-        check_mode = MODE_BLOCK_PREFIX;
         load_case(1'b0);
         set_watchdog(sample_count);
         bring_up();
-        stream_run(1'b1);
-        note($sformatf("%0d of %0d blocks cut short", cut_blocks, expected_blocks));
+        stream_run();
+        if (!model_overrun())
+            fail("overload table does not go beyond 200 points");
+        note($sformatf("%0d of %0d blocks served in part, every one as the model predicts",
+                       block_total, expected_blocks));
 
         // any write clears the count, and the overrun bit clears by W1C
         apb_write(ADDR_OVERRUN, 32'h0000_1234);
@@ -1162,6 +1274,72 @@ module channelizer_tb;
         apb_write(ADDR_STATUS, 32'h0000_0002);
         status[STATUS_OVERRUN] = 1'b0;
         apb_check(ADDR_STATUS, status, "STATUS after clearing overrun");
+
+        run_heavy_segment();
+    endtask
+
+    task automatic set_table(input bit heavy);
+        logic [11:0] addr;
+        for (int i = 1; i + 1 < WRITE_WORDS && update_word[i] != END_MARK; i += 2) begin
+            addr = update_word[i][11:0];
+            apb_write(addr, heavy ? update_word[i + 1] : config_value(addr));
+        end
+        model_take_sizes();
+    endtask
+
+    // Each table change waits until the block before has sent what the model expects and
+    // is half a block past its first output. That walk has then passed the large entries,
+    // and the next one reaches them hundreds of cycles later. The time bound keeps the
+    // changes in step with the blocks when a design sends more than the model.
+    task automatic run_heavy_segment();
+        bit present;
+        bit heavy;
+        logic [31:0] heavy_mask;
+        int overruns;
+        int heavy_blocks;
+        longint block_start;
+        longint give_up;
+
+        start_segment("2", MODE_EXACT);
+        load_writes("heavy2.hex", VECTOR_UPDATE, present);
+        if (!present)
+            fail($sformatf("missing vector file %s/heavy2.hex", case_dir));
+        heavy_mask = update_word[0];
+        configure_from_vectors();
+        heavy = heavy_mask[0];
+        if (heavy)
+            set_table(1'b1);
+        overruns = int'(model_overrun());
+        heavy_blocks = int'(heavy);
+        start_traffic();
+        give_up = cycle + 4000;
+        while (first_transfer_cycle < 0 && cycle < give_up)
+            @(posedge clk);
+
+        for (int b = 0; b + 1 < block_total && b < 31; b++) begin
+            block_start = (first_transfer_cycle < 0) ? cycle : first_transfer_cycle + 512 * b;
+            give_up = block_start + 1500;
+            while ((transfers - segment_transfers < samples_through(b) || cycle < block_start + 256)
+                   && cycle < give_up)
+                @(posedge clk);
+            if (transfers - segment_transfers < samples_through(b))
+                fail($sformatf("output of block %0d incomplete, %0d of %0d samples", b,
+                               transfers - segment_transfers, samples_through(b)));
+            apb_check(ADDR_OVERRUN, 32'(overruns), $sformatf("OVERRUN_COUNT after block %0d", b));
+            if (heavy_mask[b + 1] != heavy) begin
+                heavy = heavy_mask[b + 1];
+                set_table(heavy);
+            end
+            overruns += int'(model_overrun());
+            heavy_blocks += int'(heavy);
+        end
+        if (overruns != heavy_blocks || overruns == 0)
+            fail($sformatf("%0d overloaded blocks of %0d with the heavy table", overruns, heavy_blocks));
+
+        drain();
+        end_checks(overruns, 1'b0);
+        note($sformatf("%0d of %0d blocks overloaded, every block served as the model predicts",
+                       overruns, block_total));
     endtask
 
     task automatic run_rewrite(input ready_mode_t mode);
@@ -1175,7 +1353,7 @@ module channelizer_tb;
         if (update_present)
             run_update();
         drain();
-        end_checks(1'b0, 1'b0);
+        end_checks(0, 1'b0);
     endtask
 
     task automatic run_backpressure();
@@ -1204,8 +1382,15 @@ module channelizer_tb;
         while (cycle < stall_to)
             @(posedge clk);
         drain();
-        end_checks(1'b1, 1'b0);
+        end_checks(cut_blocks, 1'b0);
         note($sformatf("%0d of %0d blocks cut short", cut_blocks, expected_blocks));
+
+        // slot reuse behind a large carrier, the stall 7 cycles later in each block
+        start_segment("2", MODE_EXACT);
+        ready_mode = READY_SWEEP;
+        ready_offset = 1;
+        ready_step = 7;
+        stream_run();
     endtask
 
     task automatic run_gaps();
@@ -1214,7 +1399,7 @@ module channelizer_tb;
         load_case(1'b0);
         set_watchdog(3 * sample_count);
         bring_up();
-        stream_run(1'b0);
+        stream_run();
         if (extras_sent == 0)
             fail("no extra sample was offered");
     endtask
@@ -1284,7 +1469,116 @@ module channelizer_tb;
         end
 
         drain();
-        end_checks(1'b0, 1'b0);
+        end_checks(0, 1'b0);
+    endtask
+
+    // CORE RESET AGAINST ONE TRANSFER
+
+    // Delays count from the edge that samples the setup phase. The extra 0.1 ns keeps the
+    // reset edges off the clk edges, where the simulator would only pick an event order.
+    task automatic pulse_core_reset(input real delay_ns, input real width_ns);
+        wait (psel === 1'b1);
+        @(posedge pclk);
+        #(delay_ns + 0.1);
+        rst_n = 1'b0;
+        #(width_ns);
+        rst_n = 1'b1;
+    endtask
+
+    // 6 ns core resets across a write, ten phases per pclk cycle
+    // A write that ends without pslverr may still have been undone by the reset.
+    task automatic sweep_write_resets();
+        logic [31:0] pattern;
+        logic [31:0] value;
+        bit written;
+        int entry;
+        int completed;
+        int refused;
+        real delay;
+
+        entry = 17;
+        pattern = 32'h0006_31A7;
+        completed = 0;
+        refused = 0;
+        for (int i = 0; i < 50; i++) begin
+            delay = 12.5 + 2.5 * i;
+            fork
+                apb_transfer(1'b1, carrier_addr(entry), pattern);
+                pulse_core_reset(delay, 6.0);
+            join
+            if (apb_result == APB_TIMEOUT_HIT)
+                break;
+            if (apb_wait > APB_RESET_BOUND)
+                fail($sformatf("write cut by a core reset %0.1f ns after setup waited %0d pclk cycles",
+                               delay, apb_wait));
+            written = apb_err === 1'b0;
+            if (written)
+                completed++;
+            else
+                refused++;
+
+            while (!core_up())
+                @(negedge clk);
+            model_reset();
+            apb_read(carrier_addr(entry), value);
+            if (apb_result != APB_DONE)
+                fail($sformatf("read after a core reset %0.1f ns into a write did not complete", delay));
+            else if (value !== 32'd0 && !(written && value === pattern))
+                fail($sformatf("CARRIER[%0d] reads %08h after a core reset %0.1f ns into a write that %s",
+                               entry, value, delay, written ? "completed" : "ended in pslverr"));
+            carrier_reg[entry] = value;
+        end
+        note($sformatf("writes cut by a short core reset: %0d completed, %0d ended in pslverr",
+                       completed, refused));
+    endtask
+
+    // short and long core resets every 2.5 ns across a read
+    task automatic sweep_read_resets();
+        logic [31:0] pattern;
+        int entry;
+        int served [2];
+        int refused [2];
+        real width [2];
+        real delay;
+
+        entry = 9;
+        width[0] = 6.0;
+        width[1] = 40.0;
+        for (int pass = 0; pass < 2; pass++) begin
+            served[pass] = 0;
+            refused[pass] = 0;
+            for (int i = 0; i < 65; i++) begin
+                delay = 2.5 * i;
+                pattern = 32'h0005_0000 | (32'(i % 5) << 12) | 32'((37 * i + 11) % 512);
+                apb_write(carrier_addr(entry), pattern);
+                fork
+                    apb_transfer(1'b0, carrier_addr(entry), 32'd0);
+                    pulse_core_reset(delay, width[pass]);
+                join
+                if (apb_result == APB_TIMEOUT_HIT)
+                    break;
+                if (apb_wait > APB_RESET_BOUND)
+                    fail($sformatf("read cut by a core reset %0.1f ns after setup waited %0d pclk cycles",
+                                   delay, apb_wait));
+                if (apb_err === 1'b1) begin
+                    refused[pass]++;
+                    if (apb_rdata !== 32'd0)
+                        fail($sformatf("read ended in pslverr with data %08h", apb_rdata));
+                end else if (apb_rdata === pattern) begin
+                    served[pass]++;
+                end else begin
+                    fail($sformatf("read cut by a %0.0f ns core reset %0.1f ns after setup returned %08h without pslverr, expected %08h",
+                                   width[pass], delay, apb_rdata, pattern));
+                end
+
+                while (!core_up())
+                    @(negedge clk);
+                model_reset();
+                apb_check(carrier_addr(entry), 32'd0, "CARRIER after a core reset");
+            end
+            note($sformatf("reads cut by a %0.0f ns core reset: %0d returned the value, %0d ended in pslverr",
+                           width[pass], served[pass], refused[pass]));
+        end
     endtask
 
     task automatic run_core_reset();
@@ -1393,7 +1687,9 @@ module channelizer_tb;
         config_error_expected = model_config_error();
         start_traffic();
         drain();
-        end_checks(1'b0, 1'b0);
+        end_checks(0, 1'b0);
+
+        sweep_write_resets();
 
         // scan mode reset
         // The synchronizers are bypassed, so the core leaves reset with the pin. The sample
@@ -1504,6 +1800,8 @@ module channelizer_tb;
         apb_write(ADDR_STATUS, 32'h0000_0007);
         apb_check(ADDR_STATUS, 32'd0, "STATUS after a write of ones");
 
+        sweep_read_resets();
+
         // short data check, with a disabled-size carrier added to raise config_error
         configure_from_vectors();
         entry = free_carrier();
@@ -1513,7 +1811,7 @@ module channelizer_tb;
         end
         start_traffic();
         drain();
-        end_checks(1'b0, 1'b0);
+        end_checks(0, 1'b0);
 
         // one sample right after another raises input_error and adds no block
         if (sample_count >= 512 && (sample_count - 512) % 256 != 255) begin
@@ -1557,7 +1855,7 @@ module channelizer_tb;
 
         case (test_name)
             "workload":     run_workload();
-            "small25":      run_plain();
+            "small25":      run_small25();
             "edge_bins":    run_plain();
             "wide_mask":    run_wide_mask();
             "overload":     run_overload();
