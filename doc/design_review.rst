@@ -57,3 +57,43 @@ Before design work started, the plan was reviewed against the block's requiremen
      - low
      - The pin counts are corrected to 32 east and 160 in all.
      - CI floorplan check, which counts the pins on each edge against the port table
+
+Second review
+-------------
+
+A second review read the plan against the requirements again, after the RTL had been written, and reported five cases. For each we added a directed test or check and ran it on the design as it stood. Two showed faults and were fixed, and three were already handled. The last column names the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - The mask is real and symmetric, so each carrier's filter is centered on time 0 and its wrap spoils both ends of the inverse block. Keeping the last half, as overlap-save with a causal filter does, puts about -16 dB of error on every block of a 32-point carrier (W = 12) for a tone half a bin above k0. The RTL and the model would agree bit for bit, so the bench could not see it.
+     - high
+     - Already handled. The plan keeps m = N/4 to 3N/4 - 1. A model test now compares the joined output with a direct linear filter of the mask for tones between bins: the middle half is within the bound that the filter's wrap allows at every size (-39 dB for the case above), and the last half fails the same bound at 16 points and above (-16 dB).
+     - model test of the valid half (``make ci``)
+   * - S2
+     - A 128-point carrier is being read out, an 8-point carrier A waits for the formatter in the other slot, and carrier B starts in A's slot. With ``m_ready`` low for 16 cycles, B's last pass could overwrite A's unread samples or send them under B's tag.
+     - high
+     - Already handled. A slot's last pass is issued only once the formatter has released that slot's output region, and the formatter takes the carrier number and size from the start queue, not from the slot.
+     - ``backpressure`` run, second segment (128 + 9 x 8 points, 16-cycle stalls moved through the block)
+   * - S3
+     - Block n holds 8-point carriers and then two 128-point carriers, which pass the first-pass deadline. Their remaining passes run into block n + 1, whose carriers then miss their deadline although the guarantee covers them.
+     - high
+     - Fixed. A block starts carriers only while they add up to 200 points, so its work ends within the block. Before the fix, with twenty 8-point carriers the 160-point blocks that followed were still served whole, but with twenty-five (200 points) each light block after a heavy one lost its last seven carriers.
+     - ``overload`` run, second segment (heavy and light tables alternating, light blocks checked whole), and ``small25`` worst-order segments
+   * - S4
+     - A 6 ns ``rst_n`` pulse during an APB write could end between two ``pclk`` edges, so that neither side sees the other's state and ``pready`` stays low for good.
+     - medium
+     - Already handled. The core reset clears the APB side's status synchronizers and its request at once, so the write ends with ``pslverr`` or with the completed write, and the next access is served.
+     - ``core_reset`` run, 6 ns pulses swept over a waiting write
+   * - S5
+     - A core reset just after the acknowledge cleared the read data. Where the APB side sees the old acknowledge before the reset, the master takes zeros with no error.
+     - medium
+     - Fixed. The sequence as described already ended with ``pslverr``, because the APB side sees the reset at once. But the clear reached the read data and the transfer logic by different paths, so a reset at a ``pclk`` edge could still give zeros with no error. The read data and error now have no reset, and the transfer logic reads the core's state through one more ``pclk`` flip-flop.
+     - ``core_reset`` run, core resets swept over a read in 2.5 ns steps

@@ -145,7 +145,7 @@ H1 to H3 are unsigned fractions of 65536. A write to PROFILE_A[p] goes into a st
 APB transfers
 -------------
 
-The slave follows APB3. In the access phase ``pready`` is low until the transfer completes in the core domain, and is then high for one ``pclk`` cycle together with ``prdata`` (reads) and ``pslverr``. A transfer takes about 8 ``pclk`` cycles at 40 MHz and 113 MHz. ``prdata`` is 0 whenever ``pready`` is low or the transfer is a write.
+The slave follows APB3. In the access phase ``pready`` is low until the transfer completes in the core domain, and is then high for one ``pclk`` cycle together with ``prdata`` (reads) and ``pslverr``. A transfer takes four to five ``pclk`` cycles from its setup phase at 40 MHz and 113 MHz. ``prdata`` is 0 whenever ``pready`` is low or the transfer is a write.
 
 - A transfer to an address outside the table above completes with ``pslverr`` = 1, writes nothing and reads 0.
 - A write to ID or BLOCK_COUNT is ignored and completes without error.

@@ -109,6 +109,8 @@ Valid half
 
 The mask is real and symmetric, so each carrier's filter has a zero-phase impulse response centered on time 0 of the block. Circular wrap spoils both ends of the inverse block, and the middle half (m = N/4 to 3N/4 - 1) is kept. Block b's middle half covers input time 256b + 128 to 256b + 383, so consecutive blocks join without a gap or an overlap.
 
+Because the RTL and the model keep the same half, the bench cannot tell a wrong choice. The model's tests (``python3 model/test_model.py``) therefore compare the joined middle halves with a direct linear filter of the mask, for tones on and between bins at every size. The error stays within the bound that the filter's wrap beyond 128 samples allows (-22 to -24 dB, measured -39 dB for a 32-point carrier with W = 12 half a bin above k0), while the last half fails the same bound from 16 points up (-16 dB in that case).
+
 Quality
 ~~~~~~~
 
@@ -270,7 +272,7 @@ carriers       IW writes  IW reads  crossbar   estimate with latency
 
 For the large mix, the 128-point carrier alone takes about 76 + 3 x 73 + 64 = 359 cycles from its first bin read to its last output (pass 1 with its 12-cycle latency, three working passes of 64 + 9 cycles, and the read-out). The other slot runs the 64- and 8-point carriers in the gaps. With the 16 cycles that ``m_ready`` may hold the east port, the worst estimate leaves 512 - 465 - 16 = 31 cycles.
 
-Each block starts carriers only while they add up to 200 points, the load that the estimates above cover. Its work then ends within the block, so an overloaded block cannot carry passes into the next one. Without this budget, twenty 8-point carriers followed by two 128-point carriers were all admitted by the first-pass deadline, and the six remaining 128-point passes ran about 300 cycles into the next block, whose own carriers then missed their deadline although they added up to only 160 points.
+Each block starts carriers only while they add up to 200 points, the load that the estimates above cover. Its work then ends within the block, so an overloaded block cannot carry passes into the next one. Without this budget, twenty-five 8-point carriers followed by two 128-point carriers were all admitted by the first-pass deadline, and the large carriers' later passes ran into the next block. When that block held only the twenty-five 8-point carriers (200 points), it lost its last seven of them to the deadline.
 
 Small carriers are bound by latency, not by the ports. An 8-point carrier keeps its slot for about 30 cycles: 4 cycles of bin reads, about 12 cycles of pass-1 latency, and 4 cycles of pass 2 with its 9-cycle pipeline. One slot would need about 25 x 30 = 750 cycles for 25 of them. With two slots in flight, one carrier's passes fill the other's pipeline gaps, and the block takes about 390 cycles. That is why each IW bank holds two slots.
 
@@ -380,7 +382,7 @@ The middle band is 2067 - 2 x 703 = 661 um wide. The forward stages 3 to 9 take 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 4cb0942. The netlist of that RTL sets the outline above, and the sign-off configuration holds the die to it (die_area_um2 at most 2,934,375 um\ :sup:`2`, 2098.08 um by 1398.60 um). From here on an RTL change needs a reason from a report, a review or a failing test, and a new outline follows only from a new netlist.
+The RTL was frozen at commit 4cb0942. It changed once since, at d2458be, for two faults found by the second review (doc/design_review.rst): the block point budget in the scheduler and the read data and core-state sampling of the APB bridge. The netlist grew by 199 cells and 12 flip-flops and gives the same outline. The netlist of the frozen RTL sets the outline above, and the sign-off configuration holds the die to it (die_area_um2 at most 2,934,375 um\ :sup:`2`, 2098.08 um by 1398.60 um). From here on an RTL change needs a reason from a report, a review or a failing test, and a new outline follows only from a new netlist.
 
 Power grid
 ----------
@@ -424,20 +426,26 @@ run              what it covers
 ===============  ===============================================================================
 workload         sustained traffic at full input rate with 200 points of carriers. It measures
                  the forward and inverse points per 512 cycles and gives the activity for power.
-small25          25 carriers of 8 points, the latency-bound load, every block served whole
+small25          25 carriers of 8 points, the latency-bound load, every block served whole, then
+                 the other 200-point loads in their worst order (nine of 8 points before one of
+                 128, three of 64 before one of 8) with ``m_ready`` low for 16 cycles a block
 edge_bins        carriers whose bins wrap past bin 0, odd center bins on odd and even blocks
-overload         32 carriers of 8 points, and a 128-point carrier placed last so that it meets
-                 the admission deadline. No partial block leaves, and the overrun bit and counter
-                 match the model.
+overload         32 carriers of 8 points and a 128-point carrier last, of which 25 are served,
+                 exactly as the model predicts, with the overrun bit and counter. Then blocks
+                 of 456 and of 200 points alternate, and every 200-point block is served whole.
 rewrite          a carrier entry and its profile rewritten while the carrier runs. Every block
                  matches the model with either the old or the new setting for the whole block.
 core_reset       ``rst_n`` alone, at every phase of an APB write in mid-traffic, followed by an
-                 access in the first cycle after the reset ends
+                 access in the first cycle after the reset ends. Then 6 ns resets swept over a
+                 waiting write, and resets swept over a read in 2.5 ns steps: each access ends
+                 with the core's result or ``pslverr``, never with other data, and never hangs.
 apb_reset        the same with ``presetn`` alone
 wide_mask        a carrier whose mask does not fit. It sends nothing and sets
                  ``STATUS.config_error``, and the other carriers stay bit-exact.
 backpressure     ``m_ready`` low for 16 cycles per block without loss, then longer, with blocks
-                 skipped only by the overrun rule
+                 skipped only by the overrun rule. Then a 128-point carrier before nine of 8
+                 points, whose slots are reused while it is read out, with the 16-cycle stall
+                 moved through the block.
 gaps             input gaps of any length, and samples offered one cycle after another
 random           random carrier tables, profiles, gaps and back-pressure against the model
 registers        register map, reset values, write-one-to-clear, counters, error responses and

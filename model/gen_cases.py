@@ -291,17 +291,20 @@ def run_overload():
     signal = carrier_tones(rng, sample_total(10), config.enabled())
     write_run('overload', config, quantize(signal), overload=True)
 
-    # The two large carriers overload every block in which they are enabled. The light
-    # blocks that follow must still be served whole.
+    # The two large carriers overload every block in which they are enabled. The light table
+    # sits at the 200-point limit, so any work that a heavy block leaves over would cut the next
+    # light block short.
     tables = []
     for enable in (False, True):
         table = Config().profile(1, 44).profile(2, 0, 60000, 42000, 13000)
-        for tag in range(20):
-            table.carrier(tag, 5 + 25 * tag + tag % 4, 8, 2)
-        tables.append(table.carrier(20, 140, 128, 1, enable).carrier(21, 390, 128, 1, enable))
+        for tag in range(25):
+            table.carrier(tag, 5 + 20 * tag + tag % 4, 8, 2)
+        tables.append(table.carrier(25, 140, 128, 1, enable).carrier(26, 390, 128, 1, enable))
     light, heavy = tables
     assert not light.overrun() and heavy.overrun()
-    assert [c.tag for c in heavy.served()] == [c.tag for c in light.served()] == list(range(20))
+    assert sum(c.size for c in light.served()) == 200
+    assert sum(c.size for c in heavy.enabled()) == 456
+    assert [c.tag for c in heavy.served()] == [c.tag for c in light.served()] == list(range(25))
     heavy_blocks = (1, 3, 4, 7, 8, 9, 12, 14, 17, 18, 22)
     signal = carrier_tones(rng, sample_total(24), heavy.enabled())
     write_heavy_run('overload', light, heavy, heavy_blocks, quantize(signal), '2')

@@ -29,3 +29,8 @@ r11 final,"r10 with HOLD_SLACK_MARGIN 0.2 (variant base)",final,1.134,0.000,,-0.
 r12 final,"f40e0a0 = r10 layout (variant base)",final,1.153,0.000,0.813,-0.039,0,0,0,1140760,59.8,r10 rebuilt from global routing after r11; same figures
 r12 eco,"f40e0a0 hold ECO on r12 (variant base_eco)",final,1.153,0.000,0.813,0.047,0,0,0,1140775,59.8,one delay cell at IW0 B_DIN[30]; sign-off slack 39 of 39 (hold +0.047 fast)
 revb final,"4ff338c Rev B round on the r12 ECO layout (variant base_revb)",final,,,0.813,0.047,0,0,0,1140775,59.8,no cell changed; sign-off at 8.51: setup +0.737 hold +0.047; frozen refused an unchanged start
+r13 place,"d2458be, RTL with the second review's fixes (variant base)",place,0.662,0.000,0.322,,0,,,,,worst path OVB read data into ob_data; region densities 61-70%
+r13 cts,"d2458be (variant base)",cts,0.700,0.000,,0.100,0,,,1139236,59.7,
+r13 grt,"d2458be (variant base)",grt,1.130,0.000,,0.098,0,0,,1141601,59.8,
+r13 final,"d2458be (variant base)",final,1.019,0.000,0.679,0.072,0,0,0,1141617,59.8,hold +0.176 slow and +0.072 fast; the hold ECO found no endpoint under 0.03 ns and changed nothing
+r13 revb,"857ca24 Rev B round on the r13 layout (variant base_revb)",final,,,0.679,0.072,0,0,0,1141617,59.8,no cell changed (0 of 66697); the frozen check again has no change to judge
