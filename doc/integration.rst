@@ -68,7 +68,7 @@ Power
 
 The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopMetal1 straps, which run north to south over the whole core. The SRAM array supply is joined to VDD inside the block.
 
-The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). The block's TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, VDD and VSS alternating. The static drop inside the block is at most 3% per rail from those points, and sign-off measured 0.095% (1.1 mV at 98 mW, run R10). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points. Drops in the chip grid add to it, so the chip's own budget must leave room for the block's.
+The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). The block's TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, VDD and VSS alternating. The static drop inside the block is at most 3% per rail from those points, and sign-off measured 0.104% (1.25 mV at 98.4 mW, run R13). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points. Drops in the chip grid add to it, so the chip's own budget must leave room for the block's.
 
 Test
 ----

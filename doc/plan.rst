@@ -414,7 +414,7 @@ Rev B is a timing ECO on Rev A's routed database, with the Rev B constraints at 
 
 The ECO is a script run on that database, so Rev A's RTL and scripts stay as they are and make rebuilds Rev A first. Rev B has its own sign-off configuration, which includes the same limits, tightens ``clk`` to 8.51 ns and adds a ``[frozen]`` table and its own targets. The ECO writes a change list and reports its touched-cell count against the 5% limit, and both go into the hand-off.
 
-The round is ``make revb`` (``flow/revb_eco.tcl``). It times Rev A's signed-off layout with its extracted parasitics at 8.51 ns and would call for resizing or buffering only on a setup miss at slow or a hold miss at either corner. Because Rev A was repaired against 8.51 ns, its layout met Rev B with +0.81 ns of setup slack and +0.05 ns of hold, so the round changed no cell: the change list is empty and 0 of 67,121 standard cells were touched (``scripts/eco_diff.py``, which compares the two DEFs and holds the outline, pins and macros). The Rev B layout is therefore Rev A's, signed off against the Rev B constraints.
+The round is ``make revb`` (``flow/revb_eco.tcl``). It times Rev A's signed-off layout with its extracted parasitics at 8.51 ns and would call for resizing or buffering only on a setup miss at slow or a hold miss at either corner. Because Rev A was repaired against 8.51 ns, its layout met Rev B with +0.68 ns of setup slack and +0.07 ns of hold by the flow's timing (R13), so the round changed no cell: the change list is empty and 0 of 66,697 standard cells were touched (``scripts/eco_diff.py``, which compares the two DEFs and holds the outline, pins and macros). The Rev B layout is therefore Rev A's, checked by the sign-off against the Rev B constraints. The sign-off's frozen check refuses a start that equals the final layout, so Rev B stays open on that check (signoff/pending).
 
 Verification
 ------------

@@ -20,3 +20,5 @@ standard-cell area (um2)     1,140,760   1,141,617
 The worst setup paths are still the overlap buffer's read data into ``ob_data``, two cells from the macro pin. After the clock tree the flow read +0.700 ns, and +1.130 ns at global route. No endpoint had less than the 0.34 ns margin at 8.85 ns at any stage (the worst at placement was OVB ``B_DOUT[17]``, +0.662 ns, or +0.322 ns at 8.51 ns). The hold misses of R12 at the IW inputs did not come back, so the hold ECO stage found no endpoint under 0.03 ns and passed the layout on unchanged (it used to stop with an error in that case, fixed in 857ca24).
 
 Sign-off's layout checks on this layout passed with ``--only`` (slack 39 of 39 with setup +0.941 ns and hold +0.057 ns, electrical, clocks, corners, parasitics, crossings, routing, antenna, grid, macros, placement), as did equiv and rtl. The Rev B round at 8.51 ns found no setup or hold miss and changed no cell.
+
+The whole ``make signoff`` of a clean checkout of 6c86e59 rebuilt this layout and gave SIGNOFF PASS for Rev A (setup +0.941 ns, hold +0.057 ns at fast, IR drop 0.104%, 98.4 mW) and SIGNOFF OPEN for Rev B, on its two ``tool:`` rows only (runs/signoff_rev_a.rst, runs/signoff_rev_b.rst).
