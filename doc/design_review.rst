@@ -96,4 +96,4 @@ A second review read the plan against the requirements again, after the RTL had 
      - A core reset just after the acknowledge cleared the read data. Where the APB side sees the old acknowledge before the reset, the master takes zeros with no error.
      - medium
      - Fixed. The sequence as described already ended with ``pslverr``, because the APB side sees the reset at once. But the clear reached the read data and the transfer logic by different paths, so a reset at a ``pclk`` edge could still give zeros with no error. The read data and error now have no reset, and the transfer logic reads the core's state through one more ``pclk`` flip-flop.
-     - ``core_reset`` run, core resets swept over a read in 2.5 ns steps
+     - ``registers`` run, 6 ns and 40 ns core resets swept over a read in 2.5 ns steps

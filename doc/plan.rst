@@ -437,8 +437,7 @@ rewrite          a carrier entry and its profile rewritten while the carrier run
                  matches the model with either the old or the new setting for the whole block.
 core_reset       ``rst_n`` alone, at every phase of an APB write in mid-traffic, followed by an
                  access in the first cycle after the reset ends. Then 6 ns resets swept over a
-                 waiting write, and resets swept over a read in 2.5 ns steps: each access ends
-                 with the core's result or ``pslverr``, never with other data, and never hangs.
+                 waiting write: each write ends with ``pslverr`` or done, and never hangs.
 apb_reset        the same with ``presetn`` alone
 wide_mask        a carrier whose mask does not fit. It sends nothing and sets
                  ``STATUS.config_error``, and the other carriers stay bit-exact.
@@ -449,7 +448,8 @@ backpressure     ``m_ready`` low for 16 cycles per block without loss, then long
 gaps             input gaps of any length, and samples offered one cycle after another
 random           random carrier tables, profiles, gaps and back-pressure against the model
 registers        register map, reset values, write-one-to-clear, counters, error responses and
-                 the collisions of doc/interface.rst
+                 the collisions of doc/interface.rst. A read with a core reset swept over it in
+                 2.5 ns steps returns the value read or ``pslverr``, never other data.
 ===============  ===============================================================================
 
 An assertion in ``bin_store`` fails if a bank is read in a cycle in which the next block is written to it. A pair is read only once it is complete, so such a read may return a word that the next block has already rewritten. The sign-off command runs the testbench on the RTL and the netlists, with mutants from the first landing at which it passes and coverage from RTL freeze on. A mutant that survives gets a better test.
