@@ -23,7 +23,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 	  sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp" \
 	SYNTH_SDC=constraints/func.sdc \
 	SIGNOFF_SDC_DIR=/opt/signoff \
-	CLK_PERIOD=$(FLOW_CLK_PERIOD) \
+	CLK_PERIOD=$(SYNTH_CLK_PERIOD) \
 	SCAN_PORTS_FREE=1 \
 	gatesyn tools/synth.tcl $@ $(SYNTH_DIR)/reports $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
