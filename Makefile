@@ -1,7 +1,9 @@
 RTL_FILES ?= $(wildcard rtl/*.v)
 
-# Synthesis aims at the period that the layout flow repairs against.
-FLOW_CLK_PERIOD := $(shell sed -n 's/^export CLK_PERIOD *= *//p' flow/config.mk)
+# Synthesis aims at Rev B's 8.51 ns for both revisions. The two share the netlist's
+# structure, and Rev B's rounds may only resize and buffer, so an adder chosen for 8.85 ns
+# could never be made fast enough there.
+SYNTH_CLK_PERIOD := 8.51
 
 include tools/flow.mk
 include tools/equiv.mk
@@ -87,9 +89,10 @@ gds: final
 STAGE ?= 4_cts
 
 stage-report:
-	for period in 8.85 8.51; do \
+	for run in 8.85:0.34 8.51:0.08; do \
+	  period=$${run%:*}; \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(STAGE)_figures_$$period \
-	    STAGE=$(STAGE) CLK_PERIOD=$$period SCAN_PORTS_FREE=0 || exit 1; \
+	    STAGE=$(STAGE) CLK_PERIOD=$$period SLACK_MARGIN=$${run#*:} SCAN_PORTS_FREE=0 || exit 1; \
 	done
 
 clock-report:
@@ -258,8 +261,9 @@ eco-hold: $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef)
 
 # REV B
 
-# The Rev B round runs on the signed-off Rev A layout (the ECO variant) with the clock at
-# 8.51 ns. The flow's own final step and GDS merge then write the Rev B variant's files.
+# Rev B's rounds run on the signed-off Rev A layout (the ECO variant) with the clock at
+# 8.51 ns and scan_en free, so that hold repair and its guard see the shift paths too. The
+# flow's own final step and GDS merge then write the Rev B variant's files.
 REVB_VARIANT ?= $(FLOW_VARIANT)_revb
 REVB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB_VARIANT)
 REVB_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB_VARIANT)
@@ -270,7 +274,7 @@ revb: $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef)
 	mkdir -p $(REVB_RESULTS)
 	rm -f $(REVB_RESULTS)/6_*
 	$(REVB_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_revb \
-	  ECO_SOURCE=$(ECO_RESULTS) CLK_PERIOD=8.51 SCAN_PORTS_FREE=0
+	  ECO_SOURCE=$(ECO_RESULTS) CLK_PERIOD=8.51 SCAN_PORTS_FREE=1
 	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds

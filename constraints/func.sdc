@@ -1,7 +1,6 @@
 # CLOCKS
 
-# Sign-off runs at 8.85 ns. The layout flow sets CLK_PERIOD to 8.51 ns, so that a later
-# revision at that period starts from a layout that nearly meets it.
+# Rev A runs at 8.85 ns. Synthesis and Rev B's rounds set CLK_PERIOD to 8.51 ns.
 set clk_period 8.85
 if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
     set clk_period $::env(CLK_PERIOD)

@@ -9,9 +9,9 @@ export DESIGN_NICKNAME = channelizer
 export PLATFORM = ihp-sg13g2
 export NUM_CORES = 8
 
-# The flow repairs setup against 8.51 ns, with scan_en and scan_mode free.
+# Rev A's layout repairs against its own 8.85 ns, with scan_en and scan_mode free.
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export CLK_PERIOD = 8.51
+export CLK_PERIOD = 8.85
 export SCAN_PORTS_FREE = 1
 
 # LIBRARIES
@@ -94,6 +94,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_layers.tcl
+
+# Repair keeps 0.1 ns in hand, above the 0.08 ns that sign-off's extraction read worse
+# than the flow on R13. Power recovery after global route leaves RECOVERY_MARGIN.
+export SETUP_SLACK_MARGIN = 0.1
+export RECOVERY_MARGIN ?= 0.1
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/recover_power.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/route_gate.tcl
 
 # Decap cells break the Metal1 rules of the kit, so only fill cells are placed.

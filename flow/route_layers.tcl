@@ -1,7 +1,8 @@
-# Metal2 keeps a third of its capacity and Metal3 half, which moves wires upward and
-# shortens detailed routing.
+# Metal2 keeps a third of its capacity and Metal3 a little over half, which moves wires
+# upward and shortens detailed routing. At half, one Metal3 edge in the logic below the
+# inverse engine's banks stayed a track over in Rev A's first run at 8.85 ns.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -1,6 +1,6 @@
 set stage $::env(STAGE)  ;# 4_cts, 5_1_grt or 6_final
 set period $::env(CLK_PERIOD)
-set margin 0.34  ;# between the flow's period and the sign-off period
+set margin $::env(SLACK_MARGIN)  ;# 0.34 at 8.85 ns, Rev B's line; the gap to sign-off at 8.51 ns
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -44,6 +44,36 @@ foreach pin $endpoints {
         }
     }
 }
+
+# Cells that Rev B's rounds could size on the worst paths of those endpoints. Registers,
+# clock gates, the clock tree and the macros stay as they are in Rev B, so an endpoint
+# whose path has none of the others can only be met in Rev A.
+set block [ord::get_db_block]
+set path_cells [dict create]
+set fixed_only {}
+foreach path [find_timing_paths -path_delay max -scene slow -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set sizable 0
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        set split [string last / $name]
+        if {$split < 0} {
+            continue
+        }
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set master [[$inst getMaster] getName]
+        if {[$inst isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $master]
+            || [string match sram_clock_buffer_* [$inst getName]]} {
+            continue
+        }
+        dict set path_cells [$inst getName] 1
+        incr sizable
+    }
+    if {!$sizable} {
+        lappend fixed_only [get_full_name [get_property $path endpoint]]
+    }
+}
+
 # Slew, capacitance and fanout limits, clock nets included.
 with_output_to_variable limits {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -55,6 +85,8 @@ set figures [list \
     setup_wns_ns [format %.3f [worst_slack -max -scene slow]] \
     setup_tns_ns [format %.3f [total_negative_slack -max -scene slow]] \
     endpoints_under_margin $tight \
+    cells_on_their_paths [dict size $path_cells] \
+    fixed_paths_under_margin [llength $fixed_only] \
     endpoints $counted \
     hold_wns_slow_ns [format %.3f [worst_slack -min -scene slow]] \
     hold_wns_fast_ns [format %.3f [worst_slack -min -scene fast]] \
@@ -105,6 +137,9 @@ puts $out "# $stage, $parasitics, functional mode, setup at slow"
 foreach {name value} $figures {
     puts $out [format "%-24s %s" $name $value]
     puts [format "Figures %s at %s: %-24s %s" $stage $period $name $value]
+}
+foreach pin $fixed_only {
+    puts $out "fixed path under the margin: $pin"
 }
 close $out
 
