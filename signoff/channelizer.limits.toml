@@ -80,3 +80,9 @@ min = 512
 [[goal]]
 figure = "bench_inverse_points_per_512_cycles"
 min = 200
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max = 2934375                      # 2098.08 um by 1398.60 um, 3:2 at 56%
