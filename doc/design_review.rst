@@ -35,8 +35,8 @@ Before design work started, the plan was reviewed against the block's requiremen
    * - R5
      - Rev B tightens every setup check by 0.34 ns. With Rev A synthesized and repaired to 8.85 ns, a path left at +0.10 ns is at -0.24 ns in Rev B. The ECO may only resize and buffer, and 5% is about 1,600 cells, which a few hundred endpoints at about four cells each use up.
      - high
-     - Rev A repairs setup against 8.51 ns, a setup margin of 0.34 ns on its 8.85 ns constraints, and is signed off at 8.85 ns. Every closure run records the endpoints with less than 0.34 ns of Rev A slack.
-     - the endpoint count in the runs table for every Rev A run, and the touched-cell count of the Rev B ECO against 5%
+     - Synthesis works against 8.51 ns for both revisions. The Rev A layout repairs against 8.85 ns and then recovers power to a depth set so that the cells on paths under the sign-off gap at 8.51 ns stay under about 3% of the standard cells (C1 to C5 below). Every closure run records the endpoints with less than 0.34 ns of Rev A slack and the cells on their paths.
+     - the endpoint and cell counts in the runs table for every Rev A run, and the touched-cell count of the Rev B rounds against 5%
    * - R6
      - On the first outline (core 1849 um by 1233 um) the two 703 um columns left a middle band 443 um wide, 0.546 mm\ :sup:`2` or 0.306 mm\ :sup:`2` of cells at 56%. The 4,064 delay flip-flops of the forward stages alone are 0.258 mm\ :sup:`2` and need 0.46 mm\ :sup:`2`, while the 703 um by 649 um region under FD1 had no unit.
      - medium
@@ -97,3 +97,43 @@ A second review read the plan against the requirements again, after the RTL had 
      - medium
      - Fixed. The sequence as described already ended with ``pslverr``, because the APB side sees the reset at once. But the clear reached the read data and the transfer logic by different paths, so a reset at a ``pclk`` edge could still give zeros with no error. The read data and error now have no reset, and the transfer logic reads the core's state through one more ``pclk`` flip-flop.
      - ``registers`` run, 6 ns and 40 ns core resets swept over a read in 2.5 ns steps
+
+Closure review
+--------------
+
+The plan's answer to R5 was reviewed again when Rev A moved to its own clock and Rev B became a series of ECO rounds. The review reported five cases, each with its failing case. We changed the flow for all five, and the last column names the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Power recovery that gives away all the slack above the sign-off gap at 8.85 ns leaves every recovered path at about -0.26 ns in Rev B. A few thousand endpoints at four or five cells each are far beyond the 5% that Rev B may touch, before any hold cell is counted.
+     - high
+     - The depth of recovery is set from a trial of the whole flow. The endpoints under the gap at 8.51 ns and the distinct cells on their worst paths that Rev B could size are counted, and held under about 3% of the standard cells (about 2,000), which leaves the rest of the 5% for hold.
+     - recovery trial in runs/r14_reva_recovery.rst, and the stage report's counts in the runs table
+   * - C2
+     - Synthesis at 8.85 ns for Rev A chooses slower adders and multiplier trees. Rev B shares that structure, and its rounds may only resize and buffer, so such a path could never be brought to 8.51 ns.
+     - high
+     - Synthesis works against 8.51 ns for both revisions, and the synthesis record says so.
+     - runs/synthesis.rst, and Rev B's sign-off at 8.51 ns
+   * - C3
+     - The flow's extraction read setup 0.08 ns better than the sign-off on R13. A Rev A recovered to zero slack, or a Rev B round closed at zero, fails the sign-off by that much.
+     - high
+     - Repair and recovery in the Rev A layout keep 0.1 ns of setup in hand at 8.85 ns. Rev B's rounds time against a clock 0.1 ns shorter and keep 0.03 ns of hold.
+     - whole sign-off of both revisions
+   * - C4
+     - An ECO that lets the legalizer or the router move other cells, or that removes buffers, touches cells that its own count does not see, and the frozen check fails on a clock cell that moved.
+     - medium
+     - Registers, latches, clock gates, every driver of a clock net, the macros and the clock nets are left untouched and locked. Only the fillers beside a changed cell are taken out, only changed cells are legalized, and only their signal nets are rerouted. Buffer removal is off, and removed cells are counted all the same.
+     - the sign-off's frozen check on Rev B and its touched-cell goal, which counts removed cells
+   * - C5
+     - Setup sizing in Rev B speeds up cells that also lie on short paths, and hold repair afterwards can slow a setup path again, so each repair undoes the other across rounds.
+     - medium
+     - Cells on fast-corner hold paths with less than 0.05 ns are kept out of setup sizing, and hold repair may not create a setup miss against the shortened clock.
+     - Rev B's sign-off, hold at slow and fast

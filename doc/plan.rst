@@ -307,7 +307,13 @@ APB, both ways              11 ns of 25 ns  13.25 ns    registered on ``pclk``
 
 The inside figures are at 8.51 ns less the setup uncertainty, and for APB 25 ns less the 0.75 ns uncertainty of ``pclk``. ``m_ready`` has the east interface's share because it comes from the same demodulator.
 
-The RTL is pipelined for Rev B's 8.51 ns, because Rev B may not change it. Rev A is signed off at 8.85 ns, but synthesis and repair work against 8.51 ns, which is a setup margin of 0.34 ns on the 8.85 ns constraints. Without that margin repair stops each path just past 8.85 ns, and a path at +0.10 ns in Rev A is at -0.24 ns in Rev B. A few hundred such endpoints at about four cells each already exceed the 5% that the Rev B ECO may touch (about 1,600 cells). Every closure run therefore records how many endpoints have less than 0.34 ns of Rev A slack.
+The RTL is pipelined for Rev B's 8.51 ns, because Rev B may not change it. Synthesis works against 8.51 ns for both revisions. They share the netlist's structure, and Rev B's rounds may only resize and buffer, so an adder chosen for 8.85 ns could never be brought to 8.51 ns there.
+
+The Rev A layout repairs setup and hold against its own 8.85 ns and keeps 0.1 ns of setup in hand, because the flow's extraction read setup 0.08 ns better than the sign-off on R13. After repair at global route it recovers power. Cells on paths with slack to spare are sized down until 0.1 ns is left, so that Rev A carries no cell sized for a clock it does not run at.
+
+The depth of recovery decides Rev B's work. Every path that recovery leaves under +0.42 ns at 8.85 ns is under the sign-off gap at 8.51 ns, and Rev B's rounds must bring it back. The depth is set from trial runs of the whole flow. We count the endpoints under 0.08 ns at 8.51 ns and the distinct cells on their worst paths that Rev B could size, and hold these under about 3% of the standard cells (about 2,000 of 66,000), which leaves the rest of the 5% for hold. Recovery to the 0.1 ns margin, the deepest setting, left no such endpoint after routing (+0.421 ns at 8.85 ns, +0.081 ns at 8.51 ns, R14). Its worst paths are already built of the smallest cells, and the rest of their speed lies in the structure that synthesis chose. We therefore recover fully to 0.1 ns. A path with nothing to size, such as an SRAM output into its register, must meet 8.51 ns in Rev A, since the clock tree and registers are frozen for Rev B. The stage report lists such paths under the gap, and there are none.
+
+Every closure run records the endpoints with less than 0.34 ns of Rev A slack and the cells on their paths (``make stage-report``).
 
 Floorplan
 ---------
@@ -410,11 +416,21 @@ Nearly all of the 8,200 estimated flip-flops are on the seven ``clk`` chains, so
 Rev B
 -----
 
-Rev B is a timing ECO on Rev A's routed database, with the Rev B constraints at 8.51 ns. It resizes and buffers only. The clock tree, macros, pins and grid stay unchanged, and at most 5% of the standard cells may be resized, added or moved.
+Rev B is reached by timing ECO rounds on Rev A's routed database, after its hold ECO, with the Rev B constraints at 8.51 ns. The clock tree, registers, macros, pins and grid stay unchanged, and at most 5% of the standard cells may be added, resized, moved or removed.
 
-The ECO is a script run on that database, so Rev A's RTL and scripts stay as they are and make rebuilds Rev A first. Rev B has its own sign-off configuration, which includes the same limits, tightens ``clk`` to 8.51 ns and adds a ``[frozen]`` table and its own targets. The ECO writes a change list and reports its touched-cell count against the 5% limit, and both go into the hand-off.
+The rounds are a script on that database (``make revb``, ``flow/revb_eco.tcl``), so Rev A's RTL and scripts stay as they are and make rebuilds Rev A first. Rev B has its own sign-off configuration, which includes the same limits, tightens ``clk`` to 8.51 ns and adds a ``[frozen]`` table against Rev A's final DEF with the touched-cell goal. Each round does the following:
 
-The round is ``make revb`` (``flow/revb_eco.tcl``). It times Rev A's signed-off layout with its extracted parasitics at 8.51 ns and would call for resizing or buffering only on a setup miss at slow or a hold miss at either corner. Because Rev A was repaired against 8.51 ns, its layout met Rev B with +0.68 ns of setup slack and +0.07 ns of hold by the flow's timing (R13), so the round changed no cell: the change list is empty and 0 of 66,697 standard cells were touched (``scripts/eco_diff.py``, which compares the two DEFs and holds the outline, pins and macros). The Rev B layout is therefore Rev A's, checked by the sign-off against the Rev B constraints. The sign-off's frozen check refuses a start that equals the final layout, so Rev B stays open on that check (signoff/pending).
+- Registers, latches, clock gates, every cell that drives a clock net (the tree and the SRAM clock chains), the macros and the clock nets are marked untouchable.
+- The repairs time against a clock 0.1 ns shorter than 8.51 ns, so that an endpoint short of the margin counts as a miss.
+- Setup at slow is repaired by sizing first. Each missing endpoint's worst path is taken cell by cell, longest stage first, and a cell keeps its next drive strength only if the endpoint gains. Buffers are added only where a miss remains. Cells on fast-corner hold paths with less than 0.05 ns are kept out of setup sizing.
+- Hold is repaired at slow and fast with 0.03 ns in hand, and may not create a setup miss.
+- Fillers in the changed cells' rows and the rows next to them, within 20 um, are taken out, every other cell is locked, and detailed placement legalizes the changed cells within 20 um by 8 um. Fill is placed again.
+- Only the signal nets of changed cells, and any net whose wires a repair took off, are rerouted, incrementally. A clock net without wires stops the script.
+- The layout is extracted and timed at 8.51 ns. Rounds go on, four at most, while setup is under 0.1 ns or hold under 0.03 ns, and stop before the touched share reaches 4.5%.
+
+The script counts the cells added, resized, moved and removed since Rev A among the standard cells (fillers and decaps left out), with a resized cell that moved counted as both, as the frozen check counts it. It writes the change list (cell, old and new master, old and new place) and the touched count, which go into the hand-off, and the flow's final step and GDS merge write the Rev B layout. ``scripts/eco_diff.py`` compares what the frozen check leaves out, the macros' places and the grid's shapes.
+
+On the R14 Rev A layout one round sized up one cell (``_060029_``, a NOR2 on the path into ``coef_sum[16]`` of the first twiddle table, from drive 1 to 2), which brought the two endpoints under 0.1 ns at 8.51 ns to +0.118 ns. Hold stayed at +0.178 ns slow and +0.079 ns fast (runs/r15_revb_rounds.rst).
 
 Verification
 ------------

@@ -2,8 +2,11 @@ Synthesis counts
 ================
 
 Every count is from the synthesis script in tools/ at the slow corner, with registers kept
-under their RTL names and the clock at the flow's 8.51 ns. Scan flip-flops are swapped in
-after the floorplan, so the flip-flops below are plain ones.
+under their RTL names and the clock at Rev B's 8.51 ns. Synthesis works against 8.51 ns for
+both revisions, although the Rev A layout is repaired against 8.85 ns. The two revisions
+share the netlist's structure, and Rev B's rounds may only resize and buffer, so an adder or
+multiplier tree chosen for 8.85 ns could never be brought to 8.51 ns there. Scan flip-flops
+are swapped in after the floorplan, so the flip-flops below are plain ones.
 
 ========================================  ======  ==========  =======  ===============
 netlist                                   cells   flip-flops  buffers  cell area, um2
