@@ -170,6 +170,17 @@ scan-sim:
 xprop-sim:
 	scripts/xprop_sim.sh build/xprop
 
+# UNIT CHECKS
+
+# The testbench runs again with checks bound into the inverse engine and the mask lanes,
+# which the sign-off's bench may not reach: each gated clock runs exactly in the cycles
+# that the plan gives, and the engine issues the earlier carrier's pass first. UNIT_RTL_DIR
+# swaps in RTL files of the same name, so that a changed copy can be shown to fail.
+.PHONY: unit-checks
+
+unit-checks:
+	scripts/unit_checks.sh build/unit_checks
+
 # HAND-OFF
 
 # Views of the routed layout for the chip. Each timing view is written in a session of its
@@ -228,12 +239,16 @@ signoff: final
 	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
 	signoff run signoff/channelizer.toml --record || status=1; \
 	$(MAKE) --no-print-directory revb || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_revb stage-report STAGE=6_final || status=1; \
 	signoff run signoff/channelizer_revb.toml --record || status=1; \
-	STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
-	  $(MAKE) --no-print-directory $(SIGNED) scan-sim || status=1; \
+	for revision in eco revb; do \
+	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
+	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
+	done; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) --no-print-directory unit-checks || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(FLOW_RESULTS)_eco || status=1; \
 	exit $$status
 

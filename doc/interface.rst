@@ -52,6 +52,8 @@ The east port is a valid/ready stream. A sample is transferred at a rising edge 
 
 For each block b, the carriers that are served send one output block each, in table order. A carrier of size N sends N/2 samples per block, and ``m_first`` is high on the first of them. The blocks of one carrier follow in block order, so each carrier's samples form a continuous stream at N/512 of the input sample rate, with the carrier's center at DC.
 
+The inverse engine works on at most two carriers at a time and issues their passes on one datapath. When a pass of each can be issued in the same cycle, the pass of the carrier that was started first goes first. This order moves only the cycles in which samples leave, never their values or their order at the port, and the cycle of each transfer is not specified.
+
 ``m_ready`` may be low for up to 16 cycles per 512-cycle block without any loss. If it is held low longer, the carrier scheduler falls behind and blocks are skipped by the overrun rule below. Output data is never corrupted or reordered by back-pressure.
 
 Carriers

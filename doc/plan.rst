@@ -170,6 +170,11 @@ Clocks, resets and modes
 
 ``clk`` is the only clock of the datapath, and the configuration registers run on it too. The inverse engine and the two mask lanes take gated copies of it from ``clock_gate`` wrappers. The gate's test enable is tied to ``scan_en``, so every gated flip-flop is clocked while a chain shifts.
 
+With ``scan_en`` low, a gated clock runs in a cycle when it passes the rising edge that ends the cycle:
+
+- The inverse engine's clock runs in every cycle in which the scheduler requests a carrier start, a started carrier has not yet been read out (from its start grant to the cycle of its last read), or the output formatter has reads of the engine's memories in flight. It is stopped in every other cycle.
+- Each mask lane's clock runs in the cycle in which the crossbar presents a bin to the lane and in the two cycles after it, the last of which loads the lane's output. It is stopped in every other cycle.
+
 ``pclk`` clocks only the APB half of ``apb_bridge``. An access reaches the ``clk`` domain by a four-phase request and acknowledge, each passing through a ``sync_2ff`` on the receiving side. ``pready`` stays low until the acknowledge comes back. The address, write data and direction are held while the request is high and are sampled only after the request has passed its synchronizer, so they cross as qualified data without synchronizers of their own.
 
 The handshake must survive either reset alone. We use three rules:
@@ -466,6 +471,10 @@ random           random carrier tables, profiles, gaps and back-pressure against
 registers        register map, reset values, write-one-to-clear, counters, error responses and
                  the collisions of doc/interface.rst. A read with a core reset swept over it in
                  2.5 ns steps returns the value read or ``pslverr``, never other data.
+slot_order       a table of 176 points (64, 8, 8, 32, 8, 8, 16, 32) with ``m_ready`` high in
+                 2 of every 7 cycles, so that both slots' passes are ready in the same cycle
+                 once a block. Every block is served whole and checked exactly against the
+                 model. It is run by the unit checks only, because sign-off takes 12 runs.
 ===============  ===============================================================================
 
 An assertion in ``bin_store`` fails if a bank is read in a cycle in which the next block is written to it. A pair is read only once it is complete, so such a read may return a word that the next block has already rewritten. The sign-off command runs the testbench on the RTL and the netlists, with mutants from the first landing at which it passes and coverage from RTL freeze on. A mutant that survives gets a better test.
@@ -486,4 +495,11 @@ clock report                   skew and insertion delay per clock are reported, 
                                lead of every SRAM clock pin
 IR-drop feed points            the supply sources of the IR-drop analysis sit where the chip's
                                TopMetal2 straps cross our straps
+unit checks                    the testbench passes its 12 runs and the ``slot_order`` run
+                               with checks bound into the inverse engine and both mask
+                               lanes. Each gated clock runs exactly in the cycles that
+                               "Clocks, resets and modes" gives, every pass issued while
+                               both slots are ready belongs to the carrier started first,
+                               and the ``slot_order`` run reaches that state at least once
+Rev B ECO diff                 the macros' places and the grid's shapes of Rev B equal Rev A's
 =============================  ===============================================================

@@ -4,13 +4,28 @@ Mutant survivors
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The last whole
 run (clean checkout of 6c86e59, the RTL with the second review's fixes) caught 27 of 30
 and 19 of 20, against bars of 26 and 14, and the same draw on acb974c gave the same. Its
-survivors are 17, 22, 28 and 108 below. Mutant 31 was proved equivalent in that draw. The
-run before it (68aa5f3) caught 26 of 30 and 19 of 20.
+survivors are 17, 22, 28 and 108 below. The run before it (68aa5f3) caught 26 of 30 and
+19 of 20.
+
+The function checks were run again on c396b17 with the gated clock checks added, with
+the RTL and the testbench unchanged. The draw and its verdicts are the same: 27 of 30 and
+19 of 20 caught, survivors 17, 22, 28 and 108, mutants 0 and 15 proved equivalent. Mutant
+31, which an earlier draw proved equivalent, is now set aside by the sign-off rule for
+reads that no output uses, without a proof. Coverage is unchanged at 100% of lines (1107)
+and 99.6% of branches (529 of 531).
+
+They were run once more with the ``slot_order`` test mode added to the testbench, which is
+not one of the 12 sign-off runs (``signoff run signoff/channelizer.toml -j 4 --only
+design,bench,coverage,mutants``, 8 min 42 s). All 12 runs pass, and the draw, its verdicts
+and the coverage are the same as above: 27 of 30 and 19 of 20 caught, 1107 of 1107 lines
+and 529 of 531 branches.
+
 Two survivors of the first draw (a stuck first stage of the APB core-ready synchronizer,
 and an inverted warm-up bit of the core side of the bridge) were caught once the
 ``core_reset`` run slowed ``clk`` after the release and added a scan-mode reset step. Five
-survived over the draws. Each was traced through the RTL, and the east port and APB outputs of each
-mutant were compared cycle by cycle with the unmutated design on all 12 runs:
+survived over the draws. Each was traced through the RTL, and the east port and APB
+outputs of each mutant were compared cycle by cycle with the unmutated design on all 12
+runs:
 
 ====  ==========================================  ==========================================
 no.   mutant                                      finding
@@ -18,7 +33,9 @@ no.   mutant                                      finding
 17    inverse engine's clock-gate enable stuck    equivalent at the ports: the gate closes
       at 1                                        only with no carrier queued, no start and
                                                   no readout, when every state update waits
-                                                  for a grant; only an unused RAM read moves
+                                                  for a grant; only an unused RAM read moves.
+                                                  The gated clock checks fail all 13 runs
+                                                  on it.
 22    ``entry_valid`` of the scheduler never      equivalent: every use is ANDed with
       reset                                       ``walk_on``, which is reset and which loads
                                                   ``entry_valid`` with 0 as it rises
@@ -27,18 +44,101 @@ no.   mutant                                      finding
                                                   ``entry_valid`` is first set
 31    multiplier's ``pass`` flag never reset      equivalent: reloaded at every engine edge
                                                   long before a valid pair arrives (proved in
-                                                  an earlier draw, undecided in this one)
-108   the inverse engine's ``older`` slot choice  not caught: it only matters when both
-      inverted                                    slots are ready in the same cycle, which
-                                                  no run reaches; traces of 164 random
-                                                  tables were identical
+                                                  an earlier draw, set aside in this one)
+108   the inverse engine's ``older`` slot choice  a fault, since the interface now fixes the
+      inverted                                    order (the carrier started first goes
+                                                  first), but not visible at the ports: it
+                                                  moves only the cycles of transfers. The
+                                                  ``slot_order`` run reaches it in every
+                                                  block, and the slot order check fails on
+                                                  it.
 ====  ==========================================  ==========================================
 
-Mutant 108 is a weakness of the bench: a cycle-exact reference of the engine's slot
-order would be needed to catch it, or a proof that the two slots are never ready
-together.
+The mask lanes' gate enable stuck at 1 is not in the draw. It was applied by hand to a
+copy of the RTL: all 13 runs of the testbench pass on it, and the gated clock checks fail
+all 13.
 
-Coverage of the same run is 100% of lines and 99.6% of branches. The two branches left
+Unit checks
+-----------
+
+The testbench cannot see inside the design, because the sign-off rules keep it at the
+ports. ``make unit-checks`` therefore runs it again with checks bound into the inverse
+engine and both mask lanes, over the 12 sign-off runs and the ``slot_order`` run. With
+``scan_en`` low they hold each gate to the cycles that the plan gives ("Clocks, resets
+and modes"):
+
+- The inverse engine's clock runs in a cycle when a carrier start is requested, when a
+  started carrier has not yet been read out (from its start grant to the cycle of its last
+  read), or when the output formatter has reads of the engine's memories in flight. It is
+  stopped in every other cycle.
+- A mask lane's clock runs in the cycle in which the crossbar presents a bin to the lane
+  and in the two cycles after it, the last of which loads the lane's output. It is stopped
+  in every other cycle.
+
+A third check holds the engine to the slot order of the interface ("East port"). It
+numbers the start grants it sees, and in every cycle in which both slots' passes are ready
+and a pass is issued, the slot that the issue stage takes next must be the one whose
+carrier has the lower number. It does not read the engine's own ``older`` register.
+
+A run passes only when the testbench passes, the four bound checkers each report with no
+fault and each gate is seen both running and stopped. The ``slot_order`` run must also
+report at least one issue with both slots ready, so that a run which never reaches the
+state fails. On the RTL all 13 runs pass in about 6 s. On changed copies:
+
+===============================================  =========  ==============================
+copy                                             testbench  unit checks
+===============================================  =========  ==============================
+engine gate enable stuck at 1 (mutant 17)        13 pass    13 fail, clock ran idle
+mask lanes' gate enable stuck at 1               13 pass    13 fail, clock ran idle
+engine gate without the read-out in flight       13 fail    13 fail, clock stopped early
+mask lane gate without its third stage           13 fail    13 fail, clock stopped early
+older slot choice inverted (mutant 108)          13 pass    ``slot_order`` fails, 12 pass
+``slot_order`` with ``m_ready`` high 3 of 7      13 pass    ``slot_order`` fails, never
+                                                            both ready
+===============================================  =========  ==============================
+
+The workload run ends with these reports on mutant 17 and on the mask lanes' copy, after
+an error at each idle cycle::
+
+    UNIT engine_clock channelizer_tb.dut.u_inverse_engine.u_engine_clock_check edges=8789 stopped=2945 extra=2945 missed=0
+    UNIT lane_clock channelizer_tb.dut.u_mask_lane0.u_lane_clock_check edges=8788 stopped=7540 extra=7540 missed=0
+
+These checks run in the simulator outside sign-off, so the draw still counts 17 and 108 as
+survivors.
+
+Slot order
+----------
+
+The engine holds at most two carriers and issues their passes on one datapath. The
+interface now states that when a pass of each can be issued in the same cycle, the carrier
+started first goes first, and that this moves only the cycles of transfers, never their
+values or order. The cycle of a transfer is not specified, so no bench at the ports can
+judge 108, and the sign-off draw still lists it as a survivor.
+
+None of the 12 runs reaches a cycle with both slots ready, nor did 1,520 further runs of
+60 tables of up to 200 points without stalls or with 16 stalled cycles a block. With
+``m_ready`` high in only 40% or 50% of cycles, 10 of 1,440 runs reached it. The
+``slot_order`` run reaches it in every block. Its table has 176 points (64, 8, 8, 32, 8,
+8, 16, 32), and ``m_ready`` is high in 2 of every 7 cycles. The second passes of the
+16-point and 32-point carriers at the end of the table then become ready in the same
+cycle, 12 times in its 12 blocks. A table of the same sizes over 30 blocks reached it in
+all 30, at each of the 7 phases of the pattern. The pattern stalls far beyond the 16
+cycles a block that the interface guarantees, but every block is still served whole, so
+the run is checked exactly against the model: every value, tag, ``m_first`` and the order
+of all 1,056 transfers.
+
+On mutant 108 the testbench passes the ``slot_order`` run, and all 1,056 transfers came in
+the same cycles and with the same values as on the RTL. The slot order check fails at each
+of the 12 issues::
+
+    ERROR: /work/main/tests/unit_checks/slot_order_check.sv:46: 22979.0 ns: slot 0 issued while both slots were ready, but slot 1 holds the carrier started first (channelizer_tb.dut.u_inverse_engine.u_slot_order_check)
+    UNIT slot_order channelizer_tb.dut.u_inverse_engine.u_slot_order_check grants=96 both_ready_issues=12 faults=12
+
+The check takes "both ready" and the issued slot from the engine's own ``pass_ready``,
+``bank_go`` and issue stage, and the granted slot from ``grant_slot``. A fault in how the
+engine decides that a pass is ready is therefore not judged by it.
+
+Coverage of the sign-off runs is 100% of lines and 99.6% of branches. The two branches left
 are in the APB bridge: a transfer that ends while the master is not in its access phase,
 by abandon or by finish. An APB3 master holds ``psel`` and ``penable`` until ``pready``,
 so no compliant run reaches them.

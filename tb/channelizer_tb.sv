@@ -41,7 +41,7 @@ module channelizer_tb;
     localparam int WORST_PHASE_MIXED = 11;
 
     typedef enum int {MODE_EXACT, MODE_BLOCK_PREFIX, MODE_STREAM_PREFIX} check_mode_t;
-    typedef enum int {READY_ALWAYS, READY_BURST, READY_RANDOM, READY_SWEEP} ready_mode_t;
+    typedef enum int {READY_ALWAYS, READY_BURST, READY_RANDOM, READY_SWEEP, READY_PATTERN} ready_mode_t;
     typedef enum int {INPUT_STEADY, INPUT_GAPS} input_mode_t;
     typedef enum int {APB_DONE, APB_ABORTED, APB_TIMEOUT_HIT} apb_result_t;
     typedef enum int {VECTOR_SAMPLES, VECTOR_EXPECTED, VECTOR_CONFIG, VECTOR_CONFIG2, VECTOR_UPDATE} vector_t;
@@ -181,6 +181,8 @@ module channelizer_tb;
     int     ready_offset     = 300;
     int     ready_step       = 0;
     bit     ready_anchored   = 1'b0;  // stall phases count from the first sample of the segment
+    logic [31:0] ready_pattern = '1;  // m_ready in each cycle of a ready_period
+    int     ready_period     = 32;
     longint traffic_anchor   = 0;
     longint stall_from       = 0;
     longint stall_to         = 0;
@@ -424,6 +426,7 @@ module channelizer_tb;
             // ready_step cycles later in each block, and any 512 cycles still hold 16 at most.
             READY_SWEEP:  return first_transfer_cycle < 0 || edge_cycle < first_transfer_cycle + ready_offset
                                  || (edge_cycle - first_transfer_cycle - ready_offset) % (512 + ready_step) >= 16;
+            READY_PATTERN: return since < 0 || ready_pattern[int'((since + ready_offset) % ready_period)];
             default:      return 1'b1;
         endcase
     endfunction
@@ -1393,6 +1396,19 @@ module channelizer_tb;
         stream_run();
     endtask
 
+    // Both slots' passes ready in one cycle, once in every block of this table, with m_ready
+    // high in 2 of every 7 cycles. That stalls far longer than the 16 cycles a block that the
+    // interface guarantees, but the design still serves every block whole under it, so the
+    // run is checked exactly.
+    task automatic run_slot_order();
+        ready_mode = READY_PATTERN;
+        ready_pattern = 32'h0000_0003;
+        ready_period = 7;
+        ready_offset = 0;
+        ready_anchored = 1'b1;
+        run_plain();
+    endtask
+
     task automatic run_gaps();
         input_mode = INPUT_GAPS;
         extras_planned = 5;
@@ -1862,6 +1878,7 @@ module channelizer_tb;
             "rewrite":      run_rewrite(READY_ALWAYS);
             "random":       run_rewrite(READY_RANDOM);
             "backpressure": run_backpressure();
+            "slot_order":   run_slot_order();
             "gaps":         run_gaps();
             "apb_reset":    run_apb_reset();
             "core_reset":   run_core_reset();
