@@ -183,17 +183,35 @@ unit-checks:
 
 # HAND-OFF
 
-# Views of the routed layout for the chip. Each timing view is written in a session of its
-# own with only that corner loaded, since with several corners loaded the fast view took
-# the slow delays. The port drivers are left out of its constraints because
-# write_timing_model counts the clock port's driver into every arc. scan_en is left free
-# there, so that the scan inputs get their arcs, and the period is the sign-off one.
+# Views of both revisions for the chip, each in a folder of its own. Rev A is the ECO
+# variant at 8.85 ns, and Rev B is its timing round at 8.51 ns, which also hands over its
+# change list. The checks and logs of each revision go into checks/ beside the views.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_LAYOUT ?= $(FLOW_RESULTS)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SDC := $(HANDOFF_DIR)/timing_views.sdc
-HANDOFF_RUN = $(FLOW_MAKE) run NUM_CORES=4 \
-	HANDOFF_LAYOUT=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_REVA_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_eco
+HANDOFF_REVB_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
+HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
+HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
+
+.PHONY: handoff handoff-reva handoff-revb handoff-views
+
+handoff: handoff-reva handoff-revb
+
+handoff-reva:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
+	  HANDOFF_LAYOUT=$(HANDOFF_REVA_LAYOUT) HANDOFF_PERIOD=8.85
+
+handoff-revb: $(HANDOFF_REVB_CHANGES)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb \
+	  HANDOFF_LAYOUT=$(HANDOFF_REVB_LAYOUT) HANDOFF_PERIOD=8.51 HANDOFF_EXTRAS="$(HANDOFF_REVB_CHANGES)"
+
+# One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
+# session of its own with only that corner loaded, since with several corners loaded the
+# fast view took the slow delays.
+HANDOFF_OUT = $(HANDOFF_DIR)/$(HANDOFF_REVISION)
+HANDOFF_RUN = $(FLOW_MAKE) run NUM_CORES=4 LOG_DIR=$(abspath $(HANDOFF_OUT))/checks \
+	HANDOFF_LAYOUT=$(abspath $(HANDOFF_LAYOUT)) HANDOFF_DIR=$(abspath $(HANDOFF_OUT)) \
+	CLK_PERIOD=$(HANDOFF_PERIOD)
 
 # Yosys rejects the specify blocks of the kit's cell models, so the netlist is parsed
 # against the Liberty views.
@@ -201,26 +219,31 @@ HANDOFF_CELL_LIBS := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: handoff
-
-handoff: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds v) constraints/func.sdc constraints/shift.sdc
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/channelizer.gds
-	cp $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF_DIR)/channelizer.v
-	cp constraints/func.sdc $(HANDOFF_DIR)/channelizer.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/channelizer_shift.sdc
-	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_SDC)
+handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EXTRAS) \
+		constraints/func.sdc constraints/shift.sdc
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/checks
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_OUT)/channelizer.gds
+	for file in $(HANDOFF_EXTRAS); do cp $$file $(HANDOFF_OUT)/$$(basename $$file | sed 's/^6_//') || exit 1; done
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract
+	for mode in func shift; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    HANDOFF_MODE=$$mode SCAN_PORTS_FREE=0 || exit 1; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) CLK_PERIOD=8.85 SCAN_PORTS_FREE=1 \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(HANDOFF_OUT))/checks/timing_views.sdc SCAN_PORTS_FREE=1 \
 	    || exit 1; \
 	done
-	rm $(HANDOFF_SDC)
-	yosys -q -p "read_liberty -lib $(HANDOFF_CELL_LIBS); read_verilog $(HANDOFF_DIR)/channelizer.v; \
+	yosys -q -p "read_liberty -lib $(HANDOFF_CELL_LIBS); read_verilog $(HANDOFF_OUT)/channelizer.v; \
 	  hierarchy -check -top channelizer"
-	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_CORNERS)
+	status=0; \
+	python3 scripts/check_handoff.py $(HANDOFF_OUT) $(HANDOFF_CORNERS) > $(HANDOFF_OUT)/checks/views.txt || status=1; \
+	python3 scripts/check_handoff_sdc.py $(HANDOFF_OUT) --period $(HANDOFF_PERIOD) \
+	  > $(HANDOFF_OUT)/checks/sdc.txt || status=1; \
+	python3 scripts/check_handoff_arcs.py $(HANDOFF_OUT) > $(HANDOFF_OUT)/checks/arcs.txt || status=1; \
+	cat $(HANDOFF_OUT)/checks/views.txt $(HANDOFF_OUT)/checks/sdc.txt $(HANDOFF_OUT)/checks/arcs.txt; \
+	exit $$status
 
 # SIGN-OFF
 
@@ -239,7 +262,8 @@ signoff: final
 	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
 	signoff run signoff/channelizer.toml --record || status=1; \
 	$(MAKE) --no-print-directory revb || status=1; \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_revb stage-report STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_revb stage-report clock-report STAGE=6_final \
+	  || status=1; \
 	signoff run signoff/channelizer_revb.toml --record || status=1; \
 	for revision in eco revb; do \
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
@@ -247,9 +271,11 @@ signoff: final
 	done; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	python3 scripts/utilization.py $(SIGNOFF_OUT)/report.json || status=1; \
+	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb; do \
+	  python3 scripts/utilization.py $$report/report.json || status=1; \
+	done; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(FLOW_RESULTS)_eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # POST-ROUTE ECO

@@ -1,12 +1,26 @@
 Integration notes
 =================
 
-The channelizer is delivered as a hard block with its own supply straps on TopMetal1. The chip routes to its pins on Metal2 to Metal5 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+The channelizer is delivered as a hard block in two revisions with the same outline, pins, power grid, clock tree and macros. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+
+Revisions
+---------
+
+==========  ============================  ======================================================
+revision    ``clk``                       layout
+==========  ============================  ======================================================
+Rev A       8.85 ns (113 MHz)             ``build/handoff/reva``, the routed layout after the
+                                          hold ECO
+Rev B       8.51 ns (117.5 MHz)           ``build/handoff/revb``, Rev A's layout after the Rev B
+                                          timing rounds
+==========  ============================  ======================================================
+
+Each GDS is signed off only at its own clock, and the chip must use the Rev B GDS to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives both revisions' sign-off figures and the commit they come from.
 
 Views
 -----
 
-``make handoff`` writes the views of the signed-off layout into ``build/handoff/``:
+``make handoff`` writes the views of both revisions, each into its own folder, and ``make handoff-reva`` or ``make handoff-revb`` writes one of them:
 
 ====================================  ==============================================================
 view                                  content
@@ -16,34 +30,36 @@ view                                  content
                                       supply pins
 ``channelizer_<corner>.lib``          timing views at slow_1p08V_125C, typ_1p20V_25C and
                                       fast_1p32V_m40C
-``channelizer.v``                     final netlist with the scan chains
+``channelizer.v``                     final netlist with the scan chains and antenna diodes
 ``channelizer_<corner>.spef``         parasitics of the final layout at each corner
-``channelizer.sdc``                   functional constraints as signed off
-``channelizer_shift.sdc``             scan shift constraints as signed off
+``channelizer_func.sdc``              functional constraints at the revision's clock
+``channelizer_shift.sdc``             scan shift constraints
+``revb_changes.txt``                  Rev B only, the change list against Rev A
+``revb_touched.txt``                  Rev B only, the touched-cell counts
 ====================================  ==============================================================
 
-The constraints load the sign-off tool's port-budget helper (``/opt/signoff/sdc.tcl``), so the integrator needs it too, or must replace ``at_mean_arrival`` by the clock and reference pin it stands for. The platform's extraction rules have one model, so the three SPEF files hold the same values. The sign-off tool scales the capacitance by 1.12 at slow and 0.88 at fast.
+The constraints are plain SDC and read in any STA tool. Each port budget names its clock and a reference pin, the clock pin of the register whose arrival lies nearest the mean register arrival, as measured on that revision's routed layout. The clocks are propagated, and the Rev B functional copy holds its 8.51 ns period itself.
 
-Each timing view is written in a session with one corner loaded, from constraints without the driving cells of the port budgets, so that the fast view carries fast delays and the clock port's driver is not counted twice.
+The platform's extraction rules have one model, so the three SPEF files hold the same values. The sign-off tool scales the capacitance by 1.12 at slow and 0.88 at fast. Each timing view is written in a session with one corner loaded, from the functional constraints without the driving cells of the port budgets, so that the fast view carries fast delays and the clock port's driver is not counted twice. ``checks/`` in each folder holds the hand-off checks: pins and ports against the pin plan, each SDC read in OpenSTA with the netlist, SPEF and the kit's Liberty, and each timing view's arcs against flat timing of the layout.
 
-Pins
-----
+Pins and layers
+---------------
 
-==========  ======  ==========================================================
-edge        pins    signals
-==========  ======  ==========================================================
-west        25      ``s_valid``, ``s_data_i``, ``s_data_q``
-east        32      ``m_*``
-north       83      ``pclk``, ``presetn`` and the APB3 signals
-south       20      ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-==========  ======  ==========================================================
+==========  ======  =======  ==========================================================
+edge        pins    layer    signals
+==========  ======  =======  ==========================================================
+west        25      Metal3   ``s_valid``, ``s_data_i``, ``s_data_q``
+east        32      Metal3   ``m_*``
+north       83      Metal4   ``pclk``, ``presetn`` and the APB3 signals
+south       20      Metal4   ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+==========  ======  =======  ==========================================================
 
-Every input drives a single buffer near its pin and every output comes from a buffer driven by a flip-flop, except the scan outputs, which come from the last flip-flop of each chain.
+Every input drives a single buffer near its pin and every output comes from a buffer driven by a flip-flop, except the scan outputs, which come from the last flip-flop of each chain. The block's signals use Metal2 to Metal5 and its grid uses Metal5 and TopMetal1, so the chip may route over the block on TopMetal2 only.
 
 Timing at the boundary
 ----------------------
 
-The block is closed against the budgets below, counted from the mean clock arrival at its registers, with 5% derates and the uncertainties of the specification. The chip must meet the other side of each budget.
+The block is closed against the budgets below, with 5% derates and the uncertainties of the specification. The chip must meet the other side of each budget.
 
 ================================  =====================  ==========================
 ports                             clock                  outside the block
@@ -56,21 +72,43 @@ APB inputs and outputs            ``pclk``               11 ns of the 25 ns peri
 ``rst_n``, ``presetn``            own clock              50% of the period
 ================================  =====================  ==========================
 
-``clk`` and ``pclk`` are asynchronous and need no skew balancing between them. ``clk`` runs at 8.85 ns (113 MHz) on Rev A and 8.51 ns (117.5 MHz) on Rev B. In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1.
+Each budget counts from the mean clock arrival at the block's registers, not from the clock pin. At slow that arrival is 1.357 ns after ``clk``'s pin (registers from 1.293 to 1.478 ns) and 0.458 ns after ``pclk``'s, in both revisions. A chip that balances its own registers against the block's clock pin must take this latency into account, as the timing views do. ``clk`` and ``pclk`` are asynchronous and need no skew balancing between them.
 
-Resets
-------
+Clocks and resets
+-----------------
 
-``rst_n`` and ``presetn`` may be asserted at any time and released asynchronously, because each is synchronized inside the block. Either may be used alone. In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pins reach the flip-flops directly, so the tester must hold both high while it shifts.
+``clk`` clocks the whole datapath and ``pclk`` only the APB half of the register bridge. The inverse engine and the two mask lanes run on gated copies of ``clk``. The SRAMs are clocked ahead of the registers: buffer chains inside the block give their clock pins a lead of 0.56 to 0.63 ns at slow over the mean register arrival, and 0.26 ns behind the inverse engine's clock gate. The lead is built into the block and needs nothing from the chip but a clock at the pin with a slew within the timing view's limit. The chip's clock tree must take the block's clock pin as one sink, with the insertion delay that the timing views give, and must not balance to the SRAMs' own clock pins.
+
+``rst_n`` and ``presetn`` may be asserted at any time and released asynchronously. Each is released through a two-flip-flop synchronizer on its own clock. The APB request and acknowledge cross through two-flip-flop synchronizers as well, with the address and data held steady while they cross. Either reset may be used alone:
+
+- ``rst_n`` alone resets the core, its registers included. An APB transfer during the core reset ends with ``pslverr``, and the next one after the core leaves reset is served.
+- ``presetn`` alone resets only the APB side. The core keeps running with its registers, and the next transfer after the release is served normally.
+
+In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pins reach the flip-flops directly, so the tester must hold both high while it shifts.
+
+Scan
+----
+
+Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk``, with 1,374 flip-flops in chains 0 and 1 and 1,373 in chains 2 to 6, and chain 7 is on ``pclk`` with 94 flip-flops. In shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. No chain mixes clocks or ends on a synchronizer's first stage. The SRAMs are not scanned, and their BIST inputs are tied off inside the block. In functional mode ``scan_en`` and ``scan_mode`` must be held low.
 
 Power
 -----
 
-The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopMetal1 straps, which run north to south over the whole core. The SRAM array supply is joined to VDD inside the block.
+The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopMetal1 straps, which run north to south over the whole core, 2.2 um wide at a pitch of 75.6 um, VDD and VSS alternating. The SRAM array supply is joined to VDD inside the block.
 
-The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). The block's TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, VDD and VSS alternating. The static drop inside the block is at most 3% per rail from those points, and sign-off measured 0.104% (1.25 mV at 98.4 mW, run R13). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points. Drops in the chip grid add to it, so the chip's own budget must leave room for the block's.
+The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points.
 
-Test
-----
+The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% (1.13 mV at 98.4 mW on the workload run, Rev A). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
 
-Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 is on ``pclk``. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. The SRAMs are not scanned and their BIST inputs are tied off inside the block.
+Liberty corners
+---------------
+
+=================  =====================================  ======================================
+corner             cells                                  SRAMs
+=================  =====================================  ======================================
+slow_1p08V_125C    sg13g2_stdcell_slow_1p08V_125C         slow_1p08V_125C
+typ_1p20V_25C      sg13g2_stdcell_typ_1p20V_25C           typ_1p20V_25C
+fast_1p32V_m40C    sg13g2_stdcell_fast_1p32V_m40C         fast_1p32V_m55C
+=================  =====================================  ======================================
+
+Setup is signed off at slow and hold at slow and fast. The SRAMs have no fast view at -40 C, so their -55 C view stands in at the fast corner.

@@ -34,9 +34,7 @@ standard-cell area (um2)                    1,143,702     not measured    1,136,
 power of the workload run (mW)              98.496        not measured    98.391
 ==========================================  ============  ==============  ==============
 
-Recovery to 0.10 ns resized 1,803 cells (1,514 down), took out 833 buffers and put in 410, for 0.3% less cell area at global route::
-
-    final |     833 |    1803 |      410 |      0 |     0 |    -0.3% |    0.317 |        0.0 |      0 | u_inverse_engine.u_multiplier1.im_cos_high\[24\]$_DFF_PP0_/D
+Recovery to 0.10 ns resized 1,803 cells (1,514 of them down), took out 833 buffers and put in 410, for 0.3% less cell area at global route (the repair's own table is among the log excerpts in tools/README.rst).
 
 At global route, after recovery, the stage report counted one endpoint under 0.34 ns at 8.85 ns with 33 cells on its path, and seven under 0.08 ns at 8.51 ns with 152 cells, all of which detailed routing and extraction cleared.
 

@@ -6,15 +6,7 @@ The Rev B script was rewritten as a real ECO (2e2ab9b): repair at 8.51 ns on Rev
 Attempt 1: the repair command on the routed layout
 ---------------------------------------------------
 
-We called the flow's setup repair with a 0.1 ns margin, sizing and swaps first. It tried a few cells on the two endpoints, took them back and gave up::
-
-    1cx |       0 |       0 |        0 |      0 |     0 |    +0.0% |    0.081 |       -0.0 |      2 | u_fwd_fft.u_twiddle1.g_table.coef_sum\[16\]$_DFF_PP0_/D
-    [WARNING RSZ-0062] Unable to repair all setup violations.
-
-Hold repair padded one buffer. The second round changed no cell and ended, but its repair had taken the wires off the nets it tried, so the flow's final report stopped on three open nets::
-
-    [WARNING RCX-0570] Net net9930 is open: its metal does not reach all its pins.
-    [ERROR RCX-0577] 3 faults of the layout; no parasitics are kept.
+We called the flow's setup repair with a 0.1 ns margin, sizing and swaps first. It tried a few cells on the two endpoints, took every change back and reported that it could not repair all setup violations. Hold repair padded one buffer. The second round changed no cell and ended, but its repair had taken the wires off the nets it tried, so the flow's final report found three open nets (``net9930`` among them) and kept no parasitics. The log lines are among the excerpts in tools/README.rst.
 
 Fix: every net that has lost its wires since the start is rerouted with the changed cells' nets, and a round ends only after routing. The repairs now time against a clock 0.1 ns shorter, so that the endpoints count as misses rather than as margin.
 
@@ -28,10 +20,7 @@ Fix: the script sizes the paths itself. Each missing endpoint's worst path is ta
 Attempt 3: legalization
 -----------------------
 
-The first size kept was ``_060029_``, a NOR2 from drive 1 to 2. Fillers had been taken out only in its own row, and the legalizer could move it 2 um up or down, so it found no place::
-
-    [INFO DPL-0035]  _060029_
-    [ERROR DPL-0036] Detailed placement failed.
+The first size kept was ``_060029_``, a NOR2 from drive 1 to 2. Fillers had been taken out only in its own row, and the legalizer could move it 2 um up or down, so detailed placement failed on that one cell.
 
 Fix: fillers within 20 um are taken out of the changed cell's row and the rows next to it, and the displacement limit is 20 um by 8 um.
 

@@ -144,7 +144,7 @@ def check_liberty(path, ports, faults):
             untimed.add(name)
     if untimed - UNTIMED:
         faults.append(f"{path.name}: no arc to clk or pclk at {sorted(untimed - UNTIMED)}")
-    timed = len(ports) - len(CLOCKS) - len(untimed)
+    timed = len((ports & set(pins)) - CLOCKS) - len(untimed)
     delay = clock_to_output(pins.get(PROBE_OUTPUT, []))
     print(f"{path.name}: {len(pins)} pins, {timed} with arcs to clk or pclk, "
           f"without: {' '.join(sorted(untimed)) or 'none'}; "

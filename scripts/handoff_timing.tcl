@@ -7,7 +7,6 @@ foreach file $::env(${process}_LIB_FILES) {
     read_liberty $file
 }
 read_db $::env(HANDOFF_LAYOUT)/6_final.odb
-set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,41 @@
+Hand-off views of both revisions
+================================
+
+``make handoff`` now builds the views of Rev A (variant ``base_eco``, 8.85 ns) and Rev B (``base_revb``, 8.51 ns) into ``build/handoff/reva`` and ``build/handoff/revb``, each with its checks and logs in ``checks/``. Rev B's folder also holds its change list and touched counts, and the target stops when either file is missing. The figures below are from the layouts of R14 and R15, before the clean-checkout run that README names.
+
+Plain constraints
+-----------------
+
+The committed constraints source the sign-off tool's port-budget helper, which an integrator does not have. ``scripts/handoff_sdc.tcl`` runs each mode's SDC on the routed layout, with the tree built and the clocks propagated, and writes every command out with its worked-out arguments. The helper's result becomes a literal ``-clock`` and ``-reference_pin`` on each port delay, and the period is written as a number (8.51 ns in Rev B's functional copy). Apart from the period and the values derived from it, the two revisions' SDC files are the same.
+
+``scripts/check_handoff_sdc.py`` reads each copy in OpenSTA with the hand-off netlist, the SPEF and the kit's Liberty, at slow and at fast. It fails on any object not found, on any unconstrained endpoint by ``check_setup``, on a ``source`` or an environment read, and when the worst slack differs from the flow's by more than 10 ps:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev A       +0.4217 (flow 0.4214)  +0.0787 (flow 0.0788)  15.7187 (flow 15.7233)
+Rev B       +0.1187 (flow 0.1182)  +0.0787 (flow 0.0788)  15.7187 (flow 15.7233)
+==========  =====================  =====================  =====================
+
+The 4.6 ps in shift mode lies between the two timers, not between the SDC copies. OpenSTA takes a worse slew behind the reset multiplexer that ``scan_mode`` holds, and the plain shift SDC read back in the flow's timer gave the flow's figure exactly.
+
+The netlist of the flow leaves out the seven antenna diodes, but the SPEF names their pins, which gave 43 objects not found. The hand-off netlist is therefore written from the routed database with only the fillers left out.
+
+Timing views against the layout
+-------------------------------
+
+``scripts/check_handoff_arcs.py`` times each Liberty view on its own in OpenSTA, with the same clocks, derates and loads, and compares it with flat timing of the layout under the same SDC, at each of the three corners and on every port: 164 setup, 160 hold and 146 late and 146 early clock-to-output arcs. A view may be at most 5 ps optimistic and 50 ps pessimistic. Both revisions passed at all corners. The worst optimistic difference was 0.78 ps. The worst pessimistic ones were 3.75 ps for setup, 2.46 ps for clock-to-output and 9.33 ps for hold (``psel`` at typical). Six reset paths that ``set_max_delay`` bounds to pins without a clock check, and the views' hold arcs from ``scan_en`` into ``pclk``, are not compared and are listed in the report. The views keep those hold arcs because the timing model leaves out exceptions given with ``-to``.
+
+The tolerances of 10 ps and 50 ps were set after the first runs. On a trial layout the views' hold arcs on the APB inputs were up to 40 ps pessimistic against OpenSTA, from the two timers' early delays through AOI cells. The 5 ps optimistic limit was set before any data.
+
+Checks seen to fail
+-------------------
+
+Each check was run once on a bad input and failed with exit 1:
+
+- ``check_handoff.py`` on a LEF with ``s_valid`` moved to the east edge: ``fault: LEF pin s_valid on edge east, expected west``, and the pin count of both edges. On a typical view without ``m_first``: ``fault: channelizer_typ_1p20V_25C.lib lacks ports ['m_first']``.
+- ``check_handoff_sdc.py`` on an SDC that names a port ``m_readyy``: ``unmatched object while reading (sdc): Warning 366: channelizer_func.sdc line 38, port 'm_readyy' not found``, at slow and at fast. On the committed ``func.sdc`` as the copy: ``line 44 is not plain SDC: source /opt/signoff/sdc.tcl``. With the input delay of ``m_ready`` removed: ``There is 1 input port missing set_input_delay``, and a setup slack of 3.4330 ns against the flow's 3.1003 ns for that path.
+- ``check_handoff_arcs.py`` with the fast view passed off as the slow one: 611 faults, such as ``early m_data_i[0] fall for clk: view 0.9608 ns, flat 2.2921 ns``.
+- ``make handoff-revb`` without the change list stops with no rule for ``6_revb_changes.txt``.
+
+Not checked: the GDS beyond its copy, and LVS of the hand-off netlist with its antenna diodes. The three SPEF files hold the same values, because the kit's extraction rules have one model, and the sign-off scales them itself.
