@@ -77,7 +77,7 @@ Each budget counts from the mean clock arrival at the block's registers, not fro
 Clocks and resets
 -----------------
 
-``clk`` clocks the whole datapath and ``pclk`` only the APB half of the register bridge. The inverse engine and the two mask lanes run on gated copies of ``clk``. The SRAMs are clocked ahead of the registers: buffer chains inside the block give their clock pins a lead of 0.56 to 0.63 ns at slow over the mean register arrival, and 0.26 ns behind the inverse engine's clock gate. The lead is built into the block and needs nothing from the chip but a clock at the pin with a slew within the timing view's limit. The chip's clock tree must take the block's clock pin as one sink, with the insertion delay that the timing views give, and must not balance to the SRAMs' own clock pins.
+``clk`` clocks the whole datapath and ``pclk`` only the APB half of the register bridge. The inverse engine and the two mask lanes run on gated copies of ``clk``. The SRAMs are clocked ahead of the registers: buffer chains inside the block give their clock pins a lead of 0.53 to 0.63 ns at slow over the mean register arrival, and 0.26 ns behind the inverse engine's clock gate. The lead is built into the block and needs nothing from the chip but a clock at the pin with a slew within the timing view's limit. The chip's clock tree must take the block's clock pin as one sink, with the insertion delay that the timing views give, and must not balance to the SRAMs' own clock pins.
 
 ``rst_n`` and ``presetn`` may be asserted at any time and released asynchronously. Each is released through a two-flip-flop synchronizer on its own clock. The APB request and acknowledge cross through two-flip-flop synchronizers as well, with the address and data held steady while they cross. Either reset may be used alone:
 
@@ -98,7 +98,7 @@ The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopM
 
 The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points.
 
-The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% (1.13 mV at 98.4 mW on the workload run, Rev A). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
+The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% in Rev A (1.13 mV at 98.4 mW on the workload run) and 0.098% in Rev B (1.18 mV at 102.3 mW). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
 
 Liberty corners
 ---------------

@@ -435,7 +435,7 @@ The rounds are a script on that database (``make revb``, ``flow/revb_eco.tcl``),
 
 The script counts the cells added, resized, moved and removed since Rev A among the standard cells (fillers and decaps left out), with a resized cell that moved counted as both, as the frozen check counts it. It writes the change list (cell, old and new master, old and new place) and the touched count, which go into the hand-off, and the flow's final step and GDS merge write the Rev B layout. ``scripts/eco_diff.py`` compares what the frozen check leaves out, the macros' places and the grid's shapes.
 
-On the R14 Rev A layout one round sized up one cell (``_060029_``, a NOR2 on the path into ``coef_sum[16]`` of the first twiddle table, from drive 1 to 2), which brought the two endpoints under 0.1 ns at 8.51 ns to +0.118 ns. Hold stayed at +0.178 ns slow and +0.079 ns fast (runs/r15_revb_rounds.rst).
+On the R14 Rev A layout one round sized up one cell (``_060029_``, a NOR2 on the path into ``coef_sum[16]`` of the first twiddle table, from drive 1 to 2), which brought the two endpoints under 0.1 ns at 8.51 ns to +0.118 ns. Hold stayed at +0.178 ns slow and +0.079 ns fast (runs/r15_revb_rounds.rst). The sign-off read +0.042 ns of setup at 8.51 ns and counted 2 of 66,464 cells touched, one resized and the same one moved, and Rev B passed (runs/signoff_rev_b.rst).
 
 Verification
 ------------

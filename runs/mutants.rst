@@ -2,23 +2,13 @@ Mutant survivors
 ================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The last whole
-run (clean checkout of 6c86e59, the RTL with the second review's fixes) caught 27 of 30
-and 19 of 20, against bars of 26 and 14, and the same draw on acb974c gave the same. Its
-survivors are 17, 22, 28 and 108 below. The run before it (68aa5f3) caught 26 of 30 and
-19 of 20.
-
-The function checks were run again on c396b17 with the gated clock checks added, with
-the RTL and the testbench unchanged. The draw and its verdicts are the same: 27 of 30 and
-19 of 20 caught, survivors 17, 22, 28 and 108, mutants 0 and 15 proved equivalent. Mutant
-31, which an earlier draw proved equivalent, is now set aside by the sign-off rule for
-reads that no output uses, without a proof. Coverage is unchanged at 100% of lines (1107)
-and 99.6% of branches (529 of 531).
-
-They were run once more with the ``slot_order`` test mode added to the testbench, which is
-not one of the 12 sign-off runs (``signoff run signoff/channelizer.toml -j 4 --only
-design,bench,coverage,mutants``, 8 min 42 s). All 12 runs pass, and the draw, its verdicts
-and the coverage are the same as above: 27 of 30 and 19 of 20 caught, 1107 of 1107 lines
-and 529 of 531 branches.
+run (``make signoff`` on a clean checkout of a1aee14, Rev A and Rev B alike) caught 27 of
+30 and 19 of 20, against bars of 26 and 14. Its survivors are 17, 22, 28 and 108 below,
+and mutant 31 was set aside by the sign-off's rule for reads that no output uses, without
+a proof. The same draw gave the same verdicts on 6c86e59 and acb974c, and again with the
+gated clock checks and the ``slot_order`` mode added to the testbench (``--only
+design,bench,coverage,mutants``). Coverage stayed at 100% of lines (1107) and 99.6% of
+branches (529 of 531). The run before those (68aa5f3) caught 26 of 30 and 19 of 20.
 
 Two survivors of the first draw (a stuck first stage of the APB core-ready synchronizer,
 and an inverted warm-up bit of the core side of the bridge) were caught once the

@@ -2,32 +2,33 @@ name,figure,value
 channelizer,bench_cycles,8803
 channelizer,bench_forward_points_per_512_cycles,512
 channelizer,bench_inverse_points_per_512_cycles,200
-channelizer,cell_area_um2,1.14162e+06
+channelizer,cell_area_um2,1.13653e+06
 channelizer,core_area_um2,2.82889e+06
 channelizer,die_area_um2,2.93437e+06
 channelizer,excepted_endpoints,24126
 channelizer,exceptions,17
-channelizer,hold_slack_ns,0.057205
+channelizer,hold_slack_ns,0.070705
 channelizer,max_delays_ns,73.85
 channelizer,period_ns,8.85
-channelizer,power_mw,98.422
-channelizer,setup_slack_ns,0.94119
+channelizer,power_mw,98.3915
+channelizer,setup_slack_ns,0.382193
 channelizer,synth_cells,57532
 channelizer,timed_endpoints,59147
-channelizer,wire_length_um,2.78543e+06
+channelizer,wire_length_um,2.78664e+06
 channelizer-revb,bench_cycles,8803
 channelizer-revb,bench_forward_points_per_512_cycles,512
 channelizer-revb,bench_inverse_points_per_512_cycles,200
-channelizer-revb,cell_area_um2,1.14162e+06
+channelizer-revb,cell_area_um2,1.13654e+06
 channelizer-revb,core_area_um2,2.82889e+06
 channelizer-revb,die_area_um2,2.93437e+06
+channelizer-revb,eco_touched_pct,0.00300915
 channelizer-revb,excepted_endpoints,24126
 channelizer-revb,exceptions,17
-channelizer-revb,hold_slack_ns,0.057205
+channelizer-revb,hold_slack_ns,0.070705
 channelizer-revb,max_delays_ns,73.51
 channelizer-revb,period_ns,8.51
-channelizer-revb,power_mw,102.303
-channelizer-revb,setup_slack_ns,0.60119
+channelizer-revb,power_mw,102.271
+channelizer-revb,setup_slack_ns,0.042193
 channelizer-revb,synth_cells,57532
 channelizer-revb,timed_endpoints,59147
-channelizer-revb,wire_length_um,2.78543e+06
+channelizer-revb,wire_length_um,2.78665e+06
