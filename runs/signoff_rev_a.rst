@@ -19,6 +19,8 @@ standard-cell area (um2)       1,141,617   1,136,533
 placed cells                   66,697      66,464
 =============================  ==========  ==========
 
+The release run of the sign-off (``signoff run signoff/channelizer.toml --release``) on the same layout and records gave SIGNOFF PASS, with the record check 18 of 18 against the figures above. It left out the extra DRC decks and density as the whole run did.
+
 Report lines
 ------------
 

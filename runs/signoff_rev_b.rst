@@ -26,6 +26,8 @@ Setup at 8.51 ns is +0.042 ns by the sign-off's extraction, against +0.118 ns in
 
 Until this run Rev B was not signed off: the round changed no cell on R13, and the frozen check refused a start equal to the final layout. The two ``tool:`` rows that stood for it in signoff/pending are gone, since the check now judges a real change.
 
+The release run of the sign-off (``signoff run signoff/channelizer_revb.toml --release``) on the same layout and records gave SIGNOFF PASS, 31 checks passed and the record check 19 of 19.
+
 Report lines
 ------------
 
