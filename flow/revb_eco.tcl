@@ -253,7 +253,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # LEGALIZE
 
     # Fillers beside each changed cell make room, and only the changed cells may move.
+    # Cells that the repairs added, resized or shifted, the last without new wires.
     set changed {}
+    set shifted 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[is_filler [$inst getMaster]]} {
@@ -262,8 +264,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if {![dict exists $before $name]
             || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             lappend changed $inst
+        } elseif {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+            lappend changed $inst
+            incr shifted
         }
     }
+    foreach inst $changed {
+        if {[$inst isDoNotTouch]} {
+            error "Rev B round $round: the frozen cell [$inst getName] was changed"
+        }
+    }
+
     # The repairs take the wires off every net they tried, kept or not.
     set unwired {}
     foreach net [unwired_nets $block] {
@@ -306,16 +317,24 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             dict set fillers $row_y $kept
         }
     }
+    set movable [dict create]
+    foreach inst $changed {
+        dict set movable [$inst getName] 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [list $inst [$inst getLocation]]
         }
     }
     detailed_placement -max_displacement $displacement
-    foreach inst $locked {
+    foreach entry $locked {
+        lassign $entry inst place
         $inst setPlacementStatus PLACED
+        if {[$inst getLocation] ne $place} {
+            error "Rev B round $round: legalization moved the locked cell [$inst getName]"
+        }
     }
     filler_placement $::env(FILL_CELLS)
     check_placement
@@ -404,8 +423,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set touched [expr {$added + $resized + $moved + $removed}]
     set touched_pct [expr {100.0 * $touched / $standard_cells}]
     puts $report ""
-    puts $report [format "round %d: %d sized up for setup, %d cells changed in all, %d fillers taken out, %d nets rerouted" \
-        $round $resized_for_setup [llength $changed] $removed_fill [llength $rerouted]]
+    puts $report [format "round %d: %d sized up for setup, %d cells changed in all (%d shifted by the repairs), %d fillers taken out, %d nets rerouted" \
+        $round $resized_for_setup [llength $changed] $shifted $removed_fill [llength $rerouted]]
     puts $report [format "  since Rev A: %d added, %d resized, %d moved, %d removed, %.2f%% touched" \
         $added $resized $moved $removed $touched_pct]
     put_figures $report "round $round" $setup_margin $hold_margin
