@@ -48,7 +48,7 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) place
 
-# Setup at the sign-off period and at the flow's, in functional mode, then each region's
+# Setup at the periods of Rev A and Rev B, in functional mode, then each region's
 # cell density and a picture of the placed layout.
 place-report: $(FLOW_RESULTS)/3_place.odb
 	for period in 8.85 8.51; do \
@@ -84,7 +84,7 @@ final: tree-hooks
 
 gds: final
 
-# Figures of one saved stage at the sign-off period and at the flow's, as sign-off reads
+# Figures of one saved stage at the periods of Rev A and Rev B, as sign-off reads
 # the constraints, and the clock report of the same stage.
 STAGE ?= 4_cts
 

@@ -1,6 +1,6 @@
 set source_dir $::env(ECO_SOURCE)
 set margin 0.03  ;# hold kept at either corner, for sign-off's heavier extraction
-set setup_floor 0.34  ;# between the flow's period and the sign-off period
+set setup_floor 0.34  ;# Rev B's line at 8.85 ns, which a delay cell may not cross
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 
 # LOAD

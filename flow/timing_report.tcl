@@ -1,5 +1,5 @@
 set period $::env(CLK_PERIOD)
-set margin 0.34  ;# between the flow's period and the sign-off period
+set margin 0.34  ;# Rev B's line at 8.85 ns
 set report $::env(REPORTS_DIR)/3_timing_$period.txt
 
 foreach file $::env(SLOW_LIB_FILES) {
