@@ -47,3 +47,23 @@ cells removed                               0
 ==============================  ==========  ==========
 
 The sign-off's frozen check, run alone on this layout, passed 6 of 6 items with ``cells_resized`` 1, ``cells_moved`` 1 and ``nets_rerouted`` 4, so the start is no longer the final layout and the check judges the change. The script now counts a cell that was resized and moved as both, as the check does. ``scripts/eco_diff.py``, cut down to the macros and the grid's shapes, passed, and was seen to fail on a copy of the Rev B DEF with IW0 moved by 1,000 um and on one with a Metal5 grid shape deleted.
+
+Rounds at tighter clocks
+------------------------
+
+To see the rounds on larger changes than Rev B needs, we ran the same script on the same Rev A layout at 8.35 ns and at 8.1 ns, into scratch variants, without the final report, the GDS or a sign-off. At 8.35 ns the first run showed that the repairs can shift a few unchanged cells of a row by a site (ten cells in round 2), whose nets were not rerouted. From 8035c1e such cells are legalized and rerouted with the changed ones, the script stops if a frozen cell changes or if legalization moves a locked cell, and the Rev B layout at 8.51 ns comes out byte for byte the same as before.
+
+=============================  =========================  =========================
+figure                         8.35 ns                    8.1 ns
+=============================  =========================  =========================
+setup before (flow)            -0.079, 21 under 0.1 ns    -0.329, 82 under 0.1 ns
+rounds                         2                          3
+setup after                    +0.107                     +0.103
+hold after, slow / fast        +0.178 / +0.079            +0.179 / +0.079
+cells added                    0                          1,143
+cells resized                  28                         708
+cells moved                    23                         450
+touched share                  0.08%                      3.46%
+=============================  =========================  =========================
+
+At 8.1 ns the first round added 582 buffers, some of which the legalizer had to move beyond the displacement limit, and the round ended at -4.097 ns. We did not trace that path, and the second round mended it. The rounds never reached the 4.5% stop, and no hold endpoint came under its margin.
