@@ -429,7 +429,7 @@ The rounds are a script on that database (``make revb``, ``flow/revb_eco.tcl``),
 - The repairs time against a clock 0.1 ns shorter than 8.51 ns, so that an endpoint short of the margin counts as a miss.
 - Setup at slow is repaired by sizing first. Each missing endpoint's worst path is taken cell by cell, longest stage first, and a cell keeps its next drive strength only if the endpoint gains. Buffers are added only where a miss remains. Cells on fast-corner hold paths with less than 0.05 ns are kept out of setup sizing.
 - Hold is repaired at slow and fast with 0.03 ns in hand, and may not create a setup miss.
-- Fillers in the changed cells' rows and the rows next to them, within 20 um, are taken out, every other cell is locked, and detailed placement legalizes the changed cells within 20 um by 8 um. Fill is placed again.
+- Fillers in the changed cells' rows and the rows next to them, within 20 um, are taken out, every other cell is locked, and detailed placement legalizes the changed cells within 20 um by 8 um. Fill is placed again. A cell that a repair shifted without resizing counts as changed, and the script stops if a frozen cell changed or a locked cell moved.
 - Only the signal nets of changed cells, and any net whose wires a repair took off, are rerouted, incrementally. A clock net without wires stops the script.
 - The layout is extracted and timed at 8.51 ns. Rounds go on, four at most, while setup is under 0.1 ns or hold under 0.03 ns, and stop before the touched share reaches 4.5%.
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 hands the channelizer to chip integration in both revisions. Rev A runs ``clk`` at 8.85 ns (113 MHz) and Rev B at 8.51 ns (117.5 MHz). Both come from one netlist, synthesized against 8.51 ns, and Rev B is Rev A's routed layout after timing ECO rounds. The figures below come from ``make signoff`` on a clean checkout of a1aee14, and the release runs of the sign-off (``signoff run --release``) on the same layouts. Commits after a1aee14 change records and documents only.
+Release 1.0 hands the channelizer to chip integration in both revisions. Rev A runs ``clk`` at 8.85 ns (113 MHz) and Rev B at 8.51 ns (117.5 MHz). Both come from one netlist, synthesized against 8.51 ns, and Rev B is Rev A's routed layout after timing ECO rounds. The figures below come from ``make signoff`` on a clean checkout of 8035c1e, and the release runs of the sign-off (``signoff run --release``) on the same layouts. Commits after 8035c1e change records, documents and comments only.
 
 Contents
 --------

@@ -1,7 +1,7 @@
 Hand-off views of both revisions
 ================================
 
-``make handoff`` now builds the views of Rev A (variant ``base_eco``, 8.85 ns) and Rev B (``base_revb``, 8.51 ns) into ``build/handoff/reva`` and ``build/handoff/revb``, each with its checks and logs in ``checks/``. Rev B's folder also holds its change list and touched counts, and the target stops when either file is missing. The figures below are from the layouts of R14 and R15, before the clean-checkout run that README names.
+``make handoff`` now builds the views of Rev A (variant ``base_eco``, 8.85 ns) and Rev B (``base_revb``, 8.51 ns) into ``build/handoff/reva`` and ``build/handoff/revb``, each with its checks and logs in ``checks/``. Rev B's folder also holds its change list and touched counts, and the target stops when either file is missing. The figures below are from the layouts of R14 and R15. The clean-checkout ``make signoff`` of 8035c1e built the same layouts, and its hand-off check reports were the same to the last digit.
 
 Plain constraints
 -----------------

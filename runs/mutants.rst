@@ -2,7 +2,7 @@ Mutant survivors
 ================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The last whole
-run (``make signoff`` on a clean checkout of a1aee14, Rev A and Rev B alike) caught 27 of
+run (``make signoff`` on a clean checkout of 8035c1e, Rev A and Rev B alike) caught 27 of
 30 and 19 of 20, against bars of 26 and 14. Its survivors are 17, 22, 28 and 108 below,
 and mutant 31 was set aside by the sign-off's rule for reads that no output uses, without
 a proof. The same draw gave the same verdicts on 6c86e59 and acb974c, and again with the

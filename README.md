@@ -8,7 +8,7 @@ The specification is doc/plan.rst (data flow, arithmetic, budgets, floorplan, cl
 
 ## Targets and results
 
-All figures come from one `make signoff` on a clean checkout of commit a1aee14 (layouts R14 and R15, runs/), and the release runs of the sign-off on the same layouts passed too. Timing is the sign-off's, with extracted parasitics and 5% OCV. Release 1.0 is tagged v1.0 (doc/release_1.0.rst).
+All figures come from one `make signoff` on a clean checkout of commit 8035c1e (layouts R14 and R15, runs/), and the release runs of the sign-off on the same layouts passed too. Timing is the sign-off's, with extracted parasitics and 5% OCV. Later commits change records, documents and comments only. Release 1.0 is tagged v1.0 (doc/release_1.0.rst).
 
 | target | specification | Rev A | Rev B |
 |---|---|---|---|
