@@ -30,7 +30,7 @@ All figures come from one `make signoff` on a clean checkout of commit 8035c1e (
 ## Status
 
 - **Closed.** Both revisions are signed off, and the project's own checks passed in the same run: scan shift through all 8 chains of both revisions, the four-state reset check, the floorplan and scan check, utilization, the clock reports, the unit checks (13 runs) and the hand-off views of both revisions with their checks. The RTL has not changed since d2458be.
-- **Rev A** is repaired against its own 8.85 ns and then recovers power down to 0.1 ns of setup margin (runs/r14_reva_recovery.rst). Synthesis stays at 8.51 ns for both revisions, so Rev B can be reached by sizing alone.
+- **Rev A** is repaired against its own 8.85 ns and then recovers power with 0.1 ns of setup kept in hand (runs/r14_reva_recovery.rst). Synthesis stays at 8.51 ns for both revisions, so Rev B can be reached by sizing alone.
 - **Rev B** is one round on Rev A's routed layout, which sized up one NOR2 to bring two endpoints to the 0.1 ns margin (runs/r15_revb_rounds.rst, runs/signoff_rev_b.rst).
 - **Open.** The cell count is 57,541 against the planned 32,000 (inside the limit of 64,000; runs/synthesis.rst). The kit's extra DRC decks and the density check are left out of the sign-off, as a release run leaves them out at this size. Mutants 17 and 108 survive in the sign-off's draw: they are caught only by the unit checks, which reach inside the design where the sign-off's testbench may not (runs/mutants.rst). Power recovery saved only 0.1% of the workload's power. signoff/pending lists the open items.
 
