@@ -40,7 +40,7 @@ view                                  content
 
 The constraints are plain SDC and read in any STA tool. Each port budget names its clock and a reference pin, the clock pin of the register whose arrival lies nearest the mean register arrival, as measured on that revision's routed layout. The clocks are propagated, and the Rev B functional copy holds its 8.51 ns period itself.
 
-The platform's extraction rules have one model, so the three SPEF files hold the same values. The sign-off tool scales the capacitance by 1.12 at slow and 0.88 at fast. Each timing view is written in a session with one corner loaded, from the functional constraints without the driving cells of the port budgets, so that the fast view carries fast delays and the clock port's driver is not counted twice. ``checks/`` in each folder holds the hand-off checks: pins and ports against the pin plan, each SDC read in OpenSTA with the netlist, SPEF and the kit's Liberty, and each timing view's arcs against flat timing of the layout.
+The platform's extraction rules have one model, so the three SPEF files hold the same values. The sign-off tool scales the capacitance by 1.12 at slow and 0.88 at fast. Each timing view is written in a session with one corner loaded, from the functional constraints without the driving cells of the port budgets, so that the fast view carries fast delays and the clock port's driver is not counted twice. A view keeps no exception given with ``-to``, so its hold arcs from ``scan_en`` into ``pclk`` are timed, although the block's constraints leave that crossing without a hold check. ``checks/`` in each folder holds the hand-off checks: pins and ports against the pin plan, each SDC read in OpenSTA with the netlist, SPEF and the kit's Liberty, and each timing view's arcs against flat timing of the layout.
 
 Pins and layers
 ---------------
