@@ -99,6 +99,8 @@ address     name                type  reset       description
 0x004       STATUS              W1C   0           sticky event bits
 0x008       OVERRUN_COUNT       RW    0           blocks with skipped carriers, bits 15:0
 0x00C       BLOCK_COUNT         RO    0           blocks transformed since the core reset
+0x010       STALL_MAX           RW    0           largest stall count of a window, bits 9:0
+                                                  (from release 1.1 on)
 0x100+4n    CARRIER[n]          RW    0           carrier table entry, n = 0 to 31
 0x200+8p    PROFILE_A[p]        RW    see below   profile p, first word, p = 0 to 7
 0x204+8p    PROFILE_B[p]        RW    see below   profile p, second word
@@ -112,6 +114,7 @@ bit  name          set by
 0    config_error  a carrier that was not started for its size or mask
 1    overrun       a block whose remaining carriers were skipped
 2    input_error   a sample dropped for arriving one cycle after another
+3    stall_budget  the 17th stall cycle of one window (from release 1.1 on)
 ===  ============  ========================================================
 
 Writing 1 to a bit clears it. If an event sets a bit in the same cycle as the write that clears it, the bit stays set.
@@ -119,6 +122,21 @@ Writing 1 to a bit clears it. If an event sets a bit in the same cycle as the wr
 OVERRUN_COUNT counts up by one for each block with skipped carriers and stops at 0xFFFF. A write of any value clears it. An overrun in the same cycle as the write is counted after the clear, so the register then reads 1.
 
 BLOCK_COUNT counts the blocks whose 512 bins have been written to the bin store, and wraps at 2^32.
+
+Back-pressure monitor (from release 1.1 on)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east port may hold ``m_ready`` low for at most 16 cycles per block without loss (see "Guarantee" above). Beyond that, carriers are skipped and ``STATUS.overrun`` shows the effect. The monitor shows the cause and its size, so that the demodulators' buffering can be set from measurement.
+
+- A stall cycle is a rising edge of ``clk`` at which ``m_valid`` is high and ``m_ready`` is low.
+- **Fixed delay.** A stall cycle at edge k is counted at edge k + 1: the window's stall count, ``STALL_MAX`` and ``STATUS.stall_budget`` change at that edge, never earlier or later. The rules below name the edge at which a stall is counted.
+- **Window.** The window is the span between two consecutive increments of ``BLOCK_COUNT``, and its stall count restarts at 0 with each. A stall counted at the edge at which ``BLOCK_COUNT`` increments is the first stall of the new window. A window stretches for as long as no block completes, an input pause included.
+- **STALL_MAX** (0x010, RW, bits 9:0) is the running maximum of the window's stall count since the core reset or the last write to it. At every edge at which the count rises above ``STALL_MAX``, ``STALL_MAX`` takes the count, so it already holds the stall that sets ``STATUS.stall_budget``. The count and ``STALL_MAX`` saturate at 1023.
+- **Write.** A write of any value clears ``STALL_MAX`` and restarts the window's count; the written data is ignored. A stall counted at the edge of the write is counted after the clear, so the count and ``STALL_MAX`` then read 1.
+- **STATUS.stall_budget** (bit 3, W1C) is set at the edge at which the 17th stall of a window is counted, also the 17th after a write to ``STALL_MAX``. As for the other status bits, if it is set at the edge of a write that clears it, it stays set.
+- **Resets.** The core reset clears the count, ``STALL_MAX`` and ``STATUS.stall_budget``. The APB reset alone clears none of them, since they live in the ``clk`` domain behind the register bridge.
+
+In release 1.0, 0x010 is outside the register map: a transfer to it completes with ``pslverr`` = 1, and ``STATUS`` bit 3 reads 0.
 
 CARRIER[n]:
 
@@ -175,6 +193,12 @@ Output FIFO against ``m_ready``   The FIFO holds the formatter's samples while `
 STATUS write against an event     The event wins and the bit stays set.
 OVERRUN_COUNT write against an    The write clears first and the overrun is counted after it.
 overrun
+STALL_MAX write against a stall   The write clears first and the stall is counted after it, so
+(from release 1.1 on)             ``STALL_MAX`` reads 1.
+Block count increment against a   The count restarts and the stall is the first of the new window.
+stall (from release 1.1 on)
+STATUS write against the 17th     The stall wins and ``stall_budget`` stays set.
+stall (from release 1.1 on)
 ================================  ===============================================================
 
 Resets

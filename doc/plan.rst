@@ -437,6 +437,48 @@ The script counts the cells added, resized, moved and removed since Rev A among 
 
 On the R14 Rev A layout one round sized up one cell (``_060029_``, a NOR2 on the path into ``coef_sum[16]`` of the first twiddle table, from drive 1 to 2), which brought the two endpoints under 0.1 ns at 8.51 ns to +0.118 ns. Hold stayed at +0.178 ns slow and +0.079 ns fast (runs/r15_revb_rounds.rst). The sign-off read +0.042 ns of setup at 8.51 ns and counted 2 of 66,464 cells touched, one resized and the same one moved, and Rev B passed (runs/signoff_rev_b.rst).
 
+Release 1.1: back-pressure monitor by functional ECO
+----------------------------------------------------
+
+Release 1.1 adds the back-pressure monitor of doc/interface.rst ("Back-pressure monitor"): ``STALL_MAX`` at 0x010 and ``STATUS.stall_budget``. The change comes after both revisions were signed off, so it is made as an ECO on each revision's signed-off routed database and not by a new run of the flow. The RTL, constraints and scripts of release 1.0 stay as they are, and make still rebuilds and signs off both 1.0 databases from them.
+
+Where the logic sits
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======================================================================
+unit                   release 1.1 logic
+=====================  ======================================================================
+``output_formatter``   one flip-flop, ``stall``, takes ``m_valid & ~m_ready`` at every edge.
+                       It sits beside the east pins, where both signals are.
+``config_regs``        the window's stall count (10 bits), ``STALL_MAX`` (10 bits), status
+                       bit 3, the decode of 0x010 and its read data.
+=====================  ======================================================================
+
+The east pins are at the south end of the east column and the register block is in the north of the middle band, about 1.9 mm of wire apart. Only the registered stall bit crosses that distance. A counter at the east pins would send a dozen count bits across the block, each a long net on a small flip-flop, while the counter, maximum and status bit beside the other registers share the register block's decode and read multiplexer. The stall bit is one net with about 8 ns of slack at the slow corner, so it gets buffers from electrical repair and needs no pipeline stage. A stall at the port is therefore counted one edge later, and the interface states that delay.
+
+The count and ``STALL_MAX`` are updated in the same edge from the count's next value, so ``STALL_MAX`` is a running maximum and never lags the count. The monitor adds 22 flip-flops (1 in the formatter, 21 in the register block) and changes the read data and error of the register bridge's core side.
+
+==================  =====================================================================================
+from, to            signals
+==================  =====================================================================================
+output_formatter,   ``east_stall``: high in the cycle after an edge at which ``m_valid`` was high and
+config_regs         ``m_ready`` low (from release 1.1 on)
+==================  =====================================================================================
+
+The functional ECO
+~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench change is a patch in ``eco/``. Make applies it to a copy of the sources under ``build/``, and the patched copy has its own design description for the sign-off. The copy is synthesized with the same script and settings as release 1.0 (8.51 ns). The ECO then works on each revision's signed-off routed database:
+
+- **Netlist patch.** Registers are matched by their RTL names, since gate and net names differ between the two netlists. Every register, clock gate, macro input and output port of the patched netlist is compared with its twin in the database by random simulation of both netlists from the same register, macro and port values (functional mode, ``scan_en`` at 0). Where the next state differs, or the register is new, its fan-in cone is copied from the patched netlist, and the copy stops at every net that the database already carries (same simulated function; the inverse costs one inverter). The changed registers are connected to the copies, and gates left without load are removed. Equivalence then proves the result against the patched netlist and the patched RTL, so a wrong match cannot pass unseen.
+- **Scan and clock.** New flip-flops are scan flip-flops, stitched into the nearest ``clk`` chain, with the chain lengths recorded. Each clock pin joins an ungated leaf of the ``clk`` tree near it that has room under the fanout limit of 8 and whose sinks arrive within the port registers' skew window. Where no such leaf is near, one leaf buffer may be added beside the existing ones, driven by the same branch; it is listed as a clock-tree exception. Every clock net that gains a sink is rerouted and listed in the change list.
+- **Place.** New cells go to the middle of their fan-in and fan-out, and incremental legalization places them with every unchanged cell locked. Fillers are taken out only where new cells go.
+- **Electrical repair** (capacitance, slew, fanout) runs on the new and changed nets before any timing round, and its buffers are counted as added cells.
+- **Route.** Only the touched signal nets and the clock leaf nets that gained a sink are rerouted, incrementally, and antennas are repaired.
+- **Timing.** The Rev B rounds (section "Rev B") then run on the result at the revision's clock where a path misses, with hold repair at slow and fast, and the flow's final step and GDS merge write the layout.
+
+The same patch and script are applied to both revisions: Rev A's 1.0 database at 8.85 ns gives Rev A1, and Rev B's 1.0 database at 8.51 ns gives Rev B1. Each writes a change list against its 1.0 layout (cells added, resized, moved and removed with old and new master and place; nets rerouted, clock nets named) and its touched count. Each has its own sign-off configuration with the same limits, its clock, the patched design, the patched netlist as the synthesized netlist, and a ``[frozen]`` table against its own 1.0 DEF for ports, pins, pin order, outline and the clock tree, with the added flip-flops and any added leaf buffer as exceptions. Placement is not held by the frozen check, because a timing or hold round may move a resized cell; moves are bounded by the goal of at most 1% of the standard cells touched (added, resized, moved and removed, fillers, decaps and taps left out).
+
 Verification
 ------------
 
