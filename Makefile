@@ -320,3 +320,64 @@ revb: $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef)
 	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds
 	python3 scripts/eco_diff.py $(ECO_RESULTS)/6_final.def $(REVB_RESULTS)/6_final.def
+
+# RELEASE 1.1
+
+# The back-pressure monitor is a patch on the 1.0 RTL and bench. A copy of both with the
+# patch applied goes to ECO_SRC, where only files whose content changed are replaced, so
+# that an unchanged patch keeps the patched netlist and the layouts after it.
+ECO_PATCH := eco/monitor.patch
+ECO_SRC := build/release_1.1
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC).new/
+	patch -p1 -s -d $(ECO_SRC).new < $(ECO_PATCH)
+	rsync -rc $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SRC)/synth
+
+# The functional ECO on one signed-off 1.0 layout (ECO11_BASE) at its clock: the netlist
+# patch against the patched netlist, then the patch placed, clocked, stitched, repaired and
+# routed, then the timing rounds of Rev B, the flow's final step and GDS merge, and the
+# change list against the 1.0 layout.
+ECO11_VARIANT = $(FLOW_VARIANT)_$(ECO11_REVISION)
+ECO11_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(ECO11_VARIANT)
+ECO11_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(ECO11_VARIANT)
+ECO11_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO11_VARIANT) NUM_CORES=4
+ECO11_PATCH = $(ECO_SRC)/patch_$(ECO11_REVISION)
+CELL_LIB_TYP := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: reva1 revb1 eco11
+
+reva1: eco-synth
+	$(MAKE) --no-print-directory eco11 ECO11_REVISION=reva1 ECO11_BASE=$(ECO_RESULTS) ECO11_PERIOD=8.85 \
+	  ECO11_LABEL="Rev A1" ECO11_BASE_LABEL="Rev A"
+
+revb1: eco-synth
+	$(MAKE) --no-print-directory eco11 ECO11_REVISION=revb1 ECO11_BASE=$(REVB_RESULTS) ECO11_PERIOD=8.51 \
+	  ECO11_LABEL="Rev B1" ECO11_BASE_LABEL="Rev B"
+
+eco11: $(ECO_SRC)/synth/channelizer.v $(addprefix $(ECO11_BASE)/6_final.,odb sdc spef v def)
+	python3 scripts/eco_netlist.py $(ECO11_BASE)/6_final.v $(SYNTH_DIR)/reports/registers.tsv \
+	  $(ECO_SRC)/synth/channelizer.v $(ECO_SRC)/synth/reports/registers.tsv $(ECO11_PATCH) $(CELL_LIB_TYP)
+	mkdir -p $(ECO11_RESULTS)
+	rm -f $(ECO11_RESULTS)/6_*
+	$(ECO11_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_patch \
+	  ECO_SOURCE=$(abspath $(ECO11_BASE)) ECO_PATCH=$(abspath $(ECO11_PATCH))/patch.tcl \
+	  CLK_PERIOD=$(ECO11_PERIOD) SCAN_PORTS_FREE=1
+	$(ECO11_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_rounds \
+	  ECO_SOURCE=$(ECO11_RESULTS) ECO_START=6_patch ECO_STEM=6_rounds ECO_TOUCHED_LIMIT=1.0 \
+	  ECO_LABEL="$(ECO11_LABEL)" ECO_BASE_LABEL="$(ECO11_LABEL) patch" CLK_PERIOD=$(ECO11_PERIOD) SCAN_PORTS_FREE=1
+	cp $(ECO11_BASE)/6_final.sdc $(ECO11_RESULTS)/6_1_fill.sdc
+	cp $(ECO11_BASE)/6_final.sdc $(ECO11_RESULTS)/6_final.sdc
+	$(ECO11_MAKE) do-6_report do-gds
+	python3 scripts/eco_changes.py $(ECO11_BASE)/6_final.def $(ECO11_RESULTS)/6_final.def \
+	  $(ECO11_REPORTS)/6_release_1.1 --label "$(ECO11_LABEL) against $(ECO11_BASE_LABEL)"
+	python3 scripts/eco_diff.py $(ECO11_BASE)/6_final.def $(ECO11_RESULTS)/6_final.def
