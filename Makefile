@@ -143,6 +143,11 @@ ci:
 	rm -rf $(CI_DIR)
 	python3 model/test_model.py
 	signoff run signoff/channelizer.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+	@echo "CI $$(date +%T) release 1.1 patch"
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/channelizer_reva1.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.1
+	@echo "CI $$(date +%T) unit checks"
+	$(MAKE) --no-print-directory unit-checks UNIT_DIR=$(CI_DIR)/unit_checks
 	@echo "CI $$(date +%T) synthesis and placement"
 	$(CI_MAKE) clean-layout
 	$(CI_MAKE) place
@@ -178,8 +183,10 @@ xprop-sim:
 # swaps in RTL files of the same name, so that a changed copy can be shown to fail.
 .PHONY: unit-checks
 
+UNIT_DIR ?= build/unit_checks
+
 unit-checks:
-	scripts/unit_checks.sh build/unit_checks
+	scripts/unit_checks.sh $(UNIT_DIR)
 
 # HAND-OFF
 

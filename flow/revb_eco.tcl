@@ -7,23 +7,33 @@ set max_rounds 4
 set fill_reach 20.0    ;# um beside a changed cell, in its row and the next, from which fillers go
 set displacement {20 8}  ;# um, x and y, that legalization may move a changed cell
 
+# The same rounds serve the release 1.1 revisions, from the functional ECO's database.
+set start_stage [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "6_revb"}]
+set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "Rev B"}]
+set ::eco_label $label
+set base_label [expr {[info exists ::env(ECO_BASE_LABEL)] ? $::env(ECO_BASE_LABEL) : "Rev A"}]
+if {[info exists ::env(ECO_TOUCHED_LIMIT)]} {
+    set touched_limit $::env(ECO_TOUCHED_LIMIT)
+}
+
 # LOAD
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $source_dir/6_final.odb
+read_db $source_dir/$start_stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $source_dir/6_final.spef
+read_spef $source_dir/$start_stage.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rev_b_period $::env(CLK_PERIOD)
-set spef $source_dir/6_final.spef
-set report [open $::env(REPORTS_DIR)/6_revb.rpt w]
-puts $report "# Rev B rounds on the Rev A layout, period $::env(CLK_PERIOD) ns,\
+set spef $source_dir/$start_stage.spef
+set report [open $::env(REPORTS_DIR)/$stem.rpt w]
+puts $report "# $label rounds on the $base_label layout, period $::env(CLK_PERIOD) ns,\
     setup kept at $setup_margin ns and hold at $hold_margin ns"
 
 # The repairs time against a clock shorter by the setup margin, so that an endpoint short
@@ -50,7 +60,7 @@ proc put_figures {report label setup_margin hold_margin} {
         [worst_slack -min -scene slow] [worst_slack -min -scene fast] \
         [endpoint_count min fast $hold_margin] $hold_margin]
     puts $report $line
-    puts "Rev B: $line"
+    puts "$::eco_label: $line"
 }
 
 proc endpoint_slack {pin} {
@@ -196,7 +206,7 @@ foreach inst [$block getInsts] {
 puts $report "standard cells: $standard_cells, frozen cells: [llength $frozen],\
     nets without wires at the start: [llength $unwired_at_start]"
 puts $report ""
-put_figures $report "Rev A" $setup_margin $hold_margin
+put_figures $report $base_label $setup_margin $hold_margin
 
 # ROUNDS
 
@@ -271,7 +281,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     foreach inst $changed {
         if {[$inst isDoNotTouch]} {
-            error "Rev B round $round: the frozen cell [$inst getName] was changed"
+            error "$label round $round: the frozen cell [$inst getName] was changed"
         }
     }
 
@@ -333,7 +343,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         lassign $entry inst place
         $inst setPlacementStatus PLACED
         if {[$inst getLocation] ne $place} {
-            error "Rev B round $round: legalization moved the locked cell [$inst getName]"
+            error "$label round $round: legalization moved the locked cell [$inst getName]"
         }
     }
     filler_placement $::env(FILL_CELLS)
@@ -346,7 +356,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set rerouted {}
     foreach net $unwired {
         if {[$net getSigType] ne "SIGNAL"} {
-            error "Rev B round $round: clock net [$net getName] lost its wires"
+            error "$label round $round: clock net [$net getName] lost its wires"
         }
         lappend rerouted $net
     }
@@ -376,14 +386,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_revb_route_drc_$round.rpt {*}$route_args -verbose 1
-    if {[check_antennas -report_file $::env(REPORTS_DIR)/6_revb_antennas_$round.log]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_route_drc_$round.rpt {*}$route_args -verbose 1
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas_$round.log]} {
         repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/6_revb_route_drc_$round.rpt {*}$route_args -verbose 1
-        check_antennas -report_file $::env(REPORTS_DIR)/6_revb_antennas_$round.log
+        detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_route_drc_$round.rpt {*}$route_args -verbose 1
+        check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas_$round.log
     }
     if {![design_is_routed]} {
-        error "Rev B round $round left nets unrouted"
+        error "$label round $round left nets unrouted"
     }
     global_connect
 
@@ -391,7 +401,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(OBJECTS_DIR)/6_revb_$round.spef
+    set spef $::env(OBJECTS_DIR)/${stem}_$round.spef
     write_spef $spef
     read_constraints $rev_b_period $spef
 
@@ -425,8 +435,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     puts $report ""
     puts $report [format "round %d: %d sized up for setup, %d cells changed in all (%d shifted by the repairs), %d fillers taken out, %d nets rerouted" \
         $round $resized_for_setup [llength $changed] $shifted $removed_fill [llength $rerouted]]
-    puts $report [format "  since Rev A: %d added, %d resized, %d moved, %d removed, %.2f%% touched" \
-        $added $resized $moved $removed $touched_pct]
+    puts $report [format "  since %s: %d added, %d resized, %d moved, %d removed, %.2f%% touched" \
+        $base_label $added $resized $moved $removed $touched_pct]
     put_figures $report "round $round" $setup_margin $hold_margin
     flush $report
     if {![llength $changed]} {
@@ -444,8 +454,8 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # CHANGE LIST
 
 set now [cell_states $block]
-set out [open $::env(REPORTS_DIR)/6_revb_changes.txt w]
-puts $out "# Rev B change list against Rev A: change, cell, old master, new master, old x y, new x y (um)"
+set out [open $::env(REPORTS_DIR)/${stem}_changes.txt w]
+puts $out "# $label change list against $base_label: change, cell, old master, new master, old x y, new x y (um)"
 proc place_um {state dbu} {
     format "%.3f %.3f" [expr {double([lindex $state 1]) / $dbu}] [expr {double([lindex $state 2]) / $dbu}]
 }
@@ -488,7 +498,7 @@ close $out
 
 set touched [expr {[dict get $counts added] + [dict get $counts resized] + \
     [dict get $counts moved] + [dict get $counts removed]}]
-set out [open $::env(REPORTS_DIR)/6_revb_touched.txt w]
+set out [open $::env(REPORTS_DIR)/${stem}_touched.txt w]
 puts $out [format "standard_cells %d" $standard_cells]
 dict for {change count} $counts {
     puts $out [format "cells_%s %d" $change $count]
@@ -496,9 +506,9 @@ dict for {change count} $counts {
 puts $out [format "touched %d" $touched]
 puts $out [format "touched_pct %.3f" [expr {100.0 * $touched / $standard_cells}]]
 close $out
-puts [format "Rev B: %d of %d standard cells touched (%.2f%%)" $touched $standard_cells \
+puts [format "%s: %d of %d standard cells touched (%.2f%%)" $label $touched $standard_cells \
     [expr {100.0 * $touched / $standard_cells}]]
 
 if {$setup_short > 0 || $hold_short > 0} {
-    error "Rev B: $setup_short setup and $hold_short hold endpoints still miss at $::env(CLK_PERIOD) ns"
+    error "$label: $setup_short setup and $hold_short hold endpoints still miss at $::env(CLK_PERIOD) ns"
 }
