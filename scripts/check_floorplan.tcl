@@ -2,6 +2,15 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/plan.tcl
 
 set utilization_tolerance 0.04  ;# for the buffers and larger cells that placement adds
+set utilization_limit $::utilization
+
+# A routed layout is held to the bar of the sign-off's utilization check instead, with the
+# tree and repairs in it, and a functional ECO's new flip-flops join the nearest chain.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    set utilization_limit 0.62
+    set utilization_tolerance 0.0
+}
+set chain_spread [expr {1 + ([info exists ::env(SCAN_ECO_FLOPS)] ? $::env(SCAN_ECO_FLOPS) : 0)}]
 set edge_counts {west 25 east 32 north 83 south 20}
 set scan_path_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 
@@ -68,17 +77,18 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "Utilization %.1f %% (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
-    [expr {100 * $utilization}] [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}]]
-if {$utilization > $::utilization + $utilization_tolerance} {
-    fault [format "utilization %.1f %% is over %.0f %% + %.0f points" [expr {100 * $utilization}] \
-        [expr {100 * $::utilization}] [expr {100 * $utilization_tolerance}]]
+set measured [expr {$cell_area / ($core_area - $macro_area)}]
+puts [format "Utilization %.1f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), limit %.0f %% + %.0f points" \
+    [expr {100 * $measured}] [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}] \
+    [expr {100 * $utilization_limit}] [expr {100 * $utilization_tolerance}]]
+if {$measured > $utilization_limit + $utilization_tolerance} {
+    fault [format "utilization %.1f %% is over %.0f %% + %.0f points" [expr {100 * $measured}] \
+        [expr {100 * $utilization_limit}] [expr {100 * $utilization_tolerance}]]
 }
 
 # PINS
@@ -327,7 +337,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "Scan chains: lengths $lengths"
 set core_lengths [lrange $lengths 0 [expr {$::core_chains - 1}]]
-if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $chain_spread} {
     fault "clk chains are not balanced: $core_lengths"
 }
 set left [llength [lsearch -all [dict values $scan_flops] 0]]
