@@ -26,7 +26,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-report layout-picture floorplan-check clean-layout \
+.PHONY: synth floorplan place place-report layout-picture floorplan-check routed-check clean-layout \
 	tree-hooks cts grt route final gds stage-report clock-report cts-report grt-report route-report routed-picture
 
 synth: $(SYNTH_NETLIST)
@@ -120,6 +120,14 @@ layout-picture: $(FLOW_RESULTS)/3_place.def
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	PLACED_DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The same check on the routed layout of FLOW_VARIANT, against the routed utilization bar,
+# with SCAN_ECO_FLOPS flip-flops that a functional ECO added to the nearest chains.
+SCAN_ECO_FLOPS ?= 0
+
+routed-check: $(FLOW_RESULTS)/6_final.def
+	CHECK_ROUTED=1 SCAN_ECO_FLOPS=$(SCAN_ECO_FLOPS) PLACED_DEF=$< \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 clean-layout:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT) \
@@ -172,8 +180,10 @@ ci:
 scan-sim:
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift_sim.sh build/scan
 
+XPROP_DIR ?= build/xprop
+
 xprop-sim:
-	scripts/xprop_sim.sh build/xprop
+	scripts/xprop_sim.sh $(XPROP_DIR)
 
 # UNIT CHECKS
 
@@ -200,9 +210,9 @@ HANDOFF_REVB_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIAN
 HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
 
-.PHONY: handoff handoff-reva handoff-revb handoff-views
+.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-views
 
-handoff: handoff-reva handoff-revb
+handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
@@ -211,6 +221,19 @@ handoff-reva:
 handoff-revb: $(HANDOFF_REVB_CHANGES)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb \
 	  HANDOFF_LAYOUT=$(HANDOFF_REVB_LAYOUT) HANDOFF_PERIOD=8.51 HANDOFF_EXTRAS="$(HANDOFF_REVB_CHANGES)"
+
+# Release 1.1: Rev A1 and Rev B1 hand over their change lists against Rev A and Rev B.
+ECO11_CHANGES = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$(1)/6_release_1.1_,changes.txt touched.txt)
+
+handoff-reva1: $(call ECO11_CHANGES,reva1)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva1 \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reva1 HANDOFF_PERIOD=8.85 \
+	  HANDOFF_EXTRAS="$(call ECO11_CHANGES,reva1)"
+
+handoff-revb1: $(call ECO11_CHANGES,revb1)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb1 \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb1 HANDOFF_PERIOD=8.51 \
+	  HANDOFF_EXTRAS="$(call ECO11_CHANGES,revb1)"
 
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
@@ -254,31 +277,63 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 
 # SIGN-OFF
 
-# From a clean checkout: the layout to GDS and the hold ECO on it, the whole sign-off of
-# the ECO variant (Rev A), the Rev B round and its sign-off, then the project's own checks
-# and the hand-off views. Every step runs even when one before it failed, so that one run
-# lists every miss, and the target fails if any step did.
+# From a clean checkout: the layout to GDS and the hold ECO on it (Rev A), the Rev B rounds,
+# the release 1.1 functional ECO on both (Rev A1, Rev B1), the whole sign-off of all four,
+# one at a time, then the project's own checks and the hand-off views. The layout runs go
+# side by side with the sign-off of the revision before them. Every step runs even when one
+# before it failed, so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
+SIGNOFF_LOGS := build/signoff/logs
 SIGNED := FLOW_VARIANT=$(FLOW_VARIANT)_eco
+ECO11_REVISIONS := reva1 revb1
+
+# One layout run in the background, its log kept and its failure marked.
+background = ( $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
+	|| touch $(SIGNOFF_LOGS)/$(1).failed ) &
+finished = cat $(SIGNOFF_LOGS)/$(1).log; test ! -f $(SIGNOFF_LOGS)/$(1).failed || status=1
 
 .PHONY: signoff
 
 signoff: final
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory eco-hold || status=1; \
+	$(call background,revb) \
+	$(call background,reva1) \
 	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
 	signoff run signoff/channelizer.toml --record || status=1; \
-	$(MAKE) --no-print-directory revb || status=1; \
+	wait; \
+	$(call finished,revb); \
+	$(call finished,reva1); \
+	$(call background,revb1) \
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_revb stage-report clock-report STAGE=6_final \
 	  || status=1; \
 	signoff run signoff/channelizer_revb.toml --record || status=1; \
+	wait; \
+	$(call finished,revb1); \
+	for revision in $(ECO11_REVISIONS); do \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision stage-report clock-report \
+	    STAGE=6_final || status=1; \
+	  signoff run signoff/channelizer_$$revision.toml --record || status=1; \
+	done; \
 	for revision in eco revb; do \
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
 	done; \
+	for revision in $(ECO11_REVISIONS); do \
+	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$$revision/6_patch.log \
+	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
+	done; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
+	  || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb; do \
+	for revision in $(ECO11_REVISIONS); do \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
+	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$$revision/patch.txt) || status=1; \
+	done; \
+	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb $(addprefix $(SIGNOFF_OUT)-,$(ECO11_REVISIONS)); do \
 	  python3 scripts/utilization.py $$report/report.json || status=1; \
 	done; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \

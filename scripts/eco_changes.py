@@ -40,7 +40,23 @@ def sections(path):
             continue
         name = statement.split()[1]
         nets[name] = (' '.join(statement.split()), '+ USE CLOCK' in statement)
-    return components, nets
+    return components, nets, units
+
+
+def wire_length(text, units):
+    """Routed length of a net's DEF statement, in um: the sum over its paths of the steps
+    between consecutive points, vias and patches left out."""
+    total = 0
+    for path in re.split(r'\b(?:ROUTED|NEW|FIXED|COVER)\b', text)[1:]:
+        points = re.findall(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)', path)
+        x = y = None
+        for px, py in points:
+            nx = x if px == '*' else int(px)
+            ny = y if py == '*' else int(py)
+            if x is not None and nx is not None and ny is not None:
+                total += abs(nx - x) + abs(ny - y)
+            x, y = nx, ny
+    return total / units
 
 
 def plain(name):
@@ -55,8 +71,8 @@ def main():
     parser.add_argument('--label', default='layout against its start')
     arguments = parser.parse_args()
 
-    old_cells, old_nets = sections(arguments.start)
-    new_cells, new_nets = sections(arguments.final)
+    old_cells, old_nets, _ = sections(arguments.start)
+    new_cells, new_nets, units = sections(arguments.final)
 
     def standard(cells):
         return {name: state for name, state in cells.items()
@@ -95,6 +111,9 @@ def main():
     rerouted = sorted(name for name in new_nets if name not in old_nets or old_nets[name][0] != new_nets[name][0])
     dropped = sorted(name for name in old_nets if name not in new_nets)
     clock_nets = [name for name in rerouted if new_nets[name][1]]
+    added_nets = [name for name in rerouted if name not in old_nets]
+    new_wire = sum(wire_length(new_nets[name][0], units) for name in added_nets)
+    longest = max(added_nets, key=lambda name: wire_length(new_nets[name][0], units), default=None)
     touched = sum(counts.values())
     standard_cells = len(old_standard)
 
@@ -118,6 +137,10 @@ def main():
         out.write(f'touched_pct {100.0 * touched / standard_cells:.3f}\n')
         out.write(f'nets_rerouted {len(rerouted)}\n')
         out.write(f'clock_nets_rerouted {len(clock_nets)}\n')
+        out.write(f'new_nets {len(added_nets)}\n')
+        out.write(f'new_net_wire_um {new_wire:.1f}\n')
+        if longest is not None:
+            out.write(f'longest_new_net {plain(longest)} {wire_length(new_nets[longest][0], units):.1f}\n')
     print(f'{arguments.label}: {touched} of {standard_cells} standard cells touched '
           f'({100.0 * touched / standard_cells:.3f}%): {counts}; {len(rerouted)} nets rerouted, '
           f'{len(clock_nets)} of them clock nets ({", ".join(plain(name) for name in clock_nets)})')

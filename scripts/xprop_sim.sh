@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: scripts/xprop_sim.sh [WORK_DIR]
 #   XPROP_NETLIST  gate netlist (default: the synthesized one)
+#   XPROP_RTL      RTL files to simulate instead of a netlist
 #   XPROP_CYCLES   clk cycles after the APB transfers (default: 3000)
 set -eu
 
@@ -10,19 +11,31 @@ work=$(cd "${1:-build/xprop}" && pwd)
 netlist=${XPROP_NETLIST:-$root/build/synth/channelizer.v}
 cycles=${XPROP_CYCLES:-3000}
 
-if [ ! -f "$netlist" ]; then
+design=$work/channelizer.v
+if [ -n "${XPROP_RTL:-}" ]; then
+    design=
+    for file in $XPROP_RTL; do
+        if [ ! -f "$file" ]; then
+            echo "xprop_sim: no RTL file $file" >&2
+            exit 1
+        fi
+        design="$design $(cd "$(dirname "$file")" && pwd)/$(basename "$file")"
+    done
+    echo "RTL: $XPROP_RTL"
+elif [ ! -f "$netlist" ]; then
     echo "xprop_sim: no netlist $netlist" >&2
     exit 1
+else
+    cp "$netlist" "$work/channelizer.v"
+    echo "netlist: $netlist"
 fi
-cp "$netlist" "$work/channelizer.v"
-echo "netlist: $netlist"
 
 # The kit's own cell models keep their four-state behaviour, so an unreset flip-flop
 # stays X here where a two-state model would hide it.
 pdk=$PDK_ROOT/ihp-sg13g2/libs.ref
 cat > "$work/files.f" <<EOF
 $root/tests/scan/xprop_tb.sv
-$work/channelizer.v
+$(printf '%s\n' $design)
 $pdk/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $pdk/sg13g2_stdcell/verilog/sg13g2_udp.v
 $pdk/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
