@@ -85,7 +85,10 @@ proc eco_cell {name master} {
     lappend ::new_cells $inst
 }
 
+# Register names keep the database's escaped form of their bit index.
 proc eco_register {name master} {
+    set name [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+    set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
     set twin [dict get $::scan_twins $master]
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $twin] $name]
     lappend ::new_cells $inst
