@@ -137,3 +137,43 @@ The plan's answer to R5 was reviewed again when Rev A moved to its own clock and
      - medium
      - Cells on fast-corner hold paths with less than 0.05 ns are kept out of setup sizing, and hold repair may not create a setup miss against the shortened clock.
      - Rev B's sign-off, hold at slow and fast
+
+Release 1.1 review
+------------------
+
+The plan for the back-pressure monitor and its functional ECO on both signed-off databases was reviewed before the RTL patch was written, against the RTL, the floorplan, the clock tree and the sign-off's frozen and equivalence rules. The review reported five cases. We changed the plan for all five, and the last column names the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The monitor adds about 21 flip-flops. The tree was built with clusters of 8 sinks, and the leaves beside the east pins already drive the formatter's registers, so the nearest leaf goes from 8 to 9 sinks and the fanout check fails in both revisions.
+     - high
+     - Each new clock pin joins an ungated ``clk`` leaf within 120 um that has room under the fanout limit. Where none has room, the new flip-flops go in groups of up to eight onto a new leaf buffer of the same size beside the nearest leaf driver, on a branch with room, so that it arrives with its neighbours. The leaf buffers stand in the frozen check's clock-tree exceptions. On both 1.0 layouts 982 of the 994 ungated ``clk`` leaves had 8 sinks, and none of the other twelve lay within reach of a new flip-flop. The ECO added four leaf buffers, three for the 21 register-block flip-flops and one for the port register beside the east pins.
+     - both ECO'd sign-offs (fanout, clock slew, skew at port registers) and the clock report of each
+   * - E2
+     - The Rev B rounds reroute only signal nets and stop if a clock net loses its wires. A new flip-flop joined to a leaf in the netlist has no wire to its clock pin, so LVS finds an open.
+     - high
+     - Every clock net that gains a sink, and every branch that gains a leaf buffer, loses its wires and is rerouted with the touched signal nets. The change list names every clock net whose wires changed, the neighbours that the router moved included.
+     - LVS and routing of both ECO'd sign-offs, and the change lists
+   * - E3
+     - With the counter at the east pins and the register in the north, a dozen count bits would each run about 1.9 mm, some 330 fF on a drive-1 flip-flop against 300 fF. These paths have nanoseconds of slack, so the timing rounds never act on them.
+     - high
+     - One registered stall bit crosses the block and the counter, maximum and status bit sit in the register block. The new and changed nets get electrical repair before any timing round, with every other net untouchable and every other cell locked, and its buffers count as added cells.
+     - slew, capacitance and fanout of both ECO'd sign-offs
+   * - E4
+     - In Rev B the one resized NOR2 was also moved one row by legalization. A repair in the ECO's rounds moves a cell the same way, and a frozen placement item would fail.
+     - medium
+     - The frozen check holds ports, pins, pin order, outline and the clock tree, not placement. Moves are bounded by the goal of at most 1% of the standard cells touched, moves and removals included.
+     - frozen check and touched-cell goal of both ECO'd sign-offs
+   * - E5
+     - A maximum written only at the end of a window reads stale. With 24 stalls from R + 200, a read at R + 250 returns the old maximum until R + 512, and never if the input pauses. A clear written at R + 300 is then overwritten by stalls from before it.
+     - medium
+     - ``STALL_MAX`` is a running maximum, updated at the edge at which the window's count rises above it, and a write clears it and restarts the count.
+     - testbench cases for a read right after the status bit sets, a clear in mid-window, a clear in the same cycle as a stall, an input pause, and each reset alone in mid-traffic
