@@ -46,7 +46,7 @@ Before design work started, the plan was reviewed against the block's requiremen
      - The plan's utilization (cells over core less macros) gives 0.76 / (2.28 - 0.92) = 56%, while the figure the sign-off tool reports (cells and macros over the core) gives 74% for the same floorplan.
      - medium
      - We keep the stricter definition at 56% because the block is packed tight. Our floorplan check measures it, both figures are recorded, and the outline is derived from it at RTL freeze.
-     - CI floorplan check, which fails above 56% plus its stated tolerance
+     - CI floorplan check, which fails above 56% plus its stated tolerance. Until release 1.1 its comparison could not fail, because the measured figure overwrote the bar; mended and seen to fail (runs/r16_release_1.1_eco.rst). The placed 1.0 layout measures 58.5% against 60%.
    * - R8
      - A 3:2 core of 1849 um by 1233 um with 15 um margins made a die of 1879 um by 1263 um, a ratio of 1.488.
      - low
