@@ -544,4 +544,10 @@ unit checks                    the testbench passes its 12 runs and the ``slot_o
                                both slots are ready belongs to the carrier started first,
                                and the ``slot_order`` run reaches that state at least once
 Rev B ECO diff                 the macros' places and the grid's shapes of Rev B equal Rev A's
+                               (and those of Rev A1 and Rev B1 equal their 1.0 layouts')
+routed floorplan and scan      Rev A1 and Rev B1 hold the routed utilization bar of 62%, and
+check                          their chains the checks above, wider in balance by the
+                               flip-flops that the functional ECO added
+four-state simulation on the   as above, on the patched RTL of release 1.1
+patched RTL
 =============================  ===============================================================

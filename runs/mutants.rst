@@ -132,3 +132,19 @@ Coverage of the sign-off runs is 100% of lines and 99.6% of branches. The two br
 are in the APB bridge: a transfer that ends while the master is not in its access phase,
 by abandon or by finish. An APB3 master holds ``psel`` and ``penable`` until ``pready``,
 so no compliant run reaches them.
+
+Release 1.1
+-----------
+
+The patched design of release 1.1 has its own draw, since the sign-off draws over the patched RTL. On the patched testbench (``--only bench,mutants,coverage`` on Rev A1's configuration, then the whole sign-offs) it caught 27 of 30 and 19 of 20, two of the 30 replaced as proved equivalent. The survivors are 17, 22, 29 and 108, the same four as above (28 of the 1.0 draw is 29 here). The draw holds one mutant of the monitor (25), which is caught. Coverage is 100% of 1,127 lines and 99.6% of branches (541 of 543), with the same two branches of ``apb_bridge`` left.
+
+Draws with other seeds (``--seed 2`` to ``5``) put 7 mutants on the monitor, and every one was caught. Seeds 2, 4 and 5 pass both bars. Seed 3 catches only 23 of 30: its survivors are all in the 1.0 logic (the inverse engine's slot choice and read port, the output FIFO's store reset, a mask lane's gate, an SRAM clock pin, a twiddle index bit and the scheduler's ``elapsed`` counter). They show how much the bars rest on the draw, and they stay open.
+
+Fifteen faults put into a scratch copy of the monitor RTL by hand were caught wherever they reach a port (13). One is equivalent (the maximum rising without ``count_up``, since the count is then at the maximum already). One cannot be seen at the ports: a count that the core reset leaves standing, because no stall can come before the first window starts after a reset.
+
+The monitor's checks in the bench rest on two things that the ports do not show, and the bench says so where it relies on them:
+
+- **Window starts.** A window starts a fixed number of edges after the last sample of its block. The bench keeps every latency still possible and narrows it by reads of ``BLOCK_COUNT``, the first output and every monitor read, to about 15 edges (1,029 to 1,056). Stalls inside that band are checked against the set of values they allow.
+- **The edge at which the core takes a transfer.** A read is checked against every edge inside the transfer. The same-edge cases (a clear on a counted stall, a status clear on the 17th stall) put their writes on a chosen edge by starting them at a ``pclk`` phase whose edge a read has shown, and assume that the same phase gives the same edge.
+
+The one-edge counting delay and a window start that meets a ``BLOCK_COUNT`` increment cannot be pinned exactly at the ports either, because a uniform shift of one edge looks like a different latency. The RTL states both, and the sign-off's equivalence holds the layouts to the RTL.
