@@ -471,7 +471,7 @@ The functional ECO
 The RTL and testbench change is a patch in ``eco/``. Make applies it to a copy of the sources under ``build/``, and the patched copy has its own design description for the sign-off. The copy is synthesized with the same script and settings as release 1.0 (8.51 ns). The ECO then works on each revision's signed-off routed database:
 
 - **Netlist patch.** Registers are matched by their RTL names, since gate and net names differ between the two netlists. Every register, clock gate, macro input and output port of the patched netlist is compared with its twin in the database by random simulation of both netlists from the same register, macro and port values (functional mode, ``scan_en`` at 0). Where the next state differs, or the register is new, its fan-in cone is copied from the patched netlist, and the copy stops at every net that the database already carries (same simulated function; the inverse costs one inverter). The changed registers are connected to the copies, and gates left without load are removed. Equivalence then proves the result against the patched netlist and the patched RTL, so a wrong match cannot pass unseen.
-- **Scan and clock.** New flip-flops are scan flip-flops, stitched into the nearest ``clk`` chain, with the chain lengths recorded. Each clock pin joins an ungated leaf of the ``clk`` tree near it that has room under the fanout limit of 8 and whose sinks arrive within the port registers' skew window. Where no such leaf is near, one leaf buffer may be added beside the existing ones, driven by the same branch; it is listed as a clock-tree exception. Every clock net that gains a sink is rerouted and listed in the change list.
+- **Scan and clock.** New flip-flops are scan flip-flops, stitched into the nearest ``clk`` chain, with the chain lengths recorded. Each clock pin joins an ungated leaf of the ``clk`` tree near it that has room under the fanout limit of 8 and whose sinks arrive within the port registers' skew window. Where no such leaf is near, the new flip-flops go in groups of up to eight onto a new leaf buffer beside the nearest leaf driver whose branch has room, of the same size and on the same branch, so that it arrives with its neighbours. The leaf buffers are listed as clock-tree exceptions. The 22 flip-flops need at least three, since 8 is the fanout limit. Every clock net that gains a sink is rerouted and listed in the change list.
 - **Place.** New cells go to the middle of their fan-in and fan-out, and incremental legalization places them with every unchanged cell locked. Fillers are taken out only where new cells go.
 - **Electrical repair** (capacitance, slew, fanout) runs on the new and changed nets before any timing round, and its buffers are counted as added cells.
 - **Route.** Only the touched signal nets and the clock leaf nets that gained a sink are rerouted, incrementally, and antennas are repaired.

@@ -39,3 +39,17 @@ Each check was run once on a bad input and failed with exit 1:
 - ``make handoff-revb`` without the change list stops with no rule for ``6_revb_changes.txt``.
 
 Not checked: the GDS beyond its copy, and LVS of the hand-off netlist with its antenna diodes. The three SPEF files hold the same values, because the kit's extraction rules have one model, and the sign-off scales them itself.
+
+Release 1.1
+-----------
+
+``make handoff`` now writes Rev A1 and Rev B1 too, each with its change list and touched counts (``release_1.1_changes.txt``, ``release_1.1_touched.txt``). In the clean-checkout ``make signoff`` of 60237fe both passed every hand-off check with the same tolerances:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev A1      +0.4217 (flow 0.4214)  +0.0787 (flow 0.0788)  15.4123 (flow 15.4162)
+Rev B1      +0.1187 (flow 0.1182)  +0.0787 (flow 0.0788)  15.4231 (flow 15.4270)
+==========  =====================  =====================  =====================
+
+The timing views of both were at most 0.78 ps optimistic against flat timing of the layout, and at most 3.76 ps (setup), 2.47 ps (clock-to-output) and 7.59 ps (hold, ``psel`` at typical) pessimistic. The worst shift-mode setup slack is 0.3 ns lower than in Rev A and Rev B (the path was not traced), with more than 15 ns left at 40 ns.

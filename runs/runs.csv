@@ -41,3 +41,5 @@ r14 cts,caba823 (variant base),cts,0.652,0.000,0.312,0.084,0,0,0,0,,,1138884,59.
 r14 grt,caba823 (variant base),grt,0.293,0.000,-0.047,0.091,1,33,7,152,0,,1136489,59.6,after recovery; global-route estimates
 r14 final,"caba823 (variant base, base_eco)",final,0.421,0.000,0.081,0.079,0,0,0,0,0,0,1136533,59.6,hold +0.178 slow; the hold ECO found no endpoint under 0.03 ns
 r15 revb,2e2ab9b Rev B rounds on r14 (variant base_revb),final,0.458,0.000,0.118,0.079,0,0,0,0,,,1136537,59.6,"one round, one cell sized up (and moved); frozen check 6 of 6"
+r16 reva1,"60237fe, functional ECO on r14's Rev A (variant base_reva1)",final,0.421,0.000,0.081,0.079,0,0,0,0,,,1139322,59.7,"release 1.1: 225 cells added, 46 removed, 0.408% touched; 4 clock leaf buffers; rounds found nothing to repair"
+r16 revb1,"60237fe, functional ECO on r15's Rev B (variant base_revb1)",final,0.458,0.000,0.118,0.079,0,0,0,0,,,1139340,59.7,"release 1.1: 226 cells added, 46 removed, 0.409% touched; 4 clock leaf buffers; rounds found nothing to repair"

@@ -15,6 +15,23 @@ channelizer,setup_slack_ns,0.382193
 channelizer,synth_cells,57532
 channelizer,timed_endpoints,59147
 channelizer,wire_length_um,2.78664e+06
+channelizer-reva1,bench_cycles,8820
+channelizer-reva1,bench_forward_points_per_512_cycles,512
+channelizer-reva1,bench_inverse_points_per_512_cycles,200
+channelizer-reva1,cell_area_um2,1.13932e+06
+channelizer-reva1,core_area_um2,2.82889e+06
+channelizer-reva1,die_area_um2,2.93437e+06
+channelizer-reva1,eco_touched_pct,0.406644
+channelizer-reva1,excepted_endpoints,24254
+channelizer-reva1,exceptions,17
+channelizer-reva1,hold_slack_ns,0.070704
+channelizer-reva1,max_delays_ns,73.85
+channelizer-reva1,period_ns,8.85
+channelizer-reva1,power_mw,98.4892
+channelizer-reva1,setup_slack_ns,0.382194
+channelizer-reva1,synth_cells,57527
+channelizer-reva1,timed_endpoints,59279
+channelizer-reva1,wire_length_um,2.80948e+06
 channelizer-revb,bench_cycles,8803
 channelizer-revb,bench_forward_points_per_512_cycles,512
 channelizer-revb,bench_inverse_points_per_512_cycles,200
@@ -32,3 +49,20 @@ channelizer-revb,setup_slack_ns,0.042193
 channelizer-revb,synth_cells,57532
 channelizer-revb,timed_endpoints,59147
 channelizer-revb,wire_length_um,2.78665e+06
+channelizer-revb1,bench_cycles,8820
+channelizer-revb1,bench_forward_points_per_512_cycles,512
+channelizer-revb1,bench_inverse_points_per_512_cycles,200
+channelizer-revb1,cell_area_um2,1.13934e+06
+channelizer-revb1,core_area_um2,2.82889e+06
+channelizer-revb1,die_area_um2,2.93437e+06
+channelizer-revb1,eco_touched_pct,0.408139
+channelizer-revb1,excepted_endpoints,24254
+channelizer-revb1,exceptions,17
+channelizer-revb1,hold_slack_ns,0.070705
+channelizer-revb1,max_delays_ns,73.51
+channelizer-revb1,period_ns,8.51
+channelizer-revb1,power_mw,102.367
+channelizer-revb1,setup_slack_ns,0.042193
+channelizer-revb1,synth_cells,57527
+channelizer-revb1,timed_endpoints,59279
+channelizer-revb1,wire_length_um,2.80942e+06

@@ -32,3 +32,10 @@ latest path running through the third forward twiddle unit::
 
     Note: [FLOW-040] 57342 cells, 9695 of them registers, area 1842364.0; the clock of
     8.51 ns is met with 0.15 ns to spare, by an estimate of the layout
+
+Release 1.1
+-----------
+
+The patched copy of the RTL (eco/) is synthesized with the same script and settings against 8.51 ns. In the clean-checkout run of 60237fe it gave 57,536 cells with 9,729 registers (22 more than 1.0) and 1,846,128 um2 of cell area (0.05% more), and the synthesis estimate met 8.51 ns with 0.16 ns to spare. The cell count is 5 lower than 1.0's 57,541 although the monitor adds logic, since the netlist is synthesized afresh and its structure elsewhere moves a little; the functional ECO copies only the cones whose function the layout lacks. The sign-off counts 57,527 synthesized cells and 55,307 logic cells (1.0: 57,532 and 55,306).
+
+The first patch wrote the monitor with the write of ``STALL_MAX`` ahead of the increment and the magnitude compare. Its netlist met 8.51 ns in synthesis, but on the Rev B layout its paths from the held APB address missed by 3.2 ns, and the RTL patch was rewritten with the same function (runs/r16_release_1.1_eco.rst).

@@ -1,0 +1,92 @@
+Rev A1 sign-off at 8.85 ns
+==========================
+
+Rev A1 is Rev A's signed-off routed layout with the back-pressure monitor of release 1.1 added by the functional ECO (``make reva1``, runs/r16_release_1.1_eco.rst). In the ``make signoff`` of a clean checkout of 60237fe the ECO copied 161 cells from the patched netlist, reused 62 nets of the layout (16 through an inverter), added 3 split buffers, 4 clock leaf buffers and 35 repair buffers, and removed 46 cells left without load. The timing rounds found nothing to repair, and the layout was byte for byte that of the development run::
+
+    Rev A1 patch setup +0.421 (0 under 0.10)  hold slow +0.178  hold fast +0.079 (0 under 0.03)
+    final     setup +0.421 (0 under 0.10)  hold slow +0.178  hold fast +0.079 (0 under 0.03)
+
+The whole sign-off of ``signoff/channelizer_reva1.toml`` gave SIGNOFF PASS. The frozen check compared the layout with Rev A's final DEF and kept ports, clock tree, pins, pin order and outline, with the 22 new flip-flops and the 4 leaf buffers as the 26 allowed clock-tree changes. It counted 225 cells added, 0 resized, 0 moved and 46 removed, so the touched-cell goal read 0.407% of the 66,643 placed cells against 1%. Equivalence proved the layout's netlist against the patched netlist, and the RTL check against the patched RTL.
+
+=============================  ==========  ==========
+figure                         Rev A       Rev A1
+=============================  ==========  ==========
+period (ns)                    8.85        8.85
+setup, slow                    +0.382      +0.382
+hold, slow                     +0.227      +0.227
+hold, fast                     +0.071      +0.071
+power, workload (mW)           98.392      98.489
+IR drop, worst rail            0.094%      0.094%
+clock skew at port registers   0.099 ns    0.098 ns
+logic cells (sign-off)         55,306      55,307
+placed cells                   66,464      66,643
+cells touched against Rev A                271 (0.407%)
+=============================  ==========  ==========
+
+The clock report counts 9,635 ``clk`` registers, 22 more than Rev A, with the same spread of arrivals at slow (1.294 to 1.478 ns). The largest clock-pin slew of the block is now that of the stall flip-flop on its own leaf buffer beside the east pins, 0.115 ns at typical against the limit of 0.150 ns (0.064 ns before). The lock check reads N/A in the clean checkout, which has no lock folder beside it; it passed in the development tree.
+
+Report lines
+------------
+
+::
+
+    signoff 1.6d: channelizer-reva1 (block, ihp-sg13g2); logs in /var/cache/chn-clean/build/signoff/channelizer-reva1
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 58 s
+            note: unread inputs that are listed: 2
+    PASS  placement    3 of 3 items passed, 60 s
+    PASS  bench        16 of 16 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 101 s
+    PASS  antenna      1 of 1 items passed, 109 s
+    PASS  crossings    8 of 8 items passed, 150 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  parasitics   3 of 3 items passed, 165 s
+    PASS  electrical   19 of 19 items passed, 165 s
+    PASS  corners      12 of 12 items passed, 177 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  slack        39 of 39 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 220 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  macros       11 of 11 items passed, 220 s
+    PASS  clocks       16 of 16 items passed, 307 s
+    PASS  exceptions   3 of 3 items passed, 308 s
+    PASS  constrained  19 of 19 items passed, 308 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  sdc          21 of 21 items passed, 308 s
+    PASS  mutants      2 of 2 items passed, 331 s
+            note: survivor 17 (all): ../build/release_1.1/rtl/clock_gate.v:9: u_inverse_engine.u_clock_gate.enable stuck at 1 at pin GATE of u_inverse_engine.u_clock_gate.u_cell
+            note: survivor 22 (all): ../build/release_1.1/rtl/carrier_scheduler.v:111: u_carrier_scheduler.entry_valid is never reset
+            note: survivor 29 (all): ../build/release_1.1/rtl/carrier_scheduler.v:169: u_carrier_scheduler.entry_enable is never reset
+            note: survivor 108 (control): ../build/release_1.1/rtl/inverse_engine.v:213: 'work_active[~grant_slot] ? ~grant_slot : grant_slot' inverted, in the logic of u_inverse_engine.older
+    PASS  gatesim      24 of 24 items passed, 349 s
+    PASS  frozen       6 of 6 items passed, 352 s
+            note: clock_tree: frozen.except allows 26 changes
+    PASS  coverage     3 of 3 items passed, 378 s
+    PASS  power        4 of 4 items passed, 484 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  routing      6 of 6 items passed, 581 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  rtl          7 of 7 items passed, 650 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+            note: not a full proof: 723 of 32029 compare points rest on 20000 random cycles (u_fwd_fft.u_twiddle1.g_table.result[0], u_fwd_fft.u_twiddle1.g_table.result[10], u_fwd_fft.u_twiddle1.g_table.result[11] and 720 more)
+    PASS  ir           2 of 2 items passed, 730 s
+            note: static, with ideal supplies: VDD at the 243 points of power.sources; VSS at the 252 points of power.sources
+    PASS  lvs          11 of 11 items passed, 910 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    PASS  drc          3 of 3 items passed, 928 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS channelizer-reva1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
