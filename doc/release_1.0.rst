@@ -25,8 +25,8 @@ static IR drop, worst rail      0.094%                    0.098%
 power, workload run             98.4 mW                   102.3 mW
 cells touched against Rev A                               2 of 66,464 (0.003%)
 DRC, LVS                        clean                     clean
-coverage                        100% lines, 99.6% branches
-mutants                         27 of 30, 19 of 20
+coverage, lines and branches    100%, 99.6%               100%, 99.6%
+mutants                         27 of 30, 19 of 20        27 of 30, 19 of 20
 ==============================  ========================  ========================
 
 The project's own checks passed in the same run: scan shift through all 8 chains of both revisions, the four-state reset check, the floorplan and scan check, utilization, the clock reports, the unit checks and the hand-off checks of both revisions.

@@ -29,7 +29,8 @@ endpoints under 0.34 ns at 8.85 ns          0             0               0
 endpoints under 0.08 ns at 8.51 ns          0             0               0
 cells on those endpoints' paths             0             0               0
 paths under 0.08 ns with nothing to size    0             0               0
-final hold, slow / fast                     +0.168/+0.071 +0.117/+0.057   +0.178/+0.079
+final hold, slow / fast                     +0.168,       +0.117,         +0.178,
+                                            +0.071        +0.057          +0.079
 standard-cell area (um2)                    1,143,702     not measured    1,136,533
 power of the workload run (mW)              98.496        not measured    98.391
 ==========================================  ============  ==============  ==============

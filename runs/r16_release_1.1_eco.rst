@@ -8,14 +8,14 @@ Netlist patch
 
 The patched netlist has 22 new registers. Compared by simulated function (16,384 patterns in eight biases) and by structural sources, 11 registers of the layout change: ``rdata_core[0]`` to ``[9]`` and ``error_core`` of the register bridge. ``STATUS[0]`` to ``[2]`` keep their cones. A first version compared the simulated values alone and found only 3 of the 10 read-data bits changed, because the read of 0x010 with a given bit of ``STALL_MAX`` set came up in one to three patterns of 16,384. Comparing the sources as well (a cone that reads a new register differs) found all of them, and the final equivalence proves the result.
 
-====================================  ===============  ===============
-patch (final RTL patch)               Rev A1           Rev B1
-====================================  ===============  ===============
-new registers, changed registers      22, 11           22, 11
-cells copied from the patched netlist 161              161
-nets of the layout reused             62, 16 inverted  62, 16 inverted
-cells of the layout left without load 46               46
-====================================  ===============  ===============
+======================================  ===============  ===============
+patch (final RTL patch)                 Rev A1           Rev B1
+======================================  ===============  ===============
+new registers, changed registers        22, 11           22, 11
+cells copied from the patched netlist   161              161
+nets of the layout reused               62, 16 inverted  62, 16 inverted
+cells of the layout left without load   46               46
+======================================  ===============  ===============
 
 Attempts
 --------

@@ -23,7 +23,7 @@ placed cells                   66,464      66,643
 cells touched against Rev A                271 (0.407%)
 =============================  ==========  ==========
 
-The clock report counts 9,635 ``clk`` registers, 22 more than Rev A, with the same spread of arrivals at slow (1.294 to 1.478 ns). The largest clock-pin slew of the block is now that of the stall flip-flop on its own leaf buffer beside the east pins, 0.115 ns at typical against the limit of 0.150 ns (0.064 ns before). The lock check reads N/A in the clean checkout, which has no lock folder beside it; it passed in the development tree.
+The clock report counts 9,635 ``clk`` registers, 22 more than Rev A, with the same spread of arrivals at slow (1.294 to 1.478 ns). The largest clock-pin slew of the block is now that of the stall flip-flop on its own leaf buffer beside the east pins, 0.115 ns at typical against the limit of 0.150 ns (0.064 ns before). The lock check reads N/A in the clean checkout, which has no copy of the locked limits beside it to compare with, and its line is left out below; it passed in the development tree.
 
 Report lines
 ------------
@@ -32,7 +32,6 @@ Report lines
 
     signoff 1.6d: channelizer-reva1 (block, ihp-sg13g2); logs in /var/cache/chn-clean/build/signoff/channelizer-reva1
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s
     PASS  structure    7 of 7 items passed, 58 s

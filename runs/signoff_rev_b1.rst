@@ -23,7 +23,7 @@ placed cells                   66,464      66,644
 cells touched against Rev B                272 (0.408%)
 =============================  ==========  ==========
 
-Setup at 8.51 ns stays +0.042 ns: the monitor's paths are far from the margin, and no path of Rev B gained a load. The largest clock-pin slew is again the stall flip-flop's, 0.114 ns at typical against 0.150 ns. The lock check reads N/A in the clean checkout, which has no lock folder beside it; it passed in the development tree.
+Setup at 8.51 ns stays +0.042 ns: the monitor's paths are far from the margin, and no path of Rev B gained a load. The largest clock-pin slew is again the stall flip-flop's, 0.114 ns at typical against 0.150 ns. The lock check reads N/A in the clean checkout, which has no copy of the locked limits beside it to compare with, and its line is left out below; it passed in the development tree.
 
 Report lines
 ------------
@@ -32,7 +32,6 @@ Report lines
 
     signoff 1.6d: channelizer-revb1 (block, ihp-sg13g2); logs in /var/cache/chn-clean/build/signoff/channelizer-revb1
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 21 s
     PASS  structure    7 of 7 items passed, 62 s
