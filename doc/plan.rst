@@ -479,6 +479,75 @@ The RTL and testbench change is a patch in ``eco/``. Make applies it to a copy o
 
 The same patch and script are applied to both revisions: Rev A's 1.0 database at 8.85 ns gives Rev A1, and Rev B's 1.0 database at 8.51 ns gives Rev B1. Each writes a change list against its 1.0 layout (cells added, resized, moved and removed with old and new master and place; nets rerouted, clock nets named) and its touched count. Each has its own sign-off configuration with the same limits, its clock, the patched design, the patched netlist as the synthesized netlist, and a ``[frozen]`` table against its own 1.0 DEF for ports, pins, pin order, outline and the clock tree, with the added flip-flops and any added leaf buffer as exceptions. Placement is not held by the frozen check, because a timing or hold round may move a resized cell; moves are bounded by the goal of at most 1% of the standard cells touched (added, resized, moved and removed, fillers, decaps and taps left out).
 
+Release 1.2: spare cells and a metal-only change on the Rev B line
+------------------------------------------------------------------
+
+Rev B is the next stepping and its base layers (every cell and its place, and the fill) have not gone out, while Rev A1's have. Once a base goes out, a fix can change only wires and vias, so Rev B's base must carry spare cells before it leaves. Release 1.2 adds spare groups to Rev B1's signed-off routed database (Rev B2, the same function as Rev B1) and then makes one late change in metal only on Rev B2's database (Rev B3). Rev A1 stays as released: it has no spares, and a fix there is an all-layer ECO as in release 1.1. The RTL, constraints and scripts of releases 1.0 and 1.1 stay as they are, and make still rebuilds and signs off all four of their databases.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the combinational cells that control fixes use, chosen before any fix is known:
+
+=====================  =====  ==================  ================================================
+cell                   count  master              use
+=====================  =====  ==================  ================================================
+NAND2, NOR2            2, 2   ``nand2_1``,        any two-input function with an inverter
+                              ``nor2_1``
+NAND3, NOR3            1, 1   ``nand3_1``,        three-input decode
+                              ``nor3_1``
+AND2, OR2              1, 1   ``and2_1``,         a gate or a merge without an inverter
+                              ``or2_1``
+A21OI, O21AI, A22OI    3      ``a21oi_1``,        one of each: an enable merged into a read or
+                              ``o21ai_1``,        next-state term in one gate
+                              ``a22oi_1``
+MUX2                   1      ``mux2_1``          a select
+XOR2                   1      ``xor2_1``          a parity or compare bit
+inverter               2      ``inv_1``           polarity
+buffer                 1      ``buf_4``           a long or heavily loaded net
+antenna diode          1      ``antennanp``       an antenna fix without a new cell
+tie-high, tie-low      1, 1   ``tiehi``,          the group's own tie levels
+                              ``tielo``
+=====================  =====  ==================  ================================================
+
+The 19 cells are 45.6 um of row, 172 um\ :sup:`2`. Every input of a spare, the diode's included, is tied through its group's tie cells, never to a rail: NAND-type and AND-type inputs to the tie-high cell, NOR-type, OR-type, XOR, MUX, inverter, buffer and diode inputs to the tie-low cell, so that every spare sits at a defined level and its output drives nothing. Outputs stay open. A fix reconnects a spare's inputs from its tie net to the nets it needs, so a tie net keeps only the pins that the fix leaves unused.
+
+A group holds no flip-flop. A spare flip-flop would sit on no scan chain, which the full-scan rule and the project's scan check forbid, and using one later would move its clock pin onto a ``clk`` leaf, which a metal-only change cannot do: 982 of 994 ungated leaves already drive 8 sinks, the fanout limit, and no leaf buffer can be added. A fix that needs a new register is therefore an all-layer change, as in release 1.1.
+
+Cells, tie cells and their nets are named by group and tile, ``spare_<column>_<row>_<n>_<cell>`` for cells and ``spare_<column>_<row>_<n>_tie_hi`` / ``_tie_lo`` for the tie nets, so that a fix script finds them by query and the frozen check can except them by the one pattern ``spare_*``.
+
+Tiling
+~~~~~~
+
+The core is cut into tiles of 150 um by 150 um from its south-west corner (14 columns by 10 rows, the last column and row shorter). Every tile with standard-cell rows takes one group, and a tile over the placed region of ``apb_bridge``, ``config_regs``, ``carrier_scheduler`` or ``output_formatter`` takes one more for each such unit, since control fixes land there. A unit's placed region is the set of tiles that hold at least 5% of its cells. A group goes into filler space only: its cells take the free sites (those under fillers) nearest the tile's centre, largest cell first, each in a run of free sites wide enough for it, and a site under which an existing signal wire runs on Metal1 or a Metal2 via lands is not free. A tile without room for a whole group takes none and is listed. Fillers are removed only where a spare goes, and the rows are filled again after.
+
+Count, area and touched share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two macro columns cover about a third of the core, which leaves about 85 tiles with rows. The four control units lie in the north of the middle band and beside the east pins, about 20 tiles. That gives about 105 groups, some 2,000 cells and 0.018 mm\ :sup:`2`, under 2% of the 1.1 mm\ :sup:`2` of standard cells. Utilization (standard-cell area over core area less macro area) rises by about one point from Rev B1's routed 59.7% and must stay under the routed floorplan check's 62%.
+
+The specification allows at most 5% of the standard cells touched on a revision. Counted from Rev A, the Rev B line adds up Rev B's round (2 cells), Rev B1's functional ECO (272) and the spares, so Rev B2's own touched share (cells added over Rev B1's standard cells) is held to at most 4.5%; 2,000 spares are about 3%. Rev B3 adds, removes, moves and resizes nothing.
+
+Rev B2: spare insertion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted ECO stage on Rev B1's signed-off database places the groups, connects each spare's inputs to its group's tie nets, and routes only the new tie nets incrementally. No existing cell is moved, resized or removed (fillers aside), no existing net loses or gains a pin, and no existing net is rerouted: the script counts the nets whose wires differ from Rev B1's and the change list lists them. The function is Rev B1's, and the sign-off's equivalence holds Rev B2 to the release 1.1 netlist and RTL.
+
+Rev B2 has its own sign-off configuration with the locked limits, the release 1.1 patched design and netlist, 8.51 ns, and a ``[frozen]`` table against Rev B1's final DEF: netlist, placement, clock tree, ports, pins, pin order and outline, with ``spare_*`` as the only exception. Fill cells have no signal pins and never appear as a change, so they are not listed. Its goal holds Rev B2's own touched share to at most 4.5%.
+
+Rev B3: metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rev B3 adds ``STALL_COUNT`` (``STALL_MAX`` bits 25:16) and reads ``ID`` as 0x43484E02 (doc/interface.rst). No register is needed: ``rdata_core[25:16]`` of the register bridge exist and read 0 at 0x010, and ``ID``'s two low bits are read data bits that exist. The RTL and testbench change is a second patch in ``eco/``, applied after the release 1.1 patch to a copy of the sources, synthesized with the same script and settings (8.51 ns), and the doubly patched netlist is the sign-off's synthesized netlist.
+
+- **Cones.** The changed registers are found as in release 1.1, by random simulation of both netlists from the same register, macro and port values. The fan-in cone of each changed register's data input is cut at every net that the layout already carries (same simulated function, or its inverse), and the cut cones are written as one small netlist.
+- **Spare mapping.** Synthesis maps that netlist with only the spare group's cell types allowed. Each gate then takes the nearest free spare of its type, in the order of its cone from the register back, so that the gates of one cone stay close to the register and to each other. Unused inputs of a used spare stay on its group's tie net.
+- **Only wires and vias.** The register's data pin moves to the new cone's output, the spares' inputs move from their tie nets to the cut nets, and nothing else changes: no cell is added, removed, moved or resized, fill included. The script stops before it writes anything if any base cell (master, place, orientation or count) would differ from Rev B2's.
+- **Route.** Only the nets that gain or lose a pin are rerouted, incrementally. An antenna violation is fixed by a layer jump or by wiring a group's spare diode, never by a new diode.
+- **Timing** at 8.51 ns with the Rev B margin of 0.1 ns at slow, and hold at slow and fast, in both modes. Base cells cannot be resized, so a path that misses is fixed by a nearer spare, a spare buffer or a spare of higher drive, and the change list says which.
+
+Rev B3 has its own sign-off configuration with the locked limits, the doubly patched design and netlist, 8.51 ns, and a ``[frozen]`` table against Rev B2's final DEF: base layers, clock tree, ports, pins, pin order and outline, with the TopMetal1 and TopVia1 shapes held as layers, since the grid does not change in a metal fix. It has no exception: no kept item carries a signal net, and the rerouted nets go into the change list. The change list names every spare used (group, type, place) and every net rerouted with the layers it touches, and counts the spares left in each region.
+
 Verification
 ------------
 
