@@ -443,3 +443,25 @@ eco11: $(ECO_SRC)/synth/channelizer.v $(addprefix $(ECO11_BASE)/6_final.,odb sdc
 	python3 scripts/eco_changes.py $(ECO11_BASE)/6_final.def $(ECO11_RESULTS)/6_final.def \
 	  $(ECO11_REPORTS)/6_release_1.1 --label "$(ECO11_LABEL) against $(ECO11_BASE_LABEL)"
 	python3 scripts/eco_diff.py $(ECO11_BASE)/6_final.def $(ECO11_RESULTS)/6_final.def
+
+# RELEASE 1.2
+
+# STALL_COUNT and the new ID of Rev B3 are a second patch, applied after the release 1.1
+# patch to a copy of the sources under ECO12_SRC, in the same way as the first.
+ECO12_PATCH := eco/stall_count.patch
+ECO12_SRC := build/release_1.2
+ECO12_RTL_FILES = $(patsubst rtl/%,$(ECO12_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco12-sources eco12-synth
+
+eco12-sources:
+	rm -rf $(ECO12_SRC).new
+	mkdir -p $(ECO12_SRC).new $(ECO12_SRC)
+	cp -r rtl tb $(ECO12_SRC).new/
+	patch -p1 -s -d $(ECO12_SRC).new < $(ECO_PATCH)
+	patch -p1 -s -d $(ECO12_SRC).new < $(ECO12_PATCH)
+	rsync -rc $(ECO12_SRC).new/ $(ECO12_SRC)/
+	rm -rf $(ECO12_SRC).new
+
+eco12-synth: eco12-sources
+	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO12_RTL_FILES)" SYNTH_DIR=$(ECO12_SRC)/synth
