@@ -32,3 +32,15 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 # LAYOUT
 
 PNR_EXE := /usr/local/bin/laypnr
+
+# SPARE MAPPING
+
+# The cones of a metal-only change, mapped onto the cell types of a spare group alone.
+SPARE_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_and2_1 sg13g2_or2_1 \
+	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_4 \
+	sg13g2_tiehi sg13g2_tielo
+
+%/cones_mapped.v: %/cones.v tools/spare_synth.tcl
+	SPARE_LIB=$(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib SPARE_CELLS="$(SPARE_CELLS)" \
+	  gatesyn tools/spare_synth.tcl $@ $*/reports $< > $*/spare_synth.log 2>&1 || (tail -20 $*/spare_synth.log; exit 1)
+	grep -A12 "FLOW-040" $*/spare_synth.log || true
