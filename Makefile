@@ -465,3 +465,64 @@ eco12-sources:
 
 eco12-synth: eco12-sources
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO12_RTL_FILES)" SYNTH_DIR=$(ECO12_SRC)/synth
+
+# Rev B2: spare groups in the filler space of Rev B1's signed-off layout, their tie nets
+# routed incrementally, then the flow's final step and GDS merge, the change list against
+# Rev B1 and the comparison of macros and grid.
+REVB1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb1
+REVB2_VARIANT := $(FLOW_VARIANT)_revb2
+REVB2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB2_VARIANT)
+REVB2_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB2_VARIANT)
+REVB2_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB2_VARIANT) NUM_CORES=4
+
+.PHONY: revb2
+
+revb2: $(addprefix $(REVB1_RESULTS)/6_final.,odb sdc spef def)
+	mkdir -p $(REVB2_RESULTS)
+	rm -f $(REVB2_RESULTS)/6_*
+	python3 scripts/spare_keepout.py $(REVB1_RESULTS)/6_final.def $(REVB2_RESULTS)/6_spare_keepout.txt
+	$(REVB2_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/spare_cells.tcl RUN_LOG_NAME_STEM=6_spares \
+	  ECO_SOURCE=$(REVB1_RESULTS) SPARE_KEEPOUT=$(abspath $(REVB2_RESULTS))/6_spare_keepout.txt \
+	  CLK_PERIOD=8.51 SCAN_PORTS_FREE=1
+	cp $(REVB1_RESULTS)/6_final.sdc $(REVB2_RESULTS)/6_1_fill.sdc
+	cp $(REVB1_RESULTS)/6_final.sdc $(REVB2_RESULTS)/6_final.sdc
+	$(REVB2_MAKE) do-6_report do-gds
+	python3 scripts/eco_changes.py $(REVB1_RESULTS)/6_final.def $(REVB2_RESULTS)/6_final.def \
+	  $(REVB2_REPORTS)/6_release_1.2 --label "Rev B2 against Rev B1"
+	python3 scripts/eco_diff.py $(REVB1_RESULTS)/6_final.def $(REVB2_RESULTS)/6_final.def
+
+# Rev B3: STALL_COUNT and the new ID in metal only on Rev B2's signed-off layout. The cones
+# that the layout lacks are cut at its nets, mapped onto the spare types alone, and each gate
+# takes the nearest free spare of its type; then the rewired nets are routed, the flow's
+# final step and GDS merge run, and the change list is written against Rev B2.
+REVB3_VARIANT := $(FLOW_VARIANT)_revb3
+REVB3_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB3_VARIANT)
+REVB3_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB3_VARIANT)
+REVB3_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB3_VARIANT) NUM_CORES=4
+REVB3_PATCH := $(ECO12_SRC)/patch_revb3
+REVB2_SPARES := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB2_VARIANT)/6_spares.rpt
+
+.PHONY: revb3 revb3-cones
+
+revb3-cones: $(ECO12_SRC)/synth/channelizer.v $(addprefix $(REVB2_RESULTS)/6_final.,v def)
+	mkdir -p $(REVB3_PATCH)
+	python3 scripts/eco_netlist.py --cones $(REVB2_RESULTS)/6_final.v $(ECO_SRC)/synth/reports/registers.tsv \
+	  $(ECO12_SRC)/synth/channelizer.v $(ECO12_SRC)/synth/reports/registers.tsv $(REVB3_PATCH) $(CELL_LIB_TYP)
+	$(MAKE) --no-print-directory $(REVB3_PATCH)/cones_mapped.v
+	python3 scripts/spare_map.py $(REVB3_PATCH)/cones_mapped.v $(REVB3_PATCH)/cones.map \
+	  $(REVB2_RESULTS)/6_final.def $(REVB2_SPARES) $(REVB3_PATCH)
+
+REVB3_PATCH_TCL ?= $(REVB3_PATCH)/patch.tcl
+
+revb3: eco12-synth $(addprefix $(REVB2_RESULTS)/6_final.,odb sdc spef v def)
+	$(MAKE) --no-print-directory revb3-cones
+	mkdir -p $(REVB3_RESULTS)
+	rm -f $(REVB3_RESULTS)/6_*
+	$(REVB3_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal \
+	  ECO_SOURCE=$(REVB2_RESULTS) ECO_PATCH=$(abspath $(REVB3_PATCH_TCL)) CLK_PERIOD=8.51 SCAN_PORTS_FREE=1
+	cp $(REVB2_RESULTS)/6_final.sdc $(REVB3_RESULTS)/6_1_fill.sdc
+	cp $(REVB2_RESULTS)/6_final.sdc $(REVB3_RESULTS)/6_final.sdc
+	$(REVB3_MAKE) do-6_report do-gds
+	python3 scripts/eco_changes.py $(REVB2_RESULTS)/6_final.def $(REVB3_RESULTS)/6_final.def \
+	  $(REVB3_REPORTS)/6_release_1.2 --label "Rev B3 against Rev B2"
+	python3 scripts/eco_diff.py $(REVB2_RESULTS)/6_final.def $(REVB3_RESULTS)/6_final.def

@@ -59,6 +59,11 @@ def wire_length(text, units):
     return total / units
 
 
+def layers(text):
+    """Routing layers of a net's DEF statement."""
+    return sorted({match for match in re.findall(r'\b(?:ROUTED|NEW|FIXED)\s+(\S+)', text)})
+
+
 def plain(name):
     return name.replace('\\', '')
 
@@ -108,6 +113,9 @@ def main():
             old = old_standard[name]
             lines.append(('removed', name, old[0], '-', place(old), '- -'))
 
+    fill_changed = sum(1 for name, state in new_cells.items() if PHYSICAL.match(state[0])
+                       and old_cells.get(name) != state) + \
+        sum(1 for name, state in old_cells.items() if PHYSICAL.match(state[0]) and name not in new_cells)
     rerouted = sorted(name for name in new_nets if name not in old_nets or old_nets[name][0] != new_nets[name][0])
     dropped = sorted(name for name in old_nets if name not in new_nets)
     clock_nets = [name for name in rerouted if new_nets[name][1]]
@@ -125,7 +133,7 @@ def main():
         out.write(f'\n# Nets with new connections or wires: {len(rerouted)}, of which clock nets: {len(clock_nets)}\n')
         for name in rerouted:
             kind = 'clock' if new_nets[name][1] else ('new' if name not in old_nets else 'signal')
-            out.write(f'net {kind:7s} {plain(name)}\n')
+            out.write(f'net {kind:7s} {plain(name):40s} {" ".join(layers(new_nets[name][0]))}\n')
         out.write(f'\n# Nets removed: {len(dropped)}\n')
         for name in dropped:
             out.write(f'net removed {plain(name)}\n')
@@ -135,7 +143,9 @@ def main():
             out.write(f'cells_{kind} {count}\n')
         out.write(f'touched {touched}\n')
         out.write(f'touched_pct {100.0 * touched / standard_cells:.3f}\n')
+        out.write(f'fill_cells_changed {fill_changed}\n')
         out.write(f'nets_rerouted {len(rerouted)}\n')
+        out.write(f'existing_nets_rerouted {len(rerouted) - len(added_nets)}\n')
         out.write(f'clock_nets_rerouted {len(clock_nets)}\n')
         out.write(f'new_nets {len(added_nets)}\n')
         out.write(f'new_net_wire_um {new_wire:.1f}\n')

@@ -11,10 +11,15 @@ fan-in cone copied from the new netlist, and the copy stops at every net whose s
 function the layout already carries (or its inverse, through one inverter). Cells of the
 layout that are left without load are removed. OUT_DIR gets patch.tcl for the layout
 script and patch.txt, the record of what was found and done.
+
+With --cones, for a change in metal only, nothing is copied or removed: the cones go to
+OUT_DIR/cones.v as one module of plain logic whose inputs are the layout nets where the cut
+was made (cones.map names them) and whose outputs feed the changed registers.
 """
 
 import collections
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -72,6 +77,23 @@ def liberty_expression(text):
     text = re.sub(r'\b1\b', 'ONES', text)
     text = re.sub(r'\b0\b', 'ZERO', text)
     return compile(text, text, 'eval')
+
+
+def liberty_verilog(text, pins):
+    """A Liberty function as a Verilog expression, its pins replaced by the names given."""
+    text = re.sub(r'(\w+)\s*\'', r'!\1', text)
+    while ")'" in text:
+        close = text.index(")'")
+        depth = 0
+        for open_index in range(close, -1, -1):
+            depth += {')': 1, '(': -1}.get(text[open_index], 0)
+            if depth == 0:
+                break
+        text = text[:open_index] + '!' + text[open_index:close + 1] + text[close + 2:]
+    text = text.replace('!', '~').replace('*', '&').replace('+', '|')
+    text = re.sub(r'\b1\b', "1'b1", text)
+    text = re.sub(r'\b0\b', "1'b0", text)
+    return re.sub(r'\b([A-Za-z_]\w*)\b', lambda match: pins.get(match.group(1), match.group(1)), text)
 
 
 def read_liberty(paths):
@@ -182,9 +204,14 @@ def read_registers(path):
 # SIMULATION
 
 
+FOCUS = {}
+
+
 def source_values(key):
     """Random words for a source, the same in both netlists. Each eighth of the patterns has
     its own bias, so that wide conditions such as an address decode also come true."""
+    if key in FOCUS:
+        return FOCUS[key]
     seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], 'little')
     generator = numpy.random.default_rng(seed)
     values = numpy.empty(WORDS, dtype=numpy.uint64)
@@ -369,7 +396,9 @@ def signature(values):
 
 
 def main():
-    layout_path, layout_registers, new_path, new_registers, out_dir, *libraries = sys.argv[1:]
+    arguments = [word for word in sys.argv[1:] if word != '--cones']
+    cones_only = len(arguments) < len(sys.argv) - 1
+    layout_path, layout_registers, new_path, new_registers, out_dir, *libraries = arguments
     os.makedirs(out_dir, exist_ok=True)
     library = read_liberty(libraries)
     macros = {'RM_IHPSG13_2P_512x32_c2_bm_bist', 'RM_IHPSG13_2P_256x32_c2_bm_bist'}
@@ -503,6 +532,11 @@ def main():
             if found:
                 return sorted(found, key=lambda item: len(old.loads[item])), inverted
         return [], False
+
+    if cones_only:
+        write_cones(out_dir, new, patched, old, carried, library, changed, candidates, sequential,
+                    same_function, layout, new_names, layout_path, new_path)
+        return
 
     # COPY OF THE CONES
 
@@ -679,6 +713,270 @@ def main():
         for instance in removed:
             out.write(f'removed   {instance} {layout.cells[instance]}\n')
     print(open(os.path.join(out_dir, 'patch.txt')).read().split('\n\n')[0])
+
+
+def write_cones(out_dir, new, patched, old, carried, library, changed, candidates, sequential,
+                same_function, layout, new_names, layout_path, new_path):
+    """The changed registers' cones as one module, cut at the layout's nets. Where the new
+    function is the register's present data net merged by OR, AND or XOR with a product of up
+    to three layout nets (either polarity), that product and the merge are built instead,
+    since a whole read multiplexer would need far more spares. With OR the product only has
+    to match where the present net is 0, and with AND where it is 1."""
+    cuts = {}
+    names = {}
+    statements = []
+    counts = collections.Counter()
+
+    def name_of(net):
+        if net in names:
+            return names[net]
+        if net.startswith("1'b"):
+            return net
+        found, inverted = candidates(net)
+        if found:
+            key = tuple(found)
+            if key not in cuts:
+                cuts[key] = f'cut_{len(cuts)}'
+            port = cuts[key]
+            if inverted:
+                names[net] = f'{port}_n'
+                if f'{port}_n' not in counts:
+                    counts[f'{port}_n'] = 1
+                    statements.append(f'  wire {port}_n = ~{port};')
+            else:
+                names[net] = port
+            return names[net]
+        driver = patched.driver.get(net)
+        if driver is None:
+            raise SystemExit(f'eco_netlist: {net} has no driver and no twin in the layout')
+        instance = driver[0]
+        if sequential(new, instance):
+            raise SystemExit(f'eco_netlist: register output {net} has no twin in the layout')
+        cell = new.cells[instance]
+        outputs = library[cell]['outputs']
+        counts['gates'] += 1
+        for pin in outputs:
+            for item in new.instances[instance].get(pin, []):
+                counts['net'] += 1
+                names[item] = f'n_{counts["net"]}'
+        pins = {pin: name_of(nets[0]) for pin, nets in new.instances[instance].items() if pin not in outputs}
+        for pin, function in outputs.items():
+            for item in new.instances[instance].get(pin, []):
+                statements.append(f'  wire {names[item]} = {liberty_verilog(function, pins)};')
+        return names[net]
+
+    costs = {}
+
+    def cost(net):
+        """Gates that the cone of a net needs, cut at the layout's nets."""
+        if net in costs:
+            return costs[net]
+        costs[net] = 0
+        if net.startswith("1'b") or candidates(net)[0]:
+            return 0
+        driver = patched.driver.get(net)
+        if driver is None or sequential(new, driver[0]):
+            costs[net] = 10 ** 6
+            return costs[net]
+        instance = driver[0]
+        outputs = library[new.cells[instance]]['outputs']
+        costs[net] = 1 + sum(cost(nets[0]) for pin, nets in new.instances[instance].items() if pin not in outputs)
+        return costs[net]
+
+    def cone_nets(net, depth):
+        found = {net}
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for item in frontier:
+                driver = patched.driver.get(item)
+                if driver is None or sequential(new, driver[0]):
+                    continue
+                instance = driver[0]
+                outputs = library[new.cells[instance]]['outputs']
+                for pin, nets in new.instances[instance].items():
+                    if pin not in outputs and nets[0] not in found and not nets[0].startswith("1'b"):
+                        found.add(nets[0])
+                        following.append(nets[0])
+            frontier = following
+        return found
+
+    # A read of one address by the core is rare in random patterns, so the product is also
+    # matched on focused patterns: each is one of the patterns in which some changed
+    # register's next state differs, with every source bit flipped at a rate of 1 in 8.
+    differ = ZERO
+    for instance, old_instance, parts in changed:
+        for pin in parts:
+            old_net = layout.instances[old_instance].get(pin, [None])[0]
+            if old_net is not None:
+                differ = differ | (old.value(old_net) ^ patched.value(new.instances[instance][pin][0]))
+    indices = numpy.flatnonzero(numpy.unpackbits(differ.view(numpy.uint8), bitorder='little'))
+    sims = [(old, patched)]
+    if len(indices):
+        generator = numpy.random.default_rng(1)
+        base = generator.choice(indices, size=WORDS * 64)
+        keys = set(old.sources.values()) | set(patched.sources.values())
+        for key in sorted(keys, key=repr):
+            bits = numpy.unpackbits(source_values(key).view(numpy.uint8), bitorder='little')[base]
+            bits ^= generator.random(WORDS * 64) < 1 / 8
+            FOCUS[key] = numpy.packbits(bits, bitorder='little').view(numpy.uint64)
+        focused_old = Simulation(layout, old.library, old.registers, False, old.macros)
+        focused_new = Simulation(new, patched.library, patched.registers, False, patched.macros)
+        sims.append((focused_old, focused_new))
+    pool = [net for group in carried.values() for net in group if not net.startswith("1'b")]
+
+    def ones(word):
+        return int(numpy.unpackbits(word.view(numpy.uint8)).sum())
+
+    def rectify(old_net, new_net, support, present_support):
+        """(operator, [(net, inverted)]) with the new net == present net OPERATOR product on
+        every pattern, or None."""
+        for operator in ('|', '&', '^'):
+            cases = []
+            for layout_sim, new_sim in sims:
+                present = layout_sim.value(old_net)
+                wanted = new_sim.value(new_net)
+                if operator == '|':
+                    care, goal = ~present, wanted
+                elif operator == '&':
+                    # the product is then what clears the present data
+                    care, goal = present, ~wanted
+                else:
+                    care, goal = ONES, wanted ^ present
+                if operator == '|' and numpy.any(present & ~wanted) or \
+                        operator == '&' and numpy.any(wanted & ~present):
+                    break
+                cases.append((care, goal))
+            else:
+                covers = []
+                for net in pool:
+                    if old.support(net) & ~support:
+                        continue
+                    for inverted in (False, True):
+                        words = []
+                        for (layout_sim, _), (care, goal) in zip(sims, cases):
+                            value = layout_sim.value(net)
+                            word = ~value if inverted else value
+                            if numpy.any(goal & care & ~word):
+                                break
+                            words.append(word)
+                        else:
+                            covers.append((ones(words[-1] & cases[-1][0]), net, inverted, words))
+                # The product must read every source that the new function reads and the
+                # present one does not, so covers on those sources are kept beside the
+                # tightest ones.
+                # Buffers and repeaters give one function many nets: one of each is enough.
+                covers.sort(key=lambda item: item[0])
+                distinct = {}
+                for item in covers:
+                    distinct.setdefault(tuple(signature(word) for word in item[3]), item)
+                covers = list(distinct.values())
+                needed = support & ~present_support
+                tightest = covers[:40]
+                readers = [item for item in covers if old.support(item[1]) & needed][:40]
+
+                def choices(size):
+                    if not needed:
+                        yield from itertools.combinations(tightest, size)
+                        return
+                    for first in readers:
+                        for rest in itertools.combinations([item for item in tightest if item is not first], size - 1):
+                            yield (first,) + rest
+
+                for size in (1, 2, 3, 4):
+                    for chosen in choices(size):
+                        reads = 0
+                        for item in chosen:
+                            reads |= old.support(item[1])
+                        if needed & ~reads:
+                            continue
+                        for number, (care, goal) in enumerate(cases):
+                            word = ONES
+                            for item in chosen:
+                                word = word & item[3][number]
+                            if numpy.any((word ^ goal) & care):
+                                break
+                        else:
+                            terms = [(item[1], item[2]) for item in chosen]
+                            return ('& ~' if operator == '&' else operator), terms
+        return None
+
+    merges = {'|': lambda a, b: a | b, '&': lambda a, b: a & b, '^': lambda a, b: a ^ b}
+    connections = []
+    for instance, old_instance, parts in changed:
+        cell = library[new.cells[instance]]
+        for pin, nets in new.instances[instance].items():
+            if pin in cell['outputs'] or pin == 'CLK':
+                continue
+            old_net = layout.instances[old_instance].get(pin, [None])[0]
+            if old_net is not None and same_function(nets[0], old_net):
+                continue
+            output = f'out_{len(connections)}'
+            wanted = signature(patched.value(nets[0]))
+            best = (cost(nets[0]), None)
+            if old_net is not None:
+                present = old.value(old_net)
+                for item in sorted(cone_nets(nets[0], 8) - {nets[0]}):
+                    value = patched.value(item)
+                    for operator, merge in merges.items():
+                        for inverted in (False, True):
+                            if signature(merge(present, ~value if inverted else value)) == wanted:
+                                price = cost(item) + 1
+                                if price < best[0]:
+                                    best = (price, (item, operator, inverted))
+            if old_net is not None:
+                product = rectify(old_net, nets[0], patched.support(nets[0]) | old.support(old_net),
+                                  old.support(old_net))
+                if product is not None and len(product[1]) + 1 < best[0]:
+                    operator, terms = product
+                    for net in [old_net] + [net for net, _ in terms]:
+                        if (net,) not in cuts:
+                            cuts[(net,)] = f'cut_{len(cuts)}'
+                    text = ' & '.join(('~' if inverted else '') + cuts[(net,)] for net, inverted in terms)
+                    statements.append(f'  assign {output} = {cuts[(old_net,)]} {operator} ({text});')
+                    connections.append((output, old_instance, pin, new_names.get(instance, instance),
+                                        f'present data {operator} ({" & ".join(("~" if inverted else "") + net for net, inverted in terms)})'))
+                    continue
+            if best[1] is None:
+                statements.append(f'  assign {output} = {name_of(nets[0])};')
+                connections.append((output, old_instance, pin, new_names.get(instance, instance), 'whole cone'))
+            else:
+                item, operator, inverted = best[1]
+                key = (old_net,)
+                if key not in cuts:
+                    cuts[key] = f'cut_{len(cuts)}'
+                term = ('~' if inverted else '') + name_of(item)
+                statements.append(f'  assign {output} = {cuts[key]} {operator} {term};')
+                connections.append((output, old_instance, pin, new_names.get(instance, instance),
+                                    f'present data {operator} {"~" if inverted else ""}{item}'))
+
+    ports = list(cuts.values()) + [output for output, *_ in connections]
+    with open(os.path.join(out_dir, 'cones.v'), 'w') as out:
+        out.write('// Generated by scripts/eco_netlist.py --cones\n')
+        out.write(f'module eco_cones ({", ".join(ports)});\n')
+        for port in cuts.values():
+            out.write(f'  input {port};\n')
+        for output, *_ in connections:
+            out.write(f'  output {output};\n')
+        out.write('\n'.join(statements) + '\nendmodule\n')
+    with open(os.path.join(out_dir, 'cones.map'), 'w') as out:
+        out.write('# Generated by scripts/eco_netlist.py --cones: cut inputs and the layout nets with their\n')
+        out.write('# function, then outputs and the register pins they feed\n')
+        for key, port in cuts.items():
+            out.write(f'cut {port} {" ".join(key)}\n')
+        for output, instance, pin, register, how in connections:
+            out.write(f'out {output} {instance} {pin} {register}\n')
+    with open(os.path.join(out_dir, 'cones.txt'), 'w') as out:
+        out.write('# Generated by scripts/eco_netlist.py --cones\n')
+        out.write(f'layout netlist        {layout_path}\nnew netlist           {new_path}\n')
+        out.write(f'patterns              {WORDS * 64}\n')
+        out.write(f'changed registers     {len(changed)}\n')
+        out.write(f'register pins         {len(connections)}\n')
+        out.write(f'gates of the cones    {counts["gates"]}\n')
+        out.write(f'cut nets              {len(cuts)}\n\n')
+        for output, instance, pin, register, how in connections:
+            out.write(f'changed   {register}  {instance} {pin}  {output} = {how}\n')
+    print(open(os.path.join(out_dir, 'cones.txt')).read().split('\n\n')[0])
 
 
 if __name__ == '__main__':
