@@ -154,6 +154,9 @@ ci:
 	@echo "CI $$(date +%T) release 1.1 patch"
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/channelizer_reva1.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.1
+	@echo "CI $$(date +%T) release 1.2 patch"
+	$(MAKE) --no-print-directory eco12-sources
+	signoff run signoff/channelizer_revb3.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.2
 	@echo "CI $$(date +%T) unit checks"
 	$(MAKE) --no-print-directory unit-checks UNIT_DIR=$(CI_DIR)/unit_checks
 	@echo "CI $$(date +%T) synthesis and placement"
@@ -190,13 +193,15 @@ xprop-sim:
 # The testbench runs again with checks bound into the inverse engine and the mask lanes,
 # which the sign-off's bench may not reach: each gated clock runs exactly in the cycles
 # that the plan gives, and the engine issues the earlier carrier's pass first. UNIT_RTL_DIR
-# swaps in RTL files of the same name, so that a changed copy can be shown to fail.
+# swaps in RTL files of the same name, so that a changed copy can be shown to fail, and
+# UNIT_DESIGN names a patched release's design description.
 .PHONY: unit-checks
 
 UNIT_DIR ?= build/unit_checks
+UNIT_DESIGN ?= design.json
 
 unit-checks:
-	scripts/unit_checks.sh $(UNIT_DIR)
+	UNIT_DESIGN=$(UNIT_DESIGN) scripts/unit_checks.sh $(UNIT_DIR)
 
 # HAND-OFF
 
@@ -210,9 +215,9 @@ HANDOFF_REVB_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIAN
 HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
 
-.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-views
+.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-views
 
-handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1
+handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
@@ -234,6 +239,20 @@ handoff-revb1: $(call ECO11_CHANGES,revb1)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb1 \
 	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb1 HANDOFF_PERIOD=8.51 \
 	  HANDOFF_EXTRAS="$(call ECO11_CHANGES,revb1)"
+
+# Release 1.2: Rev B2 hands over its spare groups and change list against Rev B1, Rev B3
+# its spares used and left and its change list against Rev B2.
+ECO12_CHANGES = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$(1)/6_release_1.2_,changes.txt touched.txt)
+
+handoff-revb2: $(call ECO12_CHANGES,revb2)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb2 \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb2 HANDOFF_PERIOD=8.51 \
+	  HANDOFF_EXTRAS="$(call ECO12_CHANGES,revb2) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb2/6_spares.rpt"
+
+handoff-revb3: $(call ECO12_CHANGES,revb3)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb3 \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb3 HANDOFF_PERIOD=8.51 \
+	  HANDOFF_EXTRAS="$(call ECO12_CHANGES,revb3) $(ECO12_SRC)/patch_revb3/spares.txt"
 
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
@@ -278,14 +297,16 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 # SIGN-OFF
 
 # From a clean checkout: the layout to GDS and the hold ECO on it (Rev A), the Rev B rounds,
-# the release 1.1 functional ECO on both (Rev A1, Rev B1), the whole sign-off of all four,
-# one at a time, then the project's own checks and the hand-off views. The layout runs go
-# side by side with the sign-off of the revision before them. Every step runs even when one
-# before it failed, so that one run lists every miss, and the target fails if any step did.
+# the release 1.1 functional ECO on both (Rev A1, Rev B1), the spare groups (Rev B2) and the
+# metal-only change (Rev B3) of release 1.2, the whole sign-off of all six, one at a time,
+# then the project's own checks and the hand-off views. The layout runs go side by side with
+# the sign-off of the revision before them. Every step runs even when one before it failed,
+# so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
 SIGNOFF_LOGS := build/signoff/logs
 SIGNED := FLOW_VARIANT=$(FLOW_VARIANT)_eco
 ECO11_REVISIONS := reva1 revb1
+ECO12_REVISIONS := revb2 revb3
 
 # One layout run in the background, its log kept and its failure marked.
 background = ( $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
@@ -312,7 +333,15 @@ signoff: final
 	signoff run signoff/channelizer_revb.toml --record || status=1; \
 	wait; \
 	$(call finished,revb1); \
+	$(call background,eco12) \
 	for revision in $(ECO11_REVISIONS); do \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision stage-report clock-report \
+	    STAGE=6_final || status=1; \
+	  signoff run signoff/channelizer_$$revision.toml --record || status=1; \
+	done; \
+	wait; \
+	$(call finished,eco12); \
+	for revision in $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision stage-report clock-report \
 	    STAGE=6_final || status=1; \
 	  signoff run signoff/channelizer_$$revision.toml --record || status=1; \
@@ -325,18 +354,29 @@ signoff: final
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$$revision/6_patch.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
 	done; \
+	for revision in $(ECO12_REVISIONS); do \
+	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb1/6_patch.log \
+	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
+	done; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO12_RTL_FILES)" XPROP_DIR=build/xprop_release_1.2 \
+	  || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	for revision in $(ECO11_REVISIONS); do \
+	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
-	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$$revision/patch.txt) || status=1; \
+	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$${revision%[123]}1/patch.txt) \
+	    || status=1; \
 	done; \
-	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb $(addprefix $(SIGNOFF_OUT)-,$(ECO11_REVISIONS)); do \
+	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb $(addprefix $(SIGNOFF_OUT)-,$(ECO11_REVISIONS) $(ECO12_REVISIONS)); do \
 	  python3 scripts/utilization.py $$report/report.json || status=1; \
 	done; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design.json UNIT_DIR=build/unit_checks_release_1.1 \
+	  || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_1.2.json UNIT_DIR=build/unit_checks_release_1.2 \
+	  || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -502,7 +542,11 @@ REVB3_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB3_VARIANT) NUM_CORES=4
 REVB3_PATCH := $(ECO12_SRC)/patch_revb3
 REVB2_SPARES := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB2_VARIANT)/6_spares.rpt
 
-.PHONY: revb3 revb3-cones
+.PHONY: revb3 revb3-cones eco12
+
+eco12:
+	$(MAKE) --no-print-directory revb2
+	$(MAKE) --no-print-directory revb3
 
 revb3-cones: $(ECO12_SRC)/synth/channelizer.v $(addprefix $(REVB2_RESULTS)/6_final.,v def)
 	mkdir -p $(REVB3_PATCH)

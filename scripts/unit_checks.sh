@@ -1,25 +1,27 @@
 #!/bin/sh
 # usage: scripts/unit_checks.sh [WORK_DIR]
 #   UNIT_RTL_DIR  folder whose files replace the RTL files of the same name (a mutated copy)
+#   UNIT_DESIGN   design description of the RTL and bench (default design.json)
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "${1:-build/unit_checks}"
 work=$(cd "${1:-build/unit_checks}" && pwd)
 replace=${UNIT_RTL_DIR:-}
+design=${UNIT_DESIGN:-design.json}
 cd "$root"
 
 # FILES
 
 # The RTL and bench come from design.json, the gate cell and SRAMs from their models.
 pdk=$PDK_ROOT/ihp-sg13g2/libs.ref
-python3 - "$replace" > "$work/files.f" <<'EOF'
+python3 - "$replace" "$design" > "$work/files.f" <<'EOF'
 import json
 import os
 import sys
 
 replace = sys.argv[1]
-design = json.load(open('design.json'))
+design = json.load(open(sys.argv[2]))
 for name in design['files']:
     copy = os.path.join(replace, os.path.basename(name)) if replace else ''
     print(os.path.abspath(copy if copy and os.path.isfile(copy) else name))
@@ -37,12 +39,12 @@ $root/tests/unit_checks/unit_checks_bind.sv
 EOF
 if [ -n "$replace" ]; then
     echo "RTL replaced from $replace:"
-    grep -F "$replace" "$work/files.f" || { echo "unit_checks: no file of $replace is in design.json" >&2; exit 1; }
+    grep -F "$replace" "$work/files.f" || { echo "unit_checks: no file of $replace is in $design" >&2; exit 1; }
 fi
 
-top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
+python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))" \
     > "$work/plusargs.txt"
 
 # The slot order run is ours alone, because the sign-off's bench is limited to 12 runs.
