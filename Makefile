@@ -341,6 +341,7 @@ signoff: final
 	done; \
 	wait; \
 	$(call finished,eco12); \
+	$(MAKE) --no-print-directory spares-picture || status=1; \
 	for revision in $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision stage-report clock-report \
 	    STAGE=6_final || status=1; \
@@ -515,7 +516,12 @@ REVB2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB2_VARIANT)
 REVB2_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB2_VARIANT)
 REVB2_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB2_VARIANT) NUM_CORES=4
 
-.PHONY: revb2
+.PHONY: revb2 spares-picture
+
+# Rev B2's layout with the spare groups highlighted on the cell outlines.
+spares-picture: $(REVB2_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< LAYOUT_PICTURE=doc/layout_spares.png LAYOUT_HIGHLIGHT="spare_*" \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 revb2: $(addprefix $(REVB1_RESULTS)/6_final.,odb sdc spef def)
 	mkdir -p $(REVB2_RESULTS)

@@ -177,3 +177,33 @@ The plan for the back-pressure monitor and its functional ECO on both signed-off
      - medium
      - ``STALL_MAX`` is a running maximum, updated at the edge at which the window's count rises above it, and a write clears it and restarts the count.
      - testbench cases for a read right after the status bit sets, a clear in mid-window, a clear in the same cycle as a stall, an input pause, and each reset alone in mid-traffic
+
+Release 1.2 review
+------------------
+
+The plan for the spare groups of Rev B2 and the metal-only change of Rev B3 was reviewed before the spare script and the second patch were written, against the scan check, the clock-tree records, the register RTL and the sign-off's frozen rules. The review also recomputed the spare area and count, the touched share of the Rev B line, the spares that the change needs and the wire delay to them, and found those sound. It reported three cases, and we changed the plan for all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two scan flip-flops in each of about 85 groups put some 170 flip-flops on no chain, and the routed floorplan and scan check of Rev B2 fails on them. A fix that used one would move its clock pin from a tie cell onto a ``clk`` leaf, which changes the frozen clock tree, and 982 of 994 ungated leaves already drive 8 sinks while a metal-only change cannot add a leaf buffer. The flip-flops were also 48% of a group's area.
+     - high
+     - Groups hold no flip-flop. A fix that needs a new register is an all-layer change, and the integration notes say so.
+     - the routed floorplan and scan check and the scan shift simulation of Rev B2 and Rev B3, with the chain lengths of Rev B1
+   * - F2
+     - Rev B2's frozen table excepted the fillers that give way to the groups. Fill cells have no signal pins and never appear as a change, and an exception that matches no change fails the check. Rev B3's table allowed nets as exceptions, though no kept item there (base layers, clock tree, ports, pins, pin order, outline, TopMetal1 and TopVia1) carries a signal net.
+     - medium
+     - Rev B2 excepts only ``spare_*``. Rev B3 has no exception, and its rerouted nets go into the change list.
+     - the frozen checks of the Rev B2 and Rev B3 sign-offs
+   * - F3
+     - With 12 stalls counted in a window, software writes 0 to 0x010 and reads it back. Release 1.1 restarts the count on any write, so bits 25:16 read 0 (1 with a stall at that edge), but a field described as read-only with writes ignored makes a testbench written from the text expect 12.
+     - medium
+     - Written bits 25:16 are ignored, but any write to 0x010 still clears ``STALL_MAX`` and restarts the count, and the interface says what a read after the write returns.
+     - testbench cases of a write in mid-window followed by a read of both fields, and of a write with a stall at its edge

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The channelizer is delivered as a hard block in four revisions with the same outline, pins, power grid and macros. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+The channelizer is delivered as a hard block in six revisions with the same outline, pins, power grid and macros. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
 
 Revisions
 ---------
@@ -17,16 +17,24 @@ Rev A1      8.85 ns (113 MHz)             ``build/handoff/reva1``, Rev A with th
                                           monitor added by functional ECO (release 1.1)
 Rev B1      8.51 ns (117.5 MHz)           ``build/handoff/revb1``, Rev B with the back-pressure
                                           monitor added by functional ECO (release 1.1)
+Rev B2      8.51 ns (117.5 MHz)           ``build/handoff/revb2``, Rev B1 with spare groups in
+                                          its filler space (release 1.2)
+Rev B3      8.51 ns (117.5 MHz)           ``build/handoff/revb3``, Rev B2 with ``STALL_COUNT``
+                                          and the new ``ID`` in metal only (release 1.2)
 ==========  ============================  ======================================================
 
 Each GDS is signed off only at its own clock, and the chip must use a Rev B or Rev B1 GDS to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
 
 Release 1.1 adds ``STALL_MAX`` (0x010) and ``STATUS.stall_budget`` (bit 3), see doc/interface.rst, "Back-pressure monitor". Rev A1 and Rev B1 keep the ports, pins, outline, grid and macros of Rev A and Rev B. They add 22 flip-flops and the logic around them, four clock leaf buffers, and change the register bridge's read path, as their change lists name (``release_1.1_changes.txt`` with every cell added, resized, moved or removed and every net whose wires changed, clock nets marked, and ``release_1.1_touched.txt`` with the counts). Their timing views are written from their own layouts, and a chip timed with Rev A or Rev B views must be timed again with the release 1.1 views, since ``m_ready`` now also feeds the stall flip-flop.
 
+Release 1.2 prepares the Rev B stepping for a late fix in metal. Rev B2 is Rev B1 with spare groups (19 combinational cells and their own tie cells each, named ``spare_*``) in filler space. Every cell, place and connection of Rev B1 is kept, no existing net was rerouted, and the function is Rev B1's. Rev B3 is Rev B2 with ``STALL_COUNT`` in ``STALL_MAX`` bits 25:16 and ``ID`` 0x43484E02, made by rewiring spares: Rev B2 and Rev B3 share every base layer (the same cells in the same places, fill included, and the same grid) and differ only in the wires and vias of the nets that the change list names. Software tells them apart by ``ID``: Rev B3 reads 0x43484E02 and every other revision 0x43484E01. ``release_1.2_changes.txt`` and ``release_1.2_touched.txt`` of Rev B2 list the spare cells and their tie nets against Rev B1, and ``spares.rpt`` gives each group's place and region and the tiles that had no room. Those of Rev B3 list every rerouted net with the layers it touches against Rev B2, and ``spares.txt`` names every spare used (group, type, place) and counts the spares left in each region.
+
+The spares serve combinational fixes only. A group holds no flip-flop, since it would sit on no scan chain and its clock pin could not join a ``clk`` leaf without a new leaf buffer, so a fix that needs a new register is an all-layer change, as release 1.1 was. Rev A1 has no spares, and any fix there is an all-layer change too.
+
 Views
 -----
 
-``make handoff`` writes the views of all four revisions, each into its own folder, and ``make handoff-reva``, ``handoff-revb``, ``handoff-reva1`` or ``handoff-revb1`` writes one of them:
+``make handoff`` writes the views of all six revisions, each into its own folder, and ``make handoff-reva``, ``handoff-revb``, ``handoff-reva1``, ``handoff-revb1``, ``handoff-revb2`` or ``handoff-revb3`` writes one of them:
 
 ====================================  ==============================================================
 view                                  content
@@ -44,6 +52,11 @@ view                                  content
 ``revb_touched.txt``                  Rev B only, the touched-cell counts
 ``release_1.1_changes.txt``           Rev A1 and Rev B1, the change list against Rev A or Rev B
 ``release_1.1_touched.txt``           Rev A1 and Rev B1, the touched-cell counts
+``release_1.2_changes.txt``           Rev B2 and Rev B3, the change list against Rev B1 or Rev B2,
+                                      rerouted nets with their layers
+``release_1.2_touched.txt``           Rev B2 and Rev B3, the touched-cell, fill and net counts
+``spares.rpt``                        Rev B2, the spare groups by tile and region
+``spares.txt``                        Rev B3, the spares used and those left in each region
 ====================================  ==============================================================
 
 The constraints are plain SDC and read in any STA tool. Each port budget names its clock and a reference pin, the clock pin of the register whose arrival lies nearest the mean register arrival, as measured on that revision's routed layout. The clocks are propagated, and the Rev B functional copy holds its 8.51 ns period itself.
@@ -97,7 +110,7 @@ In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pi
 Scan
 ----
 
-Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk``, with 1,374 flip-flops in chains 0 and 1 and 1,373 in chains 2 to 6, and chain 7 is on ``pclk`` with 94 flip-flops. In Rev A1 and Rev B1 the monitor's 22 new flip-flops are stitched into the nearest ``clk`` chain, which is chain 4 in both, so chain 4 holds 1,395 flip-flops there and the others are unchanged. In shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. No chain mixes clocks or ends on a synchronizer's first stage. The SRAMs are not scanned, and their BIST inputs are tied off inside the block. In functional mode ``scan_en`` and ``scan_mode`` must be held low.
+Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk``, with 1,374 flip-flops in chains 0 and 1 and 1,373 in chains 2 to 6, and chain 7 is on ``pclk`` with 94 flip-flops. In Rev A1 and Rev B1 the monitor's 22 new flip-flops are stitched into the nearest ``clk`` chain, which is chain 4 in both, so chain 4 holds 1,395 flip-flops there and the others are unchanged. Rev B2 and Rev B3 have Rev B1's chains. In shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. No chain mixes clocks or ends on a synchronizer's first stage. The SRAMs are not scanned, and their BIST inputs are tied off inside the block. In functional mode ``scan_en`` and ``scan_mode`` must be held low.
 
 Power
 -----

@@ -20,6 +20,13 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    # The cells named by LAYOUT_HIGHLIGHT stand out on the outlines alone.
+    if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+    }
     set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
     save_image -resolution [expr {$width / 1000.0}] $::env(LAYOUT_PICTURE)
 }
