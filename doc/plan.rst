@@ -510,7 +510,7 @@ tie-high, tie-low      1, 1   ``tiehi``,          the group's own tie levels
                               ``tielo``
 =====================  =====  ==================  ================================================
 
-The 19 cells are 45.6 um of row, 172 um\ :sup:`2`. Every input of a spare, the diode's included, is tied through its group's tie cells, never to a rail: NAND-type and AND-type inputs to the tie-high cell, NOR-type, OR-type, XOR, MUX, inverter, buffer and diode inputs to the tie-low cell, so that every spare sits at a defined level and its output drives nothing. Outputs stay open. A fix reconnects a spare's inputs from its tie net to the nets it needs, so a tie net keeps only the pins that the fix leaves unused.
+The 19 cells are 45.6 um of row, 172 um\ :sup:`2`. Every input of a spare, the diode's included, is tied through its group's tie cells, never to a rail: the inputs of the NAND2, NAND3 and AND2 cells to the tie-high cell and all other inputs to the tie-low cell, so that every spare sits at a defined level and its output drives nothing. Outputs stay open. A fix reconnects a spare's inputs from its tie net to the nets it needs, so a tie net keeps only the pins that the fix leaves unused.
 
 A group holds no flip-flop. A spare flip-flop would sit on no scan chain, which the full-scan rule and the project's scan check forbid, and using one later would move its clock pin onto a ``clk`` leaf, which a metal-only change cannot do: 982 of 994 ungated leaves already drive 8 sinks, the fanout limit, and no leaf buffer can be added. A fix that needs a new register is therefore an all-layer change, as in release 1.1.
 
@@ -519,7 +519,7 @@ Cells, tie cells and their nets are named by group and tile, ``spare_<column>_<r
 Tiling
 ~~~~~~
 
-The core is cut into tiles of 150 um by 150 um from its south-west corner (14 columns by 10 rows, the last column and row shorter). Every tile with standard-cell rows takes one group, and a tile over the placed region of ``apb_bridge``, ``config_regs``, ``carrier_scheduler`` or ``output_formatter`` takes one more for each such unit, since control fixes land there. A unit's placed region is the set of tiles that hold at least 5% of its cells. A group goes into filler space only: its cells take the free sites (those under fillers) nearest the tile's centre, largest cell first, each in a run of free sites wide enough for it, and a site under which an existing signal wire runs on Metal1 or a Metal2 via lands is not free. A tile without room for a whole group takes none and is listed. Fillers are removed only where a spare goes, and the rows are filled again after.
+The core is cut into tiles of 150 um by 150 um from its south-west corner (14 columns by 10 rows, the last column and row shorter). Every tile with standard-cell rows takes one group, and a tile over the placed region of ``apb_bridge``, ``config_regs``, ``carrier_scheduler`` or ``output_formatter`` takes one more for each such unit, since control fixes land there. A unit's placed region is the set of tiles that hold at least 5% of its cells. A group goes into filler space only. Its largest cell takes the free sites (those under fillers) nearest the tile's centre, or for an extra group the middle of the unit's registers in the tile, and the others follow largest first, each in a run of free sites wide enough for it within 45 um of the first. A site within 0.5 um of an existing signal net's Metal2 wire or of a Via1 or Via2 cut is not free, since a spare pin there would make the router move that net. A tile without room for a whole group takes none and is listed. Fillers are removed only where a spare goes, and the rows are filled again after.
 
 Count, area and touched share
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,16 +531,18 @@ The specification allows at most 5% of the standard cells touched on a revision.
 Rev B2: spare insertion
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A scripted ECO stage on Rev B1's signed-off database places the groups, connects each spare's inputs to its group's tie nets, and routes only the new tie nets incrementally. No existing cell is moved, resized or removed (fillers aside), no existing net loses or gains a pin, and no existing net is rerouted: the script counts the nets whose wires differ from Rev B1's and the change list lists them. The function is Rev B1's, and the sign-off's equivalence holds Rev B2 to the release 1.1 netlist and RTL.
+A scripted ECO stage on Rev B1's signed-off database (``make revb2``) places the groups, connects each spare's inputs to its group's tie nets, and routes only the new tie nets incrementally. No existing cell is moved, resized or removed (fillers aside), no existing net loses or gains a pin, and no existing net is rerouted: the script counts the nets whose wires differ from Rev B1's and the change list lists them. The function is Rev B1's, and the sign-off's equivalence holds Rev B2 to the release 1.1 netlist and RTL.
 
 Rev B2 has its own sign-off configuration with the locked limits, the release 1.1 patched design and netlist, 8.51 ns, and a ``[frozen]`` table against Rev B1's final DEF: netlist, placement, clock tree, ports, pins, pin order and outline, with ``spare_*`` as the only exception. Fill cells have no signal pins and never appear as a change, so they are not listed. Its goal holds Rev B2's own touched share to at most 4.5%.
+
+As built (run R17), Rev B2 has 123 groups: 106 in the grid and 17 over the control units (``output_formatter`` 6, ``config_regs`` 5, ``carrier_scheduler`` 4, ``apb_bridge`` 2). That is 2,337 cells and 21,201 um\ :sup:`2`. 24 tiles lie under the macro columns and have no rows, and 21 tiles had no room clear of the wiring, most of them in the dense north of the middle band and along the core's north edge, whose tile row is 18 um tall. Utilization rose from 59.7% to 60.8% (the sign-off's figure from 72.8% to 73.6%), and Rev B2's own touched share is 3.51% of Rev B1's 66,644 standard cells, 3.93% for the Rev B line counted from Rev A. No existing net was rerouted.
 
 Rev B3: metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rev B3 adds ``STALL_COUNT`` (``STALL_MAX`` bits 25:16) and reads ``ID`` as 0x43484E02 (doc/interface.rst). No register is needed: ``rdata_core[25:16]`` of the register bridge exist and read 0 at 0x010, and ``ID``'s two low bits are read data bits that exist. The RTL and testbench change is a second patch in ``eco/``, applied after the release 1.1 patch to a copy of the sources, synthesized with the same script and settings (8.51 ns), and the doubly patched netlist is the sign-off's synthesized netlist.
 
-- **Cones.** The changed registers are found as in release 1.1, by random simulation of both netlists from the same register, macro and port values. The fan-in cone of each changed register's data input is cut at every net that the layout already carries (same simulated function, or its inverse), and the cut cones are written as one small netlist.
+- **Cones.** The changed registers are found as in release 1.1, by random simulation of both netlists from the same register, macro and port values. The fan-in cone of each changed register's data input is cut at every net that the layout already carries (same simulated function, or its inverse), and the cut cones are written as one small netlist. Where the new data input is the register's present data net merged by OR, AND or XOR with a product of up to four layout nets, the product and the merge are built instead of the cone, whichever needs fewer gates. A product must match on the random patterns and on focused ones, drawn around the patterns in which a changed register differs, since a read of one address by the core is rare in random patterns, and it must read every source that the new function reads and the present one does not.
 - **Spare mapping.** Synthesis maps that netlist with only the spare group's cell types allowed. Each gate then takes the nearest free spare of its type, in the order of its cone from the register back, so that the gates of one cone stay close to the register and to each other. Unused inputs of a used spare stay on its group's tie net.
 - **Only wires and vias.** The register's data pin moves to the new cone's output, the spares' inputs move from their tie nets to the cut nets, and nothing else changes: no cell is added, removed, moved or resized, fill included. The script stops before it writes anything if any base cell (master, place, orientation or count) would differ from Rev B2's.
 - **Route.** Only the nets that gain or lose a pin are rerouted, incrementally. An antenna violation is fixed by a layer jump or by wiring a group's spare diode, never by a new diode.
