@@ -91,6 +91,11 @@ proc register_pin {inst_name pin net_name} {
     move_pin $inst_name $pin $net_name
 }
 
+# An existing load moved onto a spare buffer, where a net has no room under the fanout limit.
+proc load_pin {inst_name pin net_name} {
+    move_pin $inst_name $pin $net_name
+}
+
 # A gate with no spare of its type left: an all-layer change, which the guard below refuses.
 proc add_cell {name master} {
     odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name

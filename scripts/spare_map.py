@@ -5,7 +5,9 @@ usage: spare_map.py MAPPED.v CONES.map LAYOUT.def SPARES.rpt OUT_DIR
 
 MAPPED.v holds the cones of eco_netlist.py --cones after synthesis with the spare types
 alone. Each gate takes the nearest free spare of its type, in the order of its cone from the
-register back, and each cut input the nearest of the layout nets that carry its function.
+register back, and each cut input the nearest of the layout nets that carry its function and have room under
+the fanout limit. Where none has room, a spare buffer beside the new loads drives them, fed
+from a net with room or, failing that, with one existing load moved onto it.
 OUT_DIR gets patch.tcl for flow/metal_eco.tcl and spares.txt, the record of the spares used
 and of those left in each region.
 """
@@ -19,6 +21,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Netlist  # noqa: E402
 
 OUTPUTS = {'X', 'Y', 'L_HI', 'L_LO'}
+DRIVING_PINS = OUTPUTS | {'Q', 'Q_N'}
+FANOUT_LIMIT = 8  # the Liberty limit
 
 
 def read_def(path):
@@ -100,17 +104,6 @@ def main():
     new_nets = {}
     used = []
 
-    def net_for(net, near):
-        """Tcl name of the layout net for a cones net, seen from the place near."""
-        if net in new_nets:
-            return new_nets[net]
-        if net in cuts:
-            best = min(cuts[net], key=lambda item: min((distance(near, point) for point in net_place(item)),
-                                                         default=1e9))
-            record.append(f'cut       {net} -> {best} (of {len(cuts[net])})')
-            return best
-        raise SystemExit(f'spare_map: net {net} of the cones is neither a gate output nor a cut')
-
     def take(instance, near):
         if instance in chosen:
             return
@@ -149,20 +142,84 @@ def main():
                 continue
             if net in drivers:
                 take(drivers[net], place)
-            lines.append(f'{command} {spare} {pin} {{{net_for(net, place)}}}')
+                lines.append(f'{command} {spare} {pin} {{{new_nets[net]}}}')
+            elif net in cuts:
+                requests[net].append((command, spare, pin, place))
+            else:
+                raise SystemExit(f'spare_map: net {net} of the cones is neither a gate output nor a cut')
 
+    requests = collections.defaultdict(list)
+    loads = collections.Counter()
+    for net, items in net_pins.items():
+        loads[net] = sum(1 for inst, pin in items if inst != 'PIN' and pin not in DRIVING_PINS
+                         and not pin.startswith(('A_DOUT', 'B_DOUT')))
+    pin_net = {(inst, pin): net for net, items in net_pins.items() for inst, pin in items}
     for output, (register, pin, rtl_name) in outputs.items():
+        loads[pin_net[(register.replace('\\', ''), pin)]] -= 1
         register_place = places[register.replace('\\', '')][1:]
-        source = output
-        if source in drivers:
-            take(drivers[source], register_place)
-            target = new_nets[source]
+        if output in drivers:
+            take(drivers[output], register_place)
+            lines.append(f'register_pin {{{register}}} {pin} {{{new_nets[output]}}}')
+            record.append(f'register  {rtl_name} {pin} <- {new_nets[output]}')
         else:
-            # an output that is a cut input itself
-            assigned = net_for(source, register_place)
-            target = assigned
-        lines.append(f'register_pin {{{register}}} {pin} {{{target}}}')
-        record.append(f'register  {rtl_name} {pin} <- {target}')
+            requests[output].append(('register_pin', register, pin, register_place))
+            record.append(f'register  {rtl_name} {pin} <- cut {output}')
+
+    # CUT NETS AND THE FANOUT LIMIT
+
+    def reach(net, place):
+        return min((distance(place, point) for point in net_place(net)), default=1e9)
+
+    buffers = 0
+    for cut, items in requests.items():
+        names = [name for name in cuts.get(cut, []) if name in net_pins]
+        if not names:
+            raise SystemExit(f'spare_map: no layout net for {cut}')
+        # Where the nets lack room for all, one place is kept for each buffer's input.
+        room = sum(max(0, FANOUT_LIMIT - loads[name]) for name in names)
+        kept = 0 if len(items) <= room else min(room, -(-(len(items) - room) // (FANOUT_LIMIT - 2)))
+        direct = room - kept
+        left_over = []
+        for command, inst, pin, place in sorted(items, key=lambda item: min(reach(name, item[3]) for name in names)):
+            roomy = [name for name in names if loads[name] < FANOUT_LIMIT]
+            if not roomy or direct == 0:
+                left_over.append((command, inst, pin, place))
+                continue
+            best = min(roomy, key=lambda name: reach(name, place))
+            loads[best] += 1
+            direct -= 1
+            lines.append(f'{command} {{{inst}}} {pin} {{{best}}}')
+            record.append(f'cut       {cut} -> {best} for {inst}/{pin} ({loads[best]} loads)')
+        while left_over:
+            group, left_over = left_over[:FANOUT_LIMIT - 1], left_over[FANOUT_LIMIT - 1:]
+            middle = (sum(item[3][0] for item in group) / len(group), sum(item[3][1] for item in group) / len(group))
+            spares = free.get('sg13g2_buf_4', [])
+            if not spares:
+                raise SystemExit(f'spare_map: {cut} needs a spare buffer and none is left')
+            buffer = min(spares, key=lambda item: distance(middle, item[1:3]))
+            spares.remove(buffer)
+            used.append((buffer, 'sg13g2_buf_4', f'buffer of {cut}', distance(middle, buffer[1:3])))
+            buffers += 1
+            output_net = f'eco12_net_{len(new_nets) + buffers}_buffer'
+            lines.append(f'eco_net {output_net}')
+            lines.append(f'spare_pin {buffer[0]} X {output_net}')
+            roomy = [name for name in names if loads[name] < FANOUT_LIMIT]
+            if roomy:
+                source = min(roomy, key=lambda name: reach(name, buffer[1:3]))
+                loads[source] += 1
+                record.append(f'buffer    {buffer[0]} on {source} drives {len(group)} loads of {cut}')
+            else:
+                # One existing load moves onto the buffer, which takes its place on the net.
+                source = min(names, key=lambda name: reach(name, buffer[1:3]))
+                moved = min((item for item in net_pins[source] if item[0] in places and item[1] not in DRIVING_PINS
+                             and not item[0].startswith('spare_')),
+                            key=lambda item: distance(buffer[1:3], places[item[0]][1:]))
+                lines.append(f'load_pin {{{moved[0]}}} {moved[1]} {{{output_net}}}')
+                record.append(f'buffer    {buffer[0]} on {source} drives {len(group)} loads of {cut} and '
+                              f'the moved load {moved[0]}/{moved[1]}')
+            lines.append(f'spare_pin {buffer[0]} A {{{source}}}')
+            for command, inst, pin, place in group:
+                lines.append(f'{command} {{{inst}}} {pin} {{{output_net}}}')
 
     left = collections.Counter(regions[item[3]] for items in free.values() for item in items)
     with open(os.path.join(out_dir, 'patch.tcl'), 'w') as out:
@@ -173,8 +230,9 @@ def main():
         out.write('# Generated by scripts/spare_map.py\n')
         out.write(f'gates                 {len(cones.instances)}\n')
         out.write(f'spares used           {len(used)}\n')
-        out.write(f'gates without spare   {len(chosen) - len(used)}\n')
-        out.write(f'new nets              {len(new_nets)}\n')
+        out.write(f'gates without spare   {sum(1 for name, _ in chosen.values() if not name.startswith("spare_"))}\n')
+        out.write(f'new nets              {len(new_nets) + buffers}\n')
+        out.write(f'spare buffers         {buffers}\n')
         kinds = collections.Counter(master for _, master, _, _ in used)
         out.write(f'types used            {", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))}\n\n')
         for (name, x, y, group), master, instance, reach in used:
