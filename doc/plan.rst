@@ -543,7 +543,7 @@ Rev B3: metal-only change
 Rev B3 adds ``STALL_COUNT`` (``STALL_MAX`` bits 25:16) and reads ``ID`` as 0x43484E02 (doc/interface.rst). No register is needed: ``rdata_core[25:16]`` of the register bridge exist and read 0 at 0x010, and ``ID``'s two low bits are read data bits that exist. The RTL and testbench change is a second patch in ``eco/``, applied after the release 1.1 patch to a copy of the sources, synthesized with the same script and settings (8.51 ns), and the doubly patched netlist is the sign-off's synthesized netlist.
 
 - **Cones.** The changed registers are found as in release 1.1, by random simulation of both netlists from the same register, macro and port values. The fan-in cone of each changed register's data input is cut at every net that the layout already carries (same simulated function, or its inverse), and the cut cones are written as one small netlist. Where the new data input is the register's present data net merged by OR, AND or XOR with a product of up to four layout nets, the product and the merge are built instead of the cone, whichever needs fewer gates. A product must match on the random patterns and on focused ones, drawn around the patterns in which a changed register differs, since a read of one address by the core is rare in random patterns, and it must read every source that the new function reads and the present one does not.
-- **Spare mapping.** Synthesis maps that netlist with only the spare group's cell types allowed. Each gate then takes the nearest free spare of its type, in the order of its cone from the register back, so that the gates of one cone stay close to the register and to each other. Unused inputs of a used spare stay on its group's tie net.
+- **Spare mapping.** Synthesis maps that netlist with only the spare group's cell types allowed. Each gate then takes the nearest free spare of its type, in the order of its cone from the register back, so that the gates of one cone stay close to the register and to each other. Unused inputs of a used spare stay on its group's tie net. A cut input takes the nearest layout net of its function with room under the fanout limit of 8, and where those nets lack room for all the new loads, a spare buffer beside the remaining loads drives them.
 - **Only wires and vias.** The register's data pin moves to the new cone's output, the spares' inputs move from their tie nets to the cut nets, and nothing else changes: no cell is added, removed, moved or resized, fill included. The script stops before it writes anything if any base cell (master, place, orientation or count) would differ from Rev B2's.
 - **Route.** Only the nets that gain or lose a pin are rerouted, incrementally. An antenna violation is fixed by a layer jump or by wiring a group's spare diode, never by a new diode.
 - **Timing** at 8.51 ns with the Rev B margin of 0.1 ns at slow, and hold at slow and fast, in both modes. Base cells cannot be resized, so a path that misses is fixed by a nearer spare, a spare buffer or a spare of higher drive, and the change list says which.
@@ -615,10 +615,15 @@ unit checks                    the testbench passes its 12 runs and the ``slot_o
                                both slots are ready belongs to the carrier started first,
                                and the ``slot_order`` run reaches that state at least once
 Rev B ECO diff                 the macros' places and the grid's shapes of Rev B equal Rev A's
-                               (and those of Rev A1 and Rev B1 equal their 1.0 layouts')
-routed floorplan and scan      Rev A1 and Rev B1 hold the routed utilization bar of 62%, and
-check                          their chains the checks above, wider in balance by the
-                               flip-flops that the functional ECO added
-four-state simulation on the   as above, on the patched RTL of release 1.1
-patched RTL
+                               (and those of Rev A1 and Rev B1 equal their 1.0 layouts', Rev
+                               B2's Rev B1's and Rev B3's Rev B2's)
+routed floorplan and scan      Rev A1, Rev B1, Rev B2 and Rev B3 hold the routed utilization
+check                          bar of 62%, and their chains the checks above, wider in balance
+                               by the flip-flops that the functional ECO added
+four-state simulation on the   as above, on the patched RTL of release 1.1 and on the doubly
+patched RTL                    patched RTL of release 1.2
+unit checks of the patched     as above, on the patched RTL and testbench of release 1.1 and
+releases                       of release 1.2
+metal-only guard               Rev B3's stage stops before writing if any cell of Rev B2's base
+                               layers would be added, removed, moved or resized
 =============================  ===============================================================

@@ -48,10 +48,16 @@ The doubly patched netlist changes 12 registers of the layout: ``rdata_core[0]``
 
 Synthesis mapped the cones onto the spare types in 39 cells (12 A21OI, 14 inverters, 4 A22OI, 4 NAND3, 4 NAND2, 1 AND2). Each took the nearest free spare of its type, from the register back, in 12 groups (7 spares over ``apb_bridge``, 14 over ``config_regs``, 18 in the grid). The A21OI, one to a group, went furthest, up to 224 um from its target.
 
+- **Fanout (routing attempt 1).** Each cut input first took the nearest net of its function. The whole sign-off of that layout passed equivalence with the doubly patched netlist and the RTL, the frozen check and timing, but electrical failed on four nets over the Liberty fanout limit of 8::
+
+      fail fanout/func/slow_1p08V_125C: 4 pins over; worst rebuffer5459/X 11 (at most 8), _085615_/Y 10 (at most 8)
+
+  The decode net ``_037801_`` went from 5 loads to 10, and three nets of a buffered access strobe from 8 to 11, 9 and 10. A cut input now takes the nearest net of its function that has room under the limit, and where the nets of one function lack room for all, a spare buffer beside the remaining loads drives them, fed from a net with room, one place being kept for it (or with one existing load moved onto the buffer when none is left). In Rev B3 one spare buffer drives three loads of ``_037801_``, and no net is over the limit.
+
 Rev B3: routing and guard
 -------------------------
 
-Routing the 98 nets that gained or lost a pin (39 new, 59 existing, 14 of them tie nets) took one pass of global routing, which fixed the one antenna violation by a layer jump, and seven passes of detailed routing to no violation. The router moved the wires of one more net. Four nets of the old read path were left with a driver and no load, as a metal-only change must leave them. The changed registers have +1.990 ns of setup at slow and +0.300 ns of hold, far from the 0.1 ns margin, so no nearer spare or spare buffer was needed.
+In routing attempt 2 the nets that gained or lost a pin (40 new and 59 existing, 14 of these tie nets) took one pass of global routing, which fixed one antenna violation by a layer jump, and detailed routing to no violation. The router moved the wires of one more net. Four nets of the old read path were left with a driver and no load, as a metal-only change must leave them. The changed registers have +1.977 ns of setup at slow and +0.296 ns of hold, far from the 0.1 ns margin, so no path needed a nearer spare or a spare of higher drive.
 
 The guard was run on a deliberately wrong input: the same cones mapped with every cell type of the library allowed. Eight gates then had no spare of their type, the mapping asked for eight new cells, and the stage stopped before writing anything::
 
@@ -67,14 +73,14 @@ Figures of the flow at 8.51 ns and of the change lists:
 ====================================  ==============  ===================  ==============
 figure                                Rev B1          Rev B2               Rev B3
 ====================================  ==============  ===================  ==============
-spare groups, spares used             -               123, 0               123, 39
+spare groups, spares used             -               123, 0               123, 40
 standard cells (change list)          66,644          68,981               68,981
 utilization, ours (sign-off's)        59.7% (72.8%)   60.8% (73.6%)        60.8% (73.6%)
 setup at slow (ns)                    +0.118          +0.114               +0.114
 hold at slow, fast (ns)               +0.178, +0.079  +0.178, +0.079       +0.178, +0.079
 cells added, moved, resized, removed  -               2,337, 0, 0, 0       0, 0, 0, 0
 fill cells                            -               6,626 out, refilled  unchanged
-new nets, their wire                  -               246, 19.7 mm         39, 3.0 mm
+new nets, their wire                  -               246, 19.7 mm         40, 3.5 mm
 existing nets rerouted                -               0                    60
 ====================================  ==============  ===================  ==============
 

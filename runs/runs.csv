@@ -44,4 +44,4 @@ r15 revb,2e2ab9b Rev B rounds on r14 (variant base_revb),final,0.458,0.000,0.118
 r16 reva1,"60237fe, functional ECO on r14's Rev A (variant base_reva1)",final,0.421,0.000,0.081,0.079,0,0,0,0,,,1139322,59.7,"release 1.1: 225 cells added, 46 removed, 0.408% touched; 4 clock leaf buffers; rounds found nothing to repair"
 r16 revb1,"60237fe, functional ECO on r15's Rev B (variant base_revb1)",final,0.458,0.000,0.118,0.079,0,0,0,0,,,1139340,59.7,"release 1.1: 226 cells added, 46 removed, 0.409% touched; 4 clock leaf buffers; rounds found nothing to repair"
 r17 revb2,"spare groups on r16's Rev B1 (variant base_revb2), attempt 3",final,,,0.114,0.079,,,0,0,,0,1160541,60.8,"release 1.2: 123 spare groups, 2,337 cells, no existing net rerouted; attempt 1 rerouted 505 existing nets"
-r17 revb3,"metal-only change on Rev B2 (variant base_revb3), cones attempt 4",final,,,0.114,0.079,,,0,0,,0,1160541,60.8,"release 1.2: 39 spares used in 12 groups, 0 base cells changed, 98 nets rerouted and one moved by the router; changed registers +1.990 setup, +0.300 hold"
+r17 revb3,"metal-only change on Rev B2 (variant base_revb3), cones attempt 4",final,,,0.114,0.079,,,0,0,,0,1160541,60.8,"release 1.2: 40 spares used (one a buffer for fanout), 0 base cells changed, 99 nets rerouted and one moved by the router; changed registers +1.977 setup, +0.296 hold"
