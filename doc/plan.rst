@@ -613,7 +613,10 @@ unit checks                    the testbench passes its 12 runs and the ``slot_o
                                lanes. Each gated clock runs exactly in the cycles that
                                "Clocks, resets and modes" gives, every pass issued while
                                both slots are ready belongs to the carrier started first,
-                               and the ``slot_order`` run reaches that state at least once
+                               and the ``slot_order`` run reaches that state at least once.
+                               Every SRAM clock pin follows its clock, the two ports of a
+                               macro never address one word in the same cycle, and the
+                               delay, mask and BIST pins keep their ties
 Rev B ECO diff                 the macros' places and the grid's shapes of Rev B equal Rev A's
                                (and those of Rev A1 and Rev B1 equal their 1.0 layouts', Rev
                                B2's Rev B1's and Rev B3's Rev B2's)

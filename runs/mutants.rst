@@ -148,3 +148,182 @@ The monitor's checks in the bench rest on two things that the ports do not show,
 - **The edge at which the core takes a transfer.** A read is checked against every edge inside the transfer. The same-edge cases (a clear on a counted stall, a status clear on the 17th stall) put their writes on a chosen edge by starting them at a ``pclk`` phase whose edge a read has shown, and assume that the same phase gives the same edge.
 
 The one-edge counting delay and a window start that meets a ``BLOCK_COUNT`` increment cannot be pinned exactly at the ports either, because a uniform shift of one edge looks like a different latency. The RTL states both, and the sign-off's equivalence holds the layouts to the RTL.
+
+Seed 3 and the other draws
+--------------------------
+
+The draw with ``--seed 3`` over the release 1.0 design (``signoff run
+signoff/channelizer.toml --only mutants --seed 3 --out build/seed3 -j 4``) caught 23 of 30
+and 18 of 20, against bars of 26 and 14. One of the 30 was proved equivalent, and two (10
+and 20) were set aside by the rule for idle RAM pins and redrawn. The seven survivors of
+the first bar are all in 1.0 logic, and the second bar left 92 and 108, both in the
+inverse engine's read port. Run again with the final tests, the draw gave the same
+verdicts.
+
+No port shows any of the nine. Besides the traces below, we built the sign-off's bench
+again over the sign-off's own mutated netlist (``build/seed3/mutants/mutated.v``, with the
+command in ``bench0/build.log.cmd``), with a recorder bound into the testbench. At each
+``clk`` edge it writes every change of ``m_valid``, ``m_ready``, ``m_data_i``,
+``m_data_q``, ``m_tag`` and ``m_first``, and at each ``pclk`` edge every change of
+``prdata``, ``pready`` and ``pslverr``. With ``+signoff_mutant=N`` for each of the nine,
+all 12 runs pass and every record matches, cycle for cycle, the record with no mutant on.
+The ``slot_order`` run on mutant 1 matches too. On mutant 0, which the draw catches, the
+records of all 12 runs differ.
+
+====  ===========================  ===========================  ============  ============================
+no.   place                        change                       answer        run
+====  ===========================  ===========================  ============  ============================
+1     ``inverse_engine.v:166``,    inverted                     unit check    ``slot_order`` fails, 12
+      ``older``                                                 (slot order)  faults; the 12 others pass
+15    ``output_fifo.v:22``,        never reset                  trace         12 runs the same at the
+      the FIFO's ``store``                                                    ports
+19    ``clock_gate.v:9``, gate of  enable stuck at 1            unit check    all 13 fail, lane 0's clock
+      mask lane 0                                               (lane clock)  runs idle
+21    ``sram_2p_512x32.v:19``,     inverted                     unit check    all 13 fail; 12 runs the
+      ``A_CLK`` of OVB                                          (memory       same at the ports
+                                                                clock), new
+26    ``fwd_fft_twiddle.v:118``,   ``index[6]`` stuck at 1 in   trace         12 runs the same at the
+      ``u_twiddle1``               ``index == 9'd128``                        ports
+29    ``carrier_scheduler.v:49``,  bit 5 of the held value      trace         12 runs the same at the
+      ``elapsed``                  inverted                                   ports
+30    ``inverse_engine.v:344``,    never reset                  trace         12 runs the same at the
+      ``read_addr0``                                                          ports
+92    ``inverse_engine.v:351``,    ``rd_bank`` stuck at 0 in    trace         12 runs the same; unit
+      ``read_en0`` (control)       ``!rd_bank``                               checks pass
+108   ``inverse_engine.v:344``,    stuck at 1                   unit check    ``registers`` fails, one
+      ``read_en1`` (control)                                    (memory       conflict; the 12 others
+                                                                ports), new   pass
+====  ===========================  ===========================  ============  ============================
+
+The traces:
+
+- **15.** The FIFO's head reaches the port only through a pop, and a pop needs a count
+  above 0. The formatter pushes only into space that it reserved and pops only what is
+  counted, so every word popped was pushed after the reset. The reset value of ``store``
+  is never read.
+- **21.** Port A of OVB only writes, and its enable, address and data come from
+  flip-flops on ``clk``. With the pin inverted, each write lands on the falling edge half a
+  cycle early, with the same address and data. Sample 256b + m is read m + 1 edges after
+  its window completes and rewritten no earlier than 2m + 2 edges after it, so half a cycle
+  moves no write past a read. When a core reset falls in the low half of the clock the
+  copy writes one more sample, but no block after a reset reads a word written before it.
+  What changes is timing: the write's address and data get half a cycle. The memory clock
+  check below fails all 13 runs on it.
+- **26.** ``quarter_turn`` can never be true on the copy, so index 128 takes sine -32767
+  instead of -32768. A multiply by (0, -32767) differs from one by (0, -32768) only when an
+  axis of the input has magnitude 16384 or more (it then moves by 1). Index 128 of the
+  first twiddle occurs only at position 192 (n = 64, g = 1, h = 0), which holds
+  ``round_half(round_half(x[64] + x[320]) - round_half(x[192] + x[448]))``. With inputs
+  from -16384 to 16376, each inner value lies in -16384 to 16376 and the result in -16380
+  to 16380. So the multiply never differs.
+- **29.** ``elapsed`` is read only in ``elapsed + N/2 <= 507``. The copy differs only once
+  ``elapsed`` has reached 0x3FF (1,023 cycles without a finished block). It then steps
+  through 0x3DF to 0x3FF instead of staying at 0x3FF. Every such value fails admission, as
+  0x3FF does, and ``blk_done`` loads 2 in both.
+- **30.** ``read_addr0`` drives only IW0's ``A_ADDR``. ``read_en0``, IW0's ``A_MEN`` and
+  ``A_REN``, is reset, and the first engine edge that raises it also loads
+  ``read_addr0``. The address therefore differs only while port A is idle. The rule for a
+  RAM's idle pins would set this aside, but the sign-off did not apply it here.
+- **92.** IW0 also reads during the formatter's reads of IW1, at the same address.
+  ``rd_data0`` is taken only for reads of bank 0 (``flight_bank``), and the butterfly's
+  operands from the read registers are written back only in pipeline slots of the
+  engine's own reads. The formatter reads the output region of the slot at the head of
+  the queue, which is written only by that slot's last pass, and that pass waits until
+  the last read has cleared ``out_busy``. The extra read never meets a write of its word,
+  and the memory port check passes all 13 runs.
+
+Memory checks
+~~~~~~~~~~~~~
+
+``tests/unit_checks/memory_checks.sv`` adds two checks to ``make unit-checks``. Both read
+the macros' own pins, and both come from the plan's rules ("Memories"):
+
+- **Clock pins.** One checker, bound into ``channelizer``, compares ``A_CLK`` and ``B_CLK``
+  of all nine macros with their clock 1 ns after each edge of ``clk``. OVB, FD0, FD1 and
+  BS0 to BS3 are compared with ``clk``, and IW0 and IW1 with the inverse engine's gated
+  clock.
+- **Ports and ties.** A checker bound into each SRAM wrapper judges each edge of the
+  macro's clock with pins sampled 1 ns after the falling edge before it. Both ports must
+  never be enabled on the same word, ``A_DLY`` and ``B_DLY`` must be 1, the bit masks all
+  ones and every BIST input 0.
+
+``scripts/unit_checks.sh`` now needs 14 reports a run: the four of before,
+``memory_clock`` once and ``memory_ports`` once for each macro. Every macro must have
+judged at least one edge, and in each run some macro must have had both ports enabled in
+one cycle, so that the conflict check cannot pass without testing anything. On the RTL
+all 13 runs pass in about 5 s, with no conflict. In the workload run IW0 and IW1 each judge
+5,843 edges, 2,568 of them with both ports on. ``UNIT_RTL_DIR`` copies gave:
+
+==============================================  =========  ====================================
+copy                                            testbench  unit checks
+==============================================  =========  ====================================
+``older`` inverted (mutant 1)                   13 pass    ``slot_order`` fails, 12 faults;
+                                                           12 pass
+lane 0 gate enable stuck at 1 (mutant 19)       13 pass    13 fail, 7,540 idle pulses in
+                                                           ``workload``
+OVB ``A_CLK`` inverted (mutant 21)              13 pass    13 fail, memory clock wrong at every
+                                                           sample (17,605 in ``workload``)
+``read_addr0`` not reset (mutant 30)            13 pass    13 pass
+IW0 read on IW1's reads (mutant 92)             13 pass    13 pass
+IW1 read enable stuck at 1 (mutant 108)         13 pass    ``registers`` fails, 12 pass
+``A_DLY`` of the 256x32 wrapper tied to 0       13 pass    13 fail, ties
+``older`` loaded with the started slot          13 pass    ``slot_order`` fails, 12 faults;
+(seed 5, mutant 92)                                        12 pass
+``older`` loaded inverted (seed 5, mutant 99,   13 pass    ``slot_order`` fails, 12 faults;
+and 108 of the sign-off's own draw)                        12 pass
+==============================================  =========  ====================================
+
+The lane 0 copy takes a ``GATE_STUCK`` parameter that only ``u_mask_lane0`` sets, so lane
+1 passes, as on the mutant. On mutant 108 the conflict comes once, in the ``registers``
+run::
+
+    ERROR: /work/wt_mut/tests/unit_checks/memory_checks.sv:86: 125630.2 ns: both ports of the macro address word 64 in one cycle (channelizer_tb.dut.u_inverse_engine.u_iw1.u_memory_port_check)
+
+The idle formatter leaves ``rd_addr`` at word 64 after the reset (slot 0, output region,
+point 0), and the first carrier's last pass writes that word of IW1. In the kit's model,
+which the sign-off's bench uses too, a read during a write of its word returns the old
+word and the write goes on, so the ports do not see it. This catch is thin. It rests on
+one cycle of one run, and a change to the ``registers`` stimulus could lose it. Mutant
+92's extra reads never meet a write, and no check catches 92. Reads that no output uses
+break no rule of the plan, so 92 is answered only by its trace.
+
+The draws
+~~~~~~~~~
+
+All draws were run on this tree with the final tests, two at a time (``--only mutants
+--seed N --out build/seedN -j 4``, and ``--only bench,mutants,coverage --out build/draw0
+-j 4`` for the sign-off's own draw). The testbench is unchanged, so the counts are the
+sign-off's. The unit checks and the traces run outside it.
+
+=========  ==============  ==============  ============================  ==================
+draw       all (bar 26)    control (14)    survivors of all              survivors of
+                                                                         control
+=========  ==============  ==============  ============================  ==================
+seed 2     26 of 30        16 of 20        4, 6, 13, 31                  92, 99, 100, 101
+seed 3     23 of 30        18 of 20        1, 15, 19, 21, 26, 29, 30     92, 108
+seed 4     29 of 30        19 of 20        12                            93
+seed 5     29 of 30        16 of 20        12                            92, 97, 99, 107
+own draw   27 of 30        19 of 20        17, 22, 28                    108
+=========  ==============  ==============  ============================  ==================
+
+The sign-off's own draw gives the survivors of the earlier records, 17, 22, 28 and 108,
+with 31 set aside. Its 108 now reads as the value loaded into ``older`` inverted. Its bench
+passed with 1.6 s of simulation, and coverage stayed at 100% of 1,107 lines and 99.6% of
+branches (529 of 531, the same two of ``apb_bridge``). Of the other draws' survivors,
+seed 2's 13 is seed 3's 19, which the lane clock check catches, and seed 5's 92 and 99
+are faults in the ``older`` load, which the slot order check catches (table above). We
+have not examined the rest, except seed 2's 31 (bit 1 of ``refuse_wait + 3'd1``
+inverted in ``apb_bridge``). The count is read only in ``refuse_wait == 3'd4``. From 0
+the copy steps 0, 3, 6, 5, 4, 7, 2, 1 and the RTL 0, 1, ..., 7, so both reach 4 at the
+fourth edge in reset and every eighth after it, and both clear to 0 out of reset. It is
+equivalent. Left unexamined are seed 2's 4, 6, 92, 99, 100 and 101, seed 4's 12 and 93,
+and seed 5's 12, 97 and 107.
+
+What stays: seed 3 still counts 23 of 30 at the sign-off and fails the first bar, and
+all nine of its survivors remain survivors there, because none changes a port in the 12
+runs. 15, 26, 29, 30 and 92 are equivalent at the ports by their traces. 21 changes only
+the timing of OVB's writes, 108 only adds a port conflict that the model forgives, 19
+only runs lane 0's clock when idle, and 1 only changes the order of passes, in cycles the
+interface leaves free (here it did not even move a transfer). The unit checks, which the
+sign-off does not run, catch 1, 19, 21 and 108. Seeds 2, 4 and 5 and the sign-off's own
+draw pass both bars.

@@ -35,6 +35,7 @@ $pdk/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $pdk/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $root/tests/unit_checks/gated_clock_checks.sv
 $root/tests/unit_checks/slot_order_check.sv
+$root/tests/unit_checks/memory_checks.sv
 $root/tests/unit_checks/unit_checks_bind.sv
 EOF
 if [ -n "$replace" ]; then
@@ -54,8 +55,10 @@ echo "+test=slot_order" >> "$work/plusargs.txt"
 
 # A run passes only with a bench pass, every bound check reporting and no fault, and each
 # gate seen in both states. The slot order run must also reach a cycle in which both slots'
-# passes are ready, or it would pass without testing the order. A run that stops early
-# prints no UNIT lines.
+# passes are ready, or it would pass without testing the order. The memory checks report
+# once for the clock pins and once for each of the nine macros, each of which must have
+# judged a clock edge, and some macro must have had both ports enabled in one cycle. A run
+# that stops early prints no UNIT lines.
 passed=0
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
@@ -94,17 +97,35 @@ while read -r plusargs; do
             faults += value["faults"]
             both += value["both_ready_issues"]
         }
-        /^UNIT / && !/^UNIT (engine_clock|lane_clock|slot_order) / { unparsed++ }
+        /^UNIT memory_clock / {
+            units++
+            if (!fields(4) || !("samples" in value) || !("faults" in value))
+                unparsed++
+            else if (value["samples"] <= 0)
+                idle++
+            faults += value["faults"]
+        }
+        /^UNIT memory_ports / {
+            units++
+            if (!fields(4) || !("edges" in value) || !("both_on" in value) || !("conflicts" in value) || !("ties" in value))
+                unparsed++
+            else if (value["edges"] <= 0)
+                idle++
+            faults += value["conflicts"] + value["ties"]
+            both_on += value["both_on"]
+        }
+        /^UNIT / && !/^UNIT (engine_clock|lane_clock|slot_order|memory_clock|memory_ports) / { unparsed++ }
         function reason(text) { verdict = verdict (verdict == "" ? "" : ", ") text }
         END {
             if (status != 0) reason("simulator exit " status)
             if (!bench || bench_fail) reason("no BENCH PASS")
-            if (units != 4) reason(units + 0 " of 4 unit reports")
+            if (units != 14) reason(units + 0 " of 14 unit reports")
             if (unparsed) reason(unparsed " unparsed unit reports")
             if (errors) reason(errors " error lines")
             if (faults) reason(faults " faults")
-            if (idle) reason("a gate never ran or never stopped")
+            if (idle) reason("a gate never ran or never stopped, or a memory check judged nothing")
             if (need_both && both < 1) reason("both slots never ready in one cycle")
+            if (both_on < 1) reason("no macro had both ports enabled in one cycle")
             print (verdict == "" ? "pass" : verdict)
         }' "$log")
     [ "$verdict" = pass ] && passed=$((passed + 1))
