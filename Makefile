@@ -362,8 +362,8 @@ signoff: final
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
-	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO12_RTL_FILES)" XPROP_DIR=build/xprop_release_1.2 \
-	  || status=1; \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO12_RTL_FILES)" \
+	  XPROP_DIR=build/xprop_release_1.2 || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \

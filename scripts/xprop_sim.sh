@@ -3,6 +3,7 @@
 #   XPROP_NETLIST  gate netlist (default: the synthesized one)
 #   XPROP_RTL      RTL files to simulate instead of a netlist
 #   XPROP_CYCLES   clk cycles after the APB transfers (default: 3000)
+#   XPROP_ID       the revision's ID register value (default: 43484e01)
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +11,7 @@ mkdir -p "${1:-build/xprop}"
 work=$(cd "${1:-build/xprop}" && pwd)
 netlist=${XPROP_NETLIST:-$root/build/synth/channelizer.v}
 cycles=${XPROP_CYCLES:-3000}
+id=${XPROP_ID:-43484e01}
 
 design=$work/channelizer.v
 if [ -n "${XPROP_RTL:-}" ]; then
@@ -43,7 +45,7 @@ $pdk/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $pdk/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 EOF
 
-"$root/tools/xprop_sim.sh" "$work/files.f" xprop_tb "$work" +cycles=$cycles > "$work/sim.log" 2>&1 \
+"$root/tools/xprop_sim.sh" "$work/files.f" xprop_tb "$work" +cycles=$cycles +id=$id > "$work/sim.log" 2>&1 \
     && status=0 || status=$?
 grep -E " ns: |clk cycles|ID read|APB|^xprop:|rror" "$work/sim.log" || true
 if [ $status -ne 0 ] || ! grep -q "^xprop: pass" "$work/sim.log"; then

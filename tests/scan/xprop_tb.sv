@@ -2,7 +2,7 @@
 
 module xprop_tb;
 
-    localparam logic [31:0] ID_VALUE = 32'h43484e01;
+    logic [31:0] id_value;   // 0x43484E02 on Rev B3, 0x43484E01 before
     localparam logic [31:0] CARRIER_ENTRY = 32'h80000010;  // enabled, k0 16, N 8, profile 0
 
     // CLOCKS
@@ -159,6 +159,7 @@ module xprop_tb;
         rst_n = 1'b0;
         presetn = 1'b0;
         if (!$value$plusargs("cycles=%d", cycles)) cycles = 600;
+        if (!$value$plusargs("id=%h", id_value)) id_value = 32'h43484e01;
 
         repeat (2) @(negedge clk);
         checking = 1;
@@ -176,9 +177,9 @@ module xprop_tb;
             $display("write to CARRIER[0] ended with pslverr %b", error);
         end
         apb_transfer(0, 12'h000, 32'd0, read_data, error);
-        if (error !== 1'b0 || read_data !== ID_VALUE) begin
+        if (error !== 1'b0 || read_data !== id_value) begin
             errors++;
-            $display("ID read %h, pslverr %b, expected %h", read_data, error, ID_VALUE);
+            $display("ID read %h, pslverr %b, expected %h", read_data, error, id_value);
         end
 
         repeat (cycles) @(posedge clk);
