@@ -327,3 +327,54 @@ only runs lane 0's clock when idle, and 1 only changes the order of passes, in c
 interface leaves free (here it did not even move a transfer). The unit checks, which the
 sign-off does not run, catch 1, 19, 21 and 108. Seeds 2, 4 and 5 and the sign-off's own
 draw pass both bars.
+
+Release 1.2
+-----------
+
+The doubly patched design of Rev B3 has its own draw, over the RTL with ``STALL_COUNT`` and the new ``ID``, on the release 1.2 testbench (``--only bench,mutants,coverage`` on Rev B3's configuration, then the whole sign-off). It caught 27 of 30 and 19 of 20, two of the 30 replaced as proved equivalent, with the survivors of release 1.1: 17, 22, 29 and 108. Coverage is 100% of 1,127 lines and 99.6% of branches (541 of 543), the same two branches of ``apb_bridge`` left. The draw put three mutants into ``config_regs`` (a carrier write, the ``STALL_MAX`` update and a profile write), all caught, and none into the new read field or the ``ID`` constant.
+
+So the new logic was tried by hand and by other seeds. Fifteen faults put into a scratch copy of ``config_regs.v`` were all caught, by the run and check below:
+
+=====================================================  ============  ==========================================
+fault                                                  runs failing  first error
+=====================================================  ============  ==========================================
+``STALL_COUNT`` reads ``STALL_MAX``                    5             ``STALL_COUNT reads 17 with STALL_MAX 17,
+                                                                     the monitor model expects 0`` (registers)
+field one bit up (bits 26:17)                          6             ``STALL_COUNT 40 above STALL_MAX 20``
+field one bit down (bits 24:15)                        6             ``bits 31:26 and 15:10 must read 0``
+``ID`` left at 0x43484E01                              2             ``ID at 000 reads 43484e01, expected
+                                                                     43484e02``
+a write loads bits 25:16 into the count                2             ``STALL_COUNT 1023 above STALL_MAX 0``
+count read after its update                            1             ``STALL_COUNT 513 above STALL_MAX 512``
+bits 15:10 read the count's low bits                   6             ``bits 31:26 and 15:10 must read 0``
+bit 31 set on reads of 0x010                           12            ``0x010 reads 80000000``
+field 9 bits wide                                      1             ``STALL_COUNT reads 511 with STALL_MAX
+                                                                     1023`` (saturation)
+the core reset leaves the count standing               1             ``STALL_COUNT 29 above STALL_MAX 0``
+                                                                     (first transfer after ``rst_n``)
+the count read with the block restart applied          1             ``STALL_COUNT read at the edge at which the
+                                                                     count restarts reads 0, expected 512``
+both fields read after their update                    1             ``expected 48 in both`` (read a known
+                                                                     number of edges after a write)
+``ID`` bit 1 stuck at 0                                2             ``ID at 000 reads 43484e00``
+field reads ``STALL_MAX`` when the count is 0          4             ``STALL_COUNT reads 17 with STALL_MAX 17,
+                                                                     the monitor model expects 0``
+field bit 0 stuck at 0                                 3             ``STALL_COUNT reads 8 with STALL_MAX 9``
+=====================================================  ============  ==========================================
+
+The first version of the patched bench checked bands only and let two of these through: the count read with the block restart applied, and both fields read after their update. Two cases of the backpressure run were added for them: a read placed on the edge at which a window starts, which must return the count of the window that ends there, and a read a known number of edges after a write with stalls held. Both assume that transfers started at the same ``pclk`` phase are taken the same number of edges after their start, as the release 1.1 bench assumes for its writes, and the first also a fixed latency from a block's last sample to its window start. The core reset that leaves the count standing, unseen at the ports in release 1.1, is now caught, because the count is read right after the reset.
+
+Draws with other seeds over the doubly patched design, on the same bench:
+
+==========  ====================  ====================  =========================================
+draw        all (bar 26)          control (bar 14)      ``config_regs`` mutants
+==========  ====================  ====================  =========================================
+own         27 of 30              19 of 20              3, all caught
+seed 2      27 of 30              16 of 20              5, all caught
+seed 3      23 of 30              18 of 20              8, all caught
+seed 4      29 of 30              19 of 20              4, all caught
+seed 5      29 of 30              16 of 20              4, one on the new read line caught, and
+                                                        ``overrun_count[15]`` stuck at 0 survived
+==========  ====================  ====================  =========================================
+
+No mutant of the new logic survived any draw. Seed 3 fails its first bar with the seven survivors in 1.0 logic of the section above, and seed 5's survivor 109 is the top bit of the 16-bit overrun counter, which no short run reaches. Where stalls run during a read, ``STALL_COUNT`` is still checked against a band only, ``presetn`` is never asserted during a transfer to 0x010, and the count just before a core reset is not read.
