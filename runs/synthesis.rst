@@ -39,3 +39,12 @@ Release 1.1
 The patched copy of the RTL (eco/) is synthesized with the same script and settings against 8.51 ns. In the clean-checkout run of 60237fe it gave 57,536 cells with 9,729 registers (22 more than 1.0) and 1,846,128 um2 of cell area (0.05% more), and the synthesis estimate met 8.51 ns with 0.16 ns to spare. The cell count is 5 lower than 1.0's 57,541 although the monitor adds logic, since the netlist is synthesized afresh and its structure elsewhere moves a little; the functional ECO copies only the cones whose function the layout lacks. The sign-off counts 57,527 synthesized cells and 55,307 logic cells (1.0: 57,532 and 55,306).
 
 The first patch wrote the monitor with the write of ``STALL_MAX`` ahead of the increment and the magnitude compare. Its netlist met 8.51 ns in synthesis, but on the Rev B layout its paths from the held APB address missed by 3.2 ns, and the RTL patch was rewritten with the same function (runs/r16_release_1.1_eco.rst).
+
+Release 1.2
+-----------
+
+The doubly patched copy (both patches of eco/) is synthesized with the same script and settings against 8.51 ns. It gave 57,601 cells with 9,729 registers, as many as release 1.1, since ``STALL_COUNT`` reads registers that exist, and 1,846,263 um2 of cell area. The estimate met 8.51 ns with 0.16 ns to spare::
+
+    Note: [FLOW-040] 57601 cells, 9729 of them registers, area 1846262.5; the clock of 8.51 ns is met with 0.16 ns to spare
+
+The sign-off counts 57,592 synthesized cells and 55,424 logic cells, 117 more than release 1.1, because the read multiplexer of bits 16 to 25 is built afresh. That netlist is what the sign-off proves Rev B3 against. The layout itself takes none of it: Rev B3's change is 39 gates and one buffer on spare cells (runs/r17_release_1.2_spares_metal.rst).
