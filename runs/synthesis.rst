@@ -28,10 +28,8 @@ could no longer be served (doc/plan.rst, "Size"). The count stays open against t
 and is inside the specification's limit of 64,000.
 
 The estimate of the synthesis tool at RTL freeze met 8.51 ns with 0.15 ns to spare, the
-latest path running through the third forward twiddle unit::
-
-    Note: [FLOW-040] 57342 cells, 9695 of them registers, area 1842364.0; the clock of
-    8.51 ns is met with 0.15 ns to spare, by an estimate of the layout
+latest path running through the third forward twiddle unit (its report line is among the
+excerpts in tools/README.rst).
 
 Release 1.1
 -----------
@@ -43,8 +41,6 @@ The first patch wrote the monitor with the write of ``STALL_MAX`` ahead of the i
 Release 1.2
 -----------
 
-The doubly patched copy (both patches of eco/) is synthesized with the same script and settings against 8.51 ns. It gave 57,601 cells with 9,729 registers, as many as release 1.1, since ``STALL_COUNT`` reads registers that exist, and 1,846,263 um2 of cell area. The estimate met 8.51 ns with 0.16 ns to spare::
-
-    Note: [FLOW-040] 57601 cells, 9729 of them registers, area 1846262.5; the clock of 8.51 ns is met with 0.16 ns to spare
+The doubly patched copy (both patches of eco/) is synthesized with the same script and settings against 8.51 ns. It gave 57,601 cells with 9,729 registers, as many as release 1.1, since ``STALL_COUNT`` reads registers that exist, and 1,846,263 um2 of cell area. The estimate met 8.51 ns with 0.16 ns to spare (tools/README.rst has the line).
 
 The sign-off counts 57,592 synthesized cells and 55,424 logic cells, 117 more than release 1.1, because the read multiplexer of bits 16 to 25 is built afresh. That netlist is what the sign-off proves Rev B3 against. The layout itself takes none of it: Rev B3's change is 39 gates and one buffer on spare cells (runs/r17_release_1.2_spares_metal.rst).
