@@ -66,3 +66,36 @@ channelizer-revb1,setup_slack_ns,0.042193
 channelizer-revb1,synth_cells,57527
 channelizer-revb1,timed_endpoints,59279
 channelizer-revb1,wire_length_um,2.80942e+06
+channelizer-revb2,bench_cycles,8820
+channelizer-revb2,bench_forward_points_per_512_cycles,512
+channelizer-revb2,bench_inverse_points_per_512_cycles,200
+channelizer-revb2,cell_area_um2,1.16054e+06
+channelizer-revb2,core_area_um2,2.82889e+06
+channelizer-revb2,die_area_um2,2.93437e+06
+channelizer-revb2,eco_touched_pct,3.20958
+channelizer-revb2,excepted_endpoints,24254
+channelizer-revb2,exceptions,17
+channelizer-revb2,hold_slack_ns,0.070717
+channelizer-revb2,max_delays_ns,73.51
+channelizer-revb2,period_ns,8.51
+channelizer-revb2,power_mw,102.378
+channelizer-revb2,setup_slack_ns,0.03693
+channelizer-revb2,synth_cells,57527
+channelizer-revb2,timed_endpoints,59279
+channelizer-revb2,wire_length_um,2.82908e+06
+channelizer-revb3,bench_cycles,8820
+channelizer-revb3,bench_forward_points_per_512_cycles,512
+channelizer-revb3,bench_inverse_points_per_512_cycles,200
+channelizer-revb3,cell_area_um2,1.16054e+06
+channelizer-revb3,core_area_um2,2.82889e+06
+channelizer-revb3,die_area_um2,2.93437e+06
+channelizer-revb3,excepted_endpoints,24254
+channelizer-revb3,exceptions,17
+channelizer-revb3,hold_slack_ns,0.070717
+channelizer-revb3,max_delays_ns,73.51
+channelizer-revb3,period_ns,8.51
+channelizer-revb3,power_mw,102.382
+channelizer-revb3,setup_slack_ns,0.03693
+channelizer-revb3,synth_cells,57592
+channelizer-revb3,timed_endpoints,59279
+channelizer-revb3,wire_length_um,2.83939e+06
