@@ -23,7 +23,7 @@ Rev B3      8.51 ns (117.5 MHz)           ``build/handoff/revb3``, Rev B2 with `
                                           and the new ``ID`` in metal only (release 1.2)
 ==========  ============================  ======================================================
 
-Each GDS is signed off only at its own clock, and the chip must use a Rev B or Rev B1 GDS to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
+Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2 or B3) to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
 
 Release 1.1 adds ``STALL_MAX`` (0x010) and ``STATUS.stall_budget`` (bit 3), see doc/interface.rst, "Back-pressure monitor". Rev A1 and Rev B1 keep the ports, pins, outline, grid and macros of Rev A and Rev B. They add 22 flip-flops and the logic around them, four clock leaf buffers, and change the register bridge's read path, as their change lists name (``release_1.1_changes.txt`` with every cell added, resized, moved or removed and every net whose wires changed, clock nets marked, and ``release_1.1_touched.txt`` with the counts). Their timing views are written from their own layouts, and a chip timed with Rev A or Rev B views must be timed again with the release 1.1 views, since ``m_ready`` now also feeds the stall flip-flop.
 

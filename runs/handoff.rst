@@ -53,3 +53,17 @@ Rev B1      +0.1187 (flow 0.1182)  +0.0787 (flow 0.0788)  15.4231 (flow 15.4270)
 ==========  =====================  =====================  =====================
 
 The timing views of both were at most 0.78 ps optimistic against flat timing of the layout, and at most 3.76 ps (setup), 2.47 ps (clock-to-output) and 7.59 ps (hold, ``psel`` at typical) pessimistic. The worst shift-mode setup slack is 0.3 ns lower than in Rev A and Rev B (the path was not traced), with more than 15 ns left at 40 ns.
+
+Release 1.2
+-----------
+
+``make handoff`` now writes Rev B2 and Rev B3 too. Rev B2 carries its change list against Rev B1 and its spare groups (``release_1.2_changes.txt``, ``release_1.2_touched.txt``, ``spares.rpt``), and Rev B3 its change list against Rev B2 with the layers of each rerouted net and the spares used and left (``spares.txt``). In the clean-checkout ``make signoff`` of bc6608d both passed every hand-off check with the same tolerances:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev B2      +0.1146 (flow 0.1140)  +0.0787 (flow 0.0788)  15.4224 (flow 15.4263)
+Rev B3      +0.1146 (flow 0.1140)  +0.0787 (flow 0.0788)  15.4204 (flow 15.4242)
+==========  =====================  =====================  =====================
+
+The timing views of both were at most 0.78 ps optimistic against flat timing of the layout, and at most 6.87 ps (Rev B2) and 7.18 ps (Rev B3, hold of ``psel`` at typical) pessimistic. The four hand-offs of releases 1.0 and 1.1 passed again in the same run.
