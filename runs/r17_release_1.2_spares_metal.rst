@@ -85,3 +85,8 @@ existing nets rerouted                -               0                    60
 ====================================  ==============  ===================  ==============
 
 The whole sign-offs of both revisions are recorded in runs/signoff_rev_b2.rst and runs/signoff_rev_b3.rst.
+
+Own checks
+----------
+
+The four-state check of the doubly patched RTL first failed on its fixed ``ID`` (``ID read 43484e02, pslverr 0, expected 43484e01``). It now takes the revision's value (``XPROP_ID``), passes with 0x43484E02 and fails again when run on the same RTL without it. The routed floorplan and scan check measured 60.8% against 62% on both layouts, with the chain lengths of Rev B1, and the scan shift passed through all 8 chains of both. Not run on these layouts: the kit's extra DRC decks and the density check, as for every revision.
