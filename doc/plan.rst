@@ -550,6 +550,96 @@ Rev B3 adds ``STALL_COUNT`` (``STALL_MAX`` bits 25:16) and reads ``ID`` as 0x434
 
 Rev B3 has its own sign-off configuration with the locked limits, the doubly patched design and netlist, 8.51 ns, and a ``[frozen]`` table against Rev B2's final DEF: base layers, clock tree, ports, pins, pin order and outline, with the TopMetal1 and TopVia1 shapes held as layers, since the grid does not change in a metal fix. It has no exception: no kept item carries a signal net, and the rerouted nets go into the change list. The change list names every spare used (group, type, place) and every net rerouted with the layers it touches, and counts the spares left in each region.
 
+Release 2.0: Rev C in a smaller die
+-----------------------------------
+
+Die area sets the block's cost. Rev C is the next all-layer stepping of the Rev B line: release 1.2's doubly patched design (Rev B3's function) laid out afresh from synthesis at 8.51 ns in a die of at most 2,700,000 um\ :sup:`2`, 8% under Rev A's 2,934,375 um\ :sup:`2`. Rev A's outline was set by the 56% starting utilization. Rev C's is set by the die bound, so Rev C starts denser and is made routable by its floorplan and by recovered cell area. Rev A's outline and its 56% stay as released, and the six released revisions keep their RTL, constraints, scripts and patches.
+
+Rev A's routing did not have room to spare. The margins beside the flush macro strips overflowed by 19 tracks at first (R8), and the column edges needed the half-density strips of R10. Timing had room: +0.68 ns at 8.51 ns before power recovery (R13).
+
+Function and netlist
+~~~~~~~~~~~~~~~~~~~~
+
+Rev C is built from the sources of release 1.2 (both patches in ``eco/`` applied to a copy) and their synthesis at 8.51 ns, and it reads ``ID`` 0x43484E02 as Rev B3 does. The testbench, the test vectors and both patches are locked for this release, since the bench is what shows that nothing was given away for area. An RTL change for area is made only with a reason from the per-unit area report, as a third patch in ``eco/`` applied after the other two. It may touch no testbench file or vector, it must keep every result at the ports bit for bit, and the locked bench must pass on it unchanged.
+
+Outline
+~~~~~~~
+
+The core is whole rows (3.78 um) and sites (0.48 um), with Rev A's margins (15.36 um east and west, 15.12 um north and south). The outline is derived from the bound at every floorplan (``flow/revc/die_size.tcl``): the most rows for which a 3:2 die stays under the bound, then the most sites that keep the die under the bound and its width at most 0.05% over 3:2.
+
+- core 4,119 sites by 346 rows, 1977.12 um by 1307.88 um, 2.586 mm\ :sup:`2`
+- die 2007.84 um by 1338.12 um, 2,686,731 um\ :sup:`2`, a ratio of 1.5005
+- 347 rows would need a die of at least 2,701,043 um\ :sup:`2`
+
+The macro columns keep their stacks (east 1082 um, west 584 um), which leaves 226 um under the east column instead of 286 um, and 724 um under FD1 instead of 784 um.
+
+Area budget
+~~~~~~~~~~~
+
+The core less the macros leaves 2.586 - 0.921 = 1.665 mm\ :sup:`2` for standard cells. Release 1.2's netlist has 1.063 mm\ :sup:`2` with scan flip-flops, 63.8% at the floorplan. Rev B2 routed at 1.161 mm\ :sup:`2` with its spares, which would be 69.7% of Rev C's core.
+
+Our floorplan and scan check holds Rev C to these bars, by our definition (standard cells over core less macros, fill excluded):
+
+================================  =====
+stage                             bar
+================================  =====
+floorplan (after the scan swap)   64%
+routed                            70%
+================================  =====
+
+The bars are constants of the check, written before the first Rev C run. The sign-off's figure (cells and macros over the core) is recorded beside ours.
+
+The shrink does not fall evenly, because the macro columns keep their size. The middle band is 572 um wide instead of 661 um and 1308 um tall instead of 1368 um, 18% less, the strip under IW1 loses 21% and the region under FD1 8%. Each region's budget is 70% of its rows, Rev A's worst region density at placement (P12). The demand is what Rev A's placement put there:
+
+=============================  ==============  ============  ==============  =========
+region                         rows, Rev C     budget at     Rev A placed    over
+                               (um\ :sup:`2`)  70%           (P12)           budget
+=============================  ==============  ============  ==============  =========
+forward stages, under FD1      499,459         349,600       377,130         27,500
+north strip                    126,546         88,600        89,354          800
+middle band, west              308,232         215,800       257,438         41,600
+middle band, east              305,865         214,100       241,056         27,000
+east column, under IW1         146,195         102,300       129,436         27,100
+pin channels                   191,449         (10%)         18,703          0
+=============================  ==============  ============  ==============  =========
+
+At 70% the regions hold about 123,000 um\ :sup:`2` less than Rev A's placement puts there, 11% of the cell area. The middle band is over by 69,000 um\ :sup:`2`, and its units (the rest of the forward transform in the west half; crossbar, mask lanes and butterfly in the east half) give up area first. The levers are:
+
+- synthesis for area on units with slack (the release 1.2 netlist meets 8.51 ns with 0.16 ns to spare at the third forward twiddle unit, and most units have far more),
+- power recovery after global routing, which sizes cells down on paths with slack to the 0.1 ns margin, as on Rev A,
+- fewer repair and hold buffers: the SRAM clock lead covers most input hold, and electrical repair keeps the margins of Rev A,
+- and, with a reason from the report, a third RTL patch.
+
+These levers are not expected to recover 11%. A region above 70% is therefore held only where global routing shows it routable, as the review allows, and each Rev C run record gives the region densities at placement and the overflow at global routing. ``scripts/unit_area.py`` reports cell area by unit from a netlist and by unit and region from a DEF.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps Rev A's data flow: the OVB and forward delay strips in the west column, the bin store and working banks in the east column, the middle band between, and the same macro orientations.
+
+- **Channels.** Each face-to-face pair carries about 170 nets across its channel's mouth: both write ports' address and data (2 x 40), both read addresses and controls (2 x 12) and the outputs of the read data registers in the channel (2 x 32). An 80 um mouth gives 190 horizontal tracks on each of Metal3 and Metal5, about 260 after the routing adjustments, and a 55 um mouth about 180, too few. The channels stay at 80 um, and strips that stand back to back stay 10 um apart, since they face no pins.
+- **Column-edge strips.** The strips of R10 are derived again from the new macro boxes by the same rule: 30 um beside the inner edge of each column, at half density, down to one strip width below the column.
+- **Pins** stay on their edges in their order: ``s_*`` west beside the OVB channel, ``m_*`` east below IW1, APB north over the band, clock, resets and scan south.
+- **Grid.** Rev A's layers and widths: TopMetal1 straps 2.2 um wide at 75.6 um over the core, Metal5 straps over the macro strips. The pitch keeps two straps of each rail under every 150 um of the chip's TopMetal2 grid, and the 27 straps are centred on the narrower core. Static IR drop is at most 3% per rail, fed at the crossings with the chip's TopMetal2 straps (doc/integration.rst).
+- **Spares.** Rev C's base layers will go out too, so it carries Rev B2's groups, tiles, tie rule and ``spare_*`` names, placed by the flow after detailed placement and before the clock tree, where the legalizer makes room. Every tile with rows therefore gets its group, and the groups count in the utilization.
+
+Flow
+~~~~
+
+``make revc`` runs from synthesis to GDS in the variant ``base_revc``:
+
+1. synthesis of the release 1.2 sources at 8.51 ns,
+2. floorplan with the derived outline, scan swap, macros by query, cut rows and column-edge strips, grid,
+3. placement with the scan chains stitched after the first global placement (8 chains, chain 7 on ``pclk``),
+4. spare groups, then the clock tree with the SRAM lead and clock-pin slew at most 0.15 ns at typical,
+5. global routing with repair to 0.1 ns in hand at slow and hold at slow and fast in both modes, then power recovery to the same margin,
+6. detailed routing only with no overflow and setup within 0.1 ns at global routing,
+7. a scripted ECO stage on the routed database for the last violations, then fill and GDS.
+
+The congestion map at global routing is committed as a picture beside the layout picture.
+
+Rev C has its own sign-off configuration, named ``channelizer-revc``, which includes the locked Rev C limits (``period_ns`` at most 8.51, ``die_area_um2`` at most 2,700,000), with the doubly patched design and netlist (or the third patch's) and no ``[frozen]`` table, because every layer is new. If the die bound is missed after three well-founded attempts, each addressing a different cause, the goal stays open with its best figure, Rev C is handed off from its best routed database, and the README says that Rev C is not signed off.
+
 Verification
 ------------
 
