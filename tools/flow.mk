@@ -3,6 +3,7 @@
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/channelizer.v
 SYNTH_THREADS ?= 4
+SYNTH_SCRIPT ?= tools/synth.tcl
 
 # The inner stages of synthesis guide the equivalence check.
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
@@ -10,7 +11,7 @@ SYNTH_STAGES ?= $(SYNTH_DIR)/stages
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CELL_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=channelizer \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -25,7 +26,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 	SIGNOFF_SDC_DIR=/opt/signoff \
 	CLK_PERIOD=$(SYNTH_CLK_PERIOD) \
 	SCAN_PORTS_FREE=1 \
-	gatesyn tools/synth.tcl $@ $(SYNTH_DIR)/reports $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn $(SYNTH_SCRIPT) $@ $(SYNTH_DIR)/reports $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -A12 "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
