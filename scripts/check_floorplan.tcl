@@ -1,15 +1,38 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/plan.tcl
 
-set utilization_tolerance 0.04  ;# for the buffers and larger cells that placement adds
-set utilization_limit $::utilization
-
-# A routed layout is held to the bar of the sign-off's utilization check instead, with the
-# tree and repairs in it, and a functional ECO's new flip-flops join the nearest chain.
-if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
-    set utilization_limit 0.62
-    set utilization_tolerance 0.0
+# Bars by revision, from the plan. Rev A is held at placement to its floorplan figure with
+# room for the buffers and larger cells that placement adds, and to the sign-off's bar once
+# routed. Rev C is held at the floorplan (the scan swap done, no cell placed) and routed.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A"}]
+set bars {
+    A {placed {0.56 0.04} routed {0.62 0.0} aspect_slack_pct 0.0}
+    C {floorplan {0.64 0.0} placed {0.70 0.0} routed {0.70 0.0} aspect_slack_pct 0.05}
 }
+if {![dict exists $bars $revision]} {
+    error "no bars for revision $revision"
+}
+set stage placed
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    set stage routed
+} elseif {[info exists ::env(CHECK_FLOORPLAN)] && $::env(CHECK_FLOORPLAN)} {
+    set stage floorplan
+}
+if {![dict exists $bars $revision $stage]} {
+    error "no $stage bar for revision $revision"
+}
+lassign [dict get $bars $revision $stage] utilization_limit utilization_tolerance
+set aspect_slack [expr {[dict get $bars $revision aspect_slack_pct] / 100.0}]
+
+# Rev C's channels are as wide as their nets need, Rev A's all 80 um.
+if {$revision eq "C"} {
+    source $root/flow/revc/channels.tcl
+} else {
+    proc channel_above {pattern orient above_orient} {
+        space_above $orient $above_orient
+    }
+}
+
 set chain_spread [expr {1 + ([info exists ::env(SCAN_ECO_FLOPS)] ? $::env(SCAN_ECO_FLOPS) : 0)}]
 set edge_counts {west 25 east 32 north 83 south 20}
 set scan_path_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
@@ -51,7 +74,12 @@ set core [$block getCoreArea]
 lassign [row_grid $block] origin_x origin_y site_width row_height
 set width [expr {[$die xMax] - [$die xMin]}]
 set height [expr {[$die yMax] - [$die yMin]}]
-if {abs($width - $::aspect * $height) > $site_width} {
+if {$aspect_slack > 0} {
+    if {$width < $::aspect * $height || $width > $::aspect * $height * (1 + $aspect_slack)} {
+        fault [format "die %.2f x %.2f um is not 3:2 with at most %.2f %% over" [um $width] [um $height] \
+            [expr {100 * $aspect_slack}]]
+    }
+} elseif {abs($width - $::aspect * $height) > $site_width} {
     fault [format "die %.2f x %.2f um is not 3:2 within one site" [um $width] [um $height]]
 }
 if {$width < $height} {
@@ -83,12 +111,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set measured [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "Utilization %.1f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), limit %.0f %% + %.0f points" \
-    [expr {100 * $measured}] [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}] \
+puts [format "Utilization at %s %.1f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), limit %.0f %% + %.0f points" \
+    $stage [expr {100 * $measured}] [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}] \
     [expr {100 * $utilization_limit}] [expr {100 * $utilization_tolerance}]]
 if {$measured > $utilization_limit + $utilization_tolerance} {
     fault [format "utilization %.1f %% is over %.0f %% + %.0f points" [expr {100 * $measured}] \
         [expr {100 * $utilization_limit}] [expr {100 * $utilization_tolerance}]]
+}
+
+# At the floorplan no cell is placed yet, so only the outline and utilization are held.
+if {$stage eq "floorplan"} {
+    if {[llength $faults]} {
+        puts "Floorplan check: [llength $faults] faults"
+        exit 1
+    }
+    puts "Floorplan check: passed"
+    exit 0
 }
 
 # PINS
@@ -184,7 +222,7 @@ foreach {column side} [list $::west_column west $::east_column east] {
             }
         } else {
             set gap [expr {[[lindex $above 0] yMin] - [$box yMax]}]
-            set need [to_dbu $block [space_above $orient [lindex $above 1]]]
+            set need [to_dbu $block [channel_above $pattern $orient [lindex $above 1]]]
             if {$gap < $need} {
                 fault [format "macro %s is %.2f um below the one above, not %.0f um" $name [um $gap] [um $need]]
             }
