@@ -576,3 +576,109 @@ revb3: eco12-synth $(addprefix $(REVB2_RESULTS)/6_final.,odb sdc spef v def)
 	python3 scripts/eco_changes.py $(REVB2_RESULTS)/6_final.def $(REVB3_RESULTS)/6_final.def \
 	  $(REVB3_REPORTS)/6_release_1.2 --label "Rev B3 against Rev B2"
 	python3 scripts/eco_diff.py $(REVB2_RESULTS)/6_final.def $(REVB3_RESULTS)/6_final.def
+
+# REV C
+
+# Release 1.2's design laid out afresh at 8.51 ns in the die that the area bound allows,
+# with its own floorplan hooks (flow/revc) and its own variant.
+REVC_VARIANT := $(FLOW_VARIANT)_revc
+REVC_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVC_VARIANT)
+REVC_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVC_VARIANT)
+REVC_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVC_VARIANT)
+REVC_SYNTH_DIR := build/revc/synth
+REVC_NETLIST := $(REVC_SYNTH_DIR)/channelizer.v
+REVC_ECO_VARIANT := $(REVC_VARIANT)_eco
+REVC_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVC_ECO_VARIANT)
+REVC_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/revc/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(REVC_VARIANT) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(REVC_NETLIST)) \
+	-o $(REVC_RESULTS)/1_2_yosys.v \
+	-o $(REVC_RESULTS)/1_2_yosys.sdc
+
+.PHONY: revc revc-synth revc-netlist revc-floorplan revc-place revc-cts revc-grt revc-route revc-final \
+	revc-eco revc-report
+
+revc: revc-synth
+	$(MAKE) --no-print-directory revc-final
+	$(MAKE) --no-print-directory revc-eco
+
+revc-synth: eco12-sources
+	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO12_RTL_FILES)" SYNTH_DIR=$(REVC_SYNTH_DIR) \
+	  SYNTH_SCRIPT=tools/synth_area.tcl
+
+revc-netlist: $(REVC_NETLIST) constraints/func.sdc
+	mkdir -p $(REVC_RESULTS)
+	if cmp -s $(REVC_NETLIST) $(REVC_RESULTS)/1_2_yosys.v && \
+	    cmp -s constraints/func.sdc $(REVC_RESULTS)/1_2_yosys.sdc; then \
+	  touch $(REVC_RESULTS)/1_2_yosys.v; \
+	else \
+	  rm -f $(REVC_RESULTS)/[1-6]_*; \
+	  cp $(REVC_NETLIST) $(REVC_RESULTS)/1_2_yosys.v; \
+	  cp constraints/func.sdc $(REVC_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+revc-floorplan revc-place revc-cts revc-grt revc-route revc-final: revc-%: revc-netlist
+	$(REVC_MAKE) $*
+
+# The last setup and hold misses are mended on the routed database by the rounds of Rev B
+# (sizing, then delay cells, with sign-off's margins), at 8.51 ns, into the ECO variant,
+# whose final files are the layout that is signed off.
+REVC_ECO_MAKE = $(REVC_MAKE) FLOW_VARIANT=$(REVC_ECO_VARIANT)
+
+revc-eco: $(addprefix $(REVC_RESULTS)/6_final.,odb sdc spef)
+	mkdir -p $(REVC_ECO_RESULTS)
+	rm -f $(REVC_ECO_RESULTS)/6_*
+	$(REVC_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_revc_eco \
+	  ECO_SOURCE=$(REVC_RESULTS) ECO_STEM=6_revc_eco ECO_LABEL="Rev C" ECO_BASE_LABEL="Rev C flow" \
+	  SCAN_PORTS_FREE=1
+	cp $(REVC_RESULTS)/6_final.sdc $(REVC_ECO_RESULTS)/6_1_fill.sdc
+	cp $(REVC_RESULTS)/6_final.sdc $(REVC_ECO_RESULTS)/6_final.sdc
+	$(REVC_ECO_MAKE) do-6_report do-gds
+	python3 scripts/eco_diff.py $(REVC_RESULTS)/6_final.def $(REVC_ECO_RESULTS)/6_final.def
+
+# Figures of one saved stage of Rev C at 8.51 ns, as sign-off reads the constraints, and
+# its clock report. REVC_STAGE_VARIANT picks the ECO variant.
+REVC_STAGE_VARIANT ?= $(REVC_VARIANT)
+
+revc-report:
+	$(REVC_MAKE) FLOW_VARIANT=$(REVC_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_figures_8.51 STAGE=$(STAGE) SLACK_MARGIN=0.08 SCAN_PORTS_FREE=0
+	$(REVC_MAKE) FLOW_VARIANT=$(REVC_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_clocks STAGE=$(STAGE) SCAN_PORTS_FREE=0
+
+# Rev C's pictures: the routed layout, and the congestion at global routing drawn from the
+# route guides against the tracks that the routing settings leave.
+ROUTE_LEFS = --lef $(CELL_DIR)/lef/sg13g2_tech.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+AREA_LEFS = --lef $(CELL_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: revc-pictures revc-area revc-checks
+
+revc-pictures: $(REVC_ECO_RESULTS)/6_final.def $(REVC_RESULTS)/route.guide $(REVC_RESULTS)/4_cts.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVC_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revc.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	python3 scripts/congestion_map.py $(REVC_RESULTS)/route.guide --def $(REVC_RESULTS)/4_cts.def $(ROUTE_LEFS) \
+	  --settings flow/route_layers.tcl --settings flow/revc/route_layers.tcl --log $(REVC_LOGS)/5_1_grt.log \
+	  --title "channelizer Rev C: global-route congestion (estimate from the route guides)" \
+	  -o doc/congestion_revc.png | tee $(REVC_REPORTS)/5_congestion.txt
+
+# Cell area by unit of Rev C's netlist, and by unit and region at placement and routed.
+revc-area: $(REVC_NETLIST) $(REVC_RESULTS)/3_place.def $(REVC_ECO_RESULTS)/6_final.def
+	python3 scripts/unit_area.py $(AREA_LEFS) --netlist $(REVC_NETLIST) --out $(REVC_REPORTS)/area_netlist.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVC_RESULTS)/3_place.def --out $(REVC_REPORTS)/area_placed.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVC_ECO_RESULTS)/6_final.def --out $(REVC_REPORTS)/area_routed.txt
+
+# The floorplan and scan check of Rev C against its own bars: at the floorplan, placed and
+# routed.
+revc-checks: $(REVC_RESULTS)/2_floorplan.def $(REVC_RESULTS)/3_place.def $(REVC_ECO_RESULTS)/6_final.def
+	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(REVC_RESULTS)/2_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C PLACED_DEF=$(REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVC_ECO_RESULTS)/6_final.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
