@@ -139,9 +139,11 @@ clean-layout:
 # CI synthesizes afresh into its own folder and places the netlist in the ci variant. The
 # scan chains are stitched and the placement checks run at global placement. Detailed
 # placement follows, since the floorplan check needs cells that keep out of the macro
-# halos, and its netlist and DEF are the ones that CI checks.
+# halos, and its netlist and DEF are the ones that CI checks. Rev C is synthesized and
+# placed in the ci_revc variant and checked the same way against its own bars.
 CI_DIR := build/ci
 CI_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci
+CI_REVC_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_revc
 CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=ci SYNTH_DIR=$(CI_DIR)/synth
 
 .PHONY: ci
@@ -157,8 +159,11 @@ ci:
 	@echo "CI $$(date +%T) release 1.2 patch"
 	$(MAKE) --no-print-directory eco12-sources
 	signoff run signoff/channelizer_revb3.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.2
+	@echo "CI $$(date +%T) release 2.0"
+	signoff run signoff/channelizer_revc.toml --only lock,design,bench --out $(CI_DIR)/signoff_revc
 	@echo "CI $$(date +%T) unit checks"
 	$(MAKE) --no-print-directory unit-checks UNIT_DIR=$(CI_DIR)/unit_checks
+	sh tests/unit_area/run.sh $(CI_DIR)/unit_area
 	@echo "CI $$(date +%T) synthesis and placement"
 	$(CI_MAKE) clean-layout
 	$(CI_MAKE) place
@@ -171,6 +176,18 @@ ci:
 	grep -q "SIGNOFF PARTIAL" $(CI_DIR)/early.log
 	@echo "CI $$(date +%T) floorplan check"
 	$(CI_MAKE) floorplan-check
+	@echo "CI $$(date +%T) Rev C synthesis and placement"
+	$(MAKE) --no-print-directory revc-synth
+	$(CI_MAKE) revc-place
+	@echo "CI $$(date +%T) Rev C early sign-off"
+	signoff run signoff/channelizer_revc.toml --early $(CI_REVC_RESULTS)/3_place.def --out $(CI_DIR)/early_revc \
+	  > $(CI_DIR)/early_revc.log 2>&1 || { cat $(CI_DIR)/early_revc.log; exit 1; }
+	cat $(CI_DIR)/early_revc.log
+	grep -q "SIGNOFF PARTIAL" $(CI_DIR)/early_revc.log
+	@echo "CI $$(date +%T) Rev C floorplan check"
+	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(CI_REVC_RESULTS)/2_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C PLACED_DEF=$(CI_REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	@echo "CI $$(date +%T) passed"
 
 # GATE-LEVEL CHECKS
@@ -215,9 +232,10 @@ HANDOFF_REVB_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIAN
 HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
 
-.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-views
+.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
+	handoff-views
 
-handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3
+handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
@@ -253,6 +271,12 @@ handoff-revb3: $(call ECO12_CHANGES,revb3)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb3 \
 	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb3 HANDOFF_PERIOD=8.51 \
 	  HANDOFF_EXTRAS="$(call ECO12_CHANGES,revb3) $(ECO12_SRC)/patch_revb3/spares.txt"
+
+# Release 2.0: Rev C hands over its spare groups.
+handoff-revc:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revc \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc_eco HANDOFF_PERIOD=8.51 \
+	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc/3_spares.rpt"
 
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
@@ -298,8 +322,9 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 
 # From a clean checkout: the layout to GDS and the hold ECO on it (Rev A), the Rev B rounds,
 # the release 1.1 functional ECO on both (Rev A1, Rev B1), the spare groups (Rev B2) and the
-# metal-only change (Rev B3) of release 1.2, the whole sign-off of all six, one at a time,
-# then the project's own checks and the hand-off views. The layout runs go side by side with
+# metal-only change (Rev B3) of release 1.2, Rev C of release 2.0 from its own synthesis,
+# the whole sign-off of all seven, one at a time, then the project's own checks and the
+# hand-off views. The layout runs go side by side with
 # the sign-off of the revision before them. Every step runs even when one before it failed,
 # so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
@@ -341,12 +366,18 @@ signoff: final
 	done; \
 	wait; \
 	$(call finished,eco12); \
+	$(call background,revc) \
 	$(MAKE) --no-print-directory spares-picture || status=1; \
 	for revision in $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision stage-report clock-report \
 	    STAGE=6_final || status=1; \
 	  signoff run signoff/channelizer_$$revision.toml --record || status=1; \
 	done; \
+	wait; \
+	$(call finished,revc); \
+	$(MAKE) --no-print-directory revc-report revc-pictures revc-area STAGE=6_final \
+	  REVC_STAGE_VARIANT=$(REVC_ECO_VARIANT) || status=1; \
+	signoff run signoff/channelizer_revc.toml --record || status=1; \
 	for revision in eco revb; do \
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
@@ -359,12 +390,17 @@ signoff: final
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb1/6_patch.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
 	done; \
+	STITCH_LOG=$(REVC_LOGS)/3_1_place_gp_skip_io.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVC_ECO_VARIANT) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
 	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO12_RTL_FILES)" \
 	  XPROP_DIR=build/xprop_release_1.2 || status=1; \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVC_ECO_RESULTS)/6_final.v \
+	  XPROP_DIR=build/xprop_revc || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory revc-checks || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
 	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$${revision%[123]}1/patch.txt) \
@@ -373,6 +409,7 @@ signoff: final
 	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb $(addprefix $(SIGNOFF_OUT)-,$(ECO11_REVISIONS) $(ECO12_REVISIONS)); do \
 	  python3 scripts/utilization.py $$report/report.json || status=1; \
 	done; \
+	python3 scripts/utilization.py $(SIGNOFF_OUT)-revc/report.json C || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
 	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design.json UNIT_DIR=build/unit_checks_release_1.1 \
 	  || status=1; \

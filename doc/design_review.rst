@@ -207,3 +207,43 @@ The plan for the spare groups of Rev B2 and the metal-only change of Rev B3 was 
      - medium
      - Written bits 25:16 are ignored, but any write to 0x010 still clears ``STALL_MAX`` and restarts the count, and the interface says what a read after the write returns.
      - testbench cases of a write in mid-window followed by a read of both fields, and of a write with a stall at its edge
+
+Release 2.0 review
+------------------
+
+The plan for Rev C (release 1.2's function laid out afresh in a smaller die) was reviewed before the first Rev C run, against the run records, the macro sizes, the row and site grid, the sign-off's lock and pending rules and the released interface. The review recomputed the outline, the region areas and the utilization. The plan it read asked for a die 10% under Rev A's. It reported five cases, and we changed the plan for all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A die 10% under Rev A's leaves 1.605 mm\ :sup:`2` for standard cells, so the release 1.2 netlist (1.063 mm\ :sup:`2` with scan) starts at 66% and routes at about 72%, against Rev A's 56% and 62%. Meeting 56% there needs 15.5% less cell area, more than the named levers give. The plan also set the check's bars from the outline and the synthesized area, so the check compared a figure with itself and could not fail, and it called Rev A's routing roomy although R8 and R10 overflowed at the column edges.
+     - high
+     - Rev C is a derivative whose outline is set by a die bound of 2,700,000 um\ :sup:`2` (8%), not by the 56% that set Rev A's. The check's bars are constants written into the plan and the check before the first run: 64% at the floorplan and 70% routed. The premise is corrected to what R8 and R10 show. A bound missed after three attempts stays open and Rev C is then not signed off.
+     - the floorplan and scan check of Rev C at the floorplan, placed and routed, seen to fail once at 64.8% at the floorplan (R18); the sign-off's die area goal
+   * - G2
+     - The macro columns keep their size, so the middle band loses 18% to 22% of its area and the strip under IW1 21% to 27%, against 8% to 10% for the region under FD1. With Rev A's placement the band reaches about 80% and the IW1 strip over 90%, where Rev A's 61% to 70% already overflowed. Narrowing the east channels to pay for it leaves a 55 um channel mouth about 183 horizontal tracks for about 200 nets.
+     - medium to high
+     - Each region gets a cell budget at the Rev C outline at 70% of its rows unless global routing shows it routable, the budgets name the units that must give up area, and a channel is narrowed only as far as its mouth keeps 1.25 tracks a net, Rev A's share in its busiest channel.
+     - the per-region cell area and density at placement and routed, the overflow at global routing and the congestion picture in the Rev C run record (R18)
+   * - G3
+     - Rounded to whole rows and sites, the plan's core of about 1959 um by 1296 um became 343 rows by 4,082 sites and a die of 2,640,398 um\ :sup:`2`, over its own bound of 2,640,000.
+     - medium
+     - The plan gives the outline in rows and sites under the new bound, 346 rows by 4,119 sites (2,686,731 um\ :sup:`2`), and the floorplan derives it from the bound.
+     - the sign-off's die area goal on Rev C
+   * - G4
+     - The plan let the bench's open items go into a second list beside ``signoff/pending``, and with both lists present the sign-off stops in every configuration and in CI.
+     - medium
+     - Open items, the bench's included, go into ``signoff/pending`` only. The project keeps no second list.
+     - the lock check of every configuration in CI
+   * - G5
+     - The plan said that ``ID`` names the register map, but Rev A and Rev B (no ``STALL_MAX``) and Rev A1, B1 and B2 (with it) all read 0x43484E01, and the interface said that software tells the stepping from ``ID``. A driver written from it reports Rev B3 on a Rev C die.
+     - low
+     - The interface and the integration notes say that 0x43484E02 marks ``STALL_COUNT`` and is read on Rev B3 and Rev C alike, that 0x43484E01 does not tell release 1.0 from 1.1, and that ``ID`` does not identify the die.
+     - the bench's ``ID`` read on Rev C's RTL and netlist (Rev C sign-off) and the four-state check of Rev C's routed netlist with 0x43484E02
