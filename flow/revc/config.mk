@@ -29,4 +29,10 @@ export PRE_CTS_TCL = $(REVC_DIR)/pre_cts.tcl
 
 # ROUTE
 
+# Sign-off read the worst path of the first complete Rev C 0.106 ns worse than the flow,
+# where R13 saw 0.08 ns, and left +0.019 ns at 8.51 ns after repair to 0.1 ns. Repair and
+# power recovery keep 0.2 ns in hand instead, for some 800 um2 of cells.
+export SETUP_SLACK_MARGIN = 0.2
+export RECOVERY_MARGIN = 0.2
+
 export PRE_GLOBAL_ROUTE_TCL = $(REVC_DIR)/route_layers.tcl
