@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The channelizer is delivered as a hard block in six revisions with the same outline, pins, power grid and macros. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+The channelizer is delivered as a hard block in seven revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, and Rev C has its own smaller outline. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
 
 Revisions
 ---------
@@ -21,13 +21,25 @@ Rev B2      8.51 ns (117.5 MHz)           ``build/handoff/revb2``, Rev B1 with s
                                           its filler space (release 1.2)
 Rev B3      8.51 ns (117.5 MHz)           ``build/handoff/revb3``, Rev B2 with ``STALL_COUNT``
                                           and the new ``ID`` in metal only (release 1.2)
+Rev C       8.51 ns (117.5 MHz)           ``build/handoff/revc``, Rev B3's function laid out
+                                          afresh in a die 8.4% smaller (release 2.0)
 ==========  ============================  ======================================================
 
-Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2 or B3) to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
+Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
 
 Release 1.1 adds ``STALL_MAX`` (0x010) and ``STATUS.stall_budget`` (bit 3), see doc/interface.rst, "Back-pressure monitor". Rev A1 and Rev B1 keep the ports, pins, outline, grid and macros of Rev A and Rev B. They add 22 flip-flops and the logic around them, four clock leaf buffers, and change the register bridge's read path, as their change lists name (``release_1.1_changes.txt`` with every cell added, resized, moved or removed and every net whose wires changed, clock nets marked, and ``release_1.1_touched.txt`` with the counts). Their timing views are written from their own layouts, and a chip timed with Rev A or Rev B views must be timed again with the release 1.1 views, since ``m_ready`` now also feeds the stall flip-flop.
 
-Release 1.2 prepares the Rev B stepping for a late fix in metal. Rev B2 is Rev B1 with spare groups (19 combinational cells and their own tie cells each, named ``spare_*``) in filler space. Every cell, place and connection of Rev B1 is kept, no existing net was rerouted, and the function is Rev B1's. Rev B3 is Rev B2 with ``STALL_COUNT`` in ``STALL_MAX`` bits 25:16 and ``ID`` 0x43484E02, made by rewiring spares: Rev B2 and Rev B3 share every base layer (the same cells in the same places, fill included, and the same grid) and differ only in the wires and vias of the nets that the change list names. Software tells them apart by ``ID``: Rev B3 reads 0x43484E02 and every other revision 0x43484E01. ``release_1.2_changes.txt`` and ``release_1.2_touched.txt`` of Rev B2 list the spare cells and their tie nets against Rev B1, and ``spares.rpt`` gives each group's place and region and the tiles that had no room. Those of Rev B3 list every rerouted net with the layers it touches against Rev B2, and ``spares.txt`` names every spare used (group, type, place) and counts the spares left in each region.
+Release 1.2 prepares the Rev B stepping for a late fix in metal. Rev B2 is Rev B1 with spare groups (19 combinational cells and their own tie cells each, named ``spare_*``) in filler space. Every cell, place and connection of Rev B1 is kept, no existing net was rerouted, and the function is Rev B1's. Rev B3 is Rev B2 with ``STALL_COUNT`` in ``STALL_MAX`` bits 25:16 and ``ID`` 0x43484E02, made by rewiring spares: Rev B2 and Rev B3 share every base layer (the same cells in the same places, fill included, and the same grid) and differ only in the wires and vias of the nets that the change list names. Software tells Rev B3 from Rev B2 by ``ID``: Rev B3 reads 0x43484E02, Rev B2 and every earlier revision 0x43484E01. ``release_1.2_changes.txt`` and ``release_1.2_touched.txt`` of Rev B2 list the spare cells and their tie nets against Rev B1, and ``spares.rpt`` gives each group's place and region and the tiles that had no room. Those of Rev B3 list every rerouted net with the layers it touches against Rev B2, and ``spares.txt`` names every spare used (group, type, place) and counts the spares left in each region.
+
+Release 2.0 adds Rev C, the next all-layer stepping of the Rev B line. It has Rev B3's function, ports, registers and clocks, and reads ``ID`` 0x43484E02 as Rev B3 does. ``ID`` marks the register map, not the die: 0x43484E02 means that ``STALL_COUNT`` is present and is read on Rev B3 and Rev C alike, 0x43484E01 is read on every earlier revision and does not tell release 1.0 (no ``STALL_MAX``) from release 1.1, and the chip must know which die it carries. Everything physical differs from Rev B3, and a chip floorplan made for the other revisions must be redone for Rev C:
+
+- **Outline.** Die 2007.84 um by 1338.12 um (2,686,731 um\ :sup:`2`, 8.4% under Rev A's), core 1977.12 um by 1307.88 um, 15.36 um inside the die east and west and 15.12 um north and south.
+- **Pins.** The same edges, layers and order, at new places: ``s_*`` on the west edge from y = 1035.3 to 1089.9 um, ``m_*`` on the east edge from y = 25.6 to 243.2 um, APB on the north edge from x = 729.1 to 1020.0 um and the south pins from x = 25.4 to 1947.4 um.
+- **Grid.** TopMetal1 straps 2.2 um wide, each rail every 75.6 um, 27 VSS straps from x = 19.84 um and 26 VDD straps from x = 57.64 um (centre lines, die coordinates). With the chip's TopMetal2 straps as described under "Power", the sign-off took 234 feed points on VDD and 216 on VSS.
+- **Macros.** The same nine SRAMs in the same two columns and orientations, with channels of 71 to 80 um instead of 80 um.
+- **Scan.** Eight chains, chains 0 to 2 with 1,377 flip-flops, 3 to 6 with 1,376, chain 7 on ``pclk`` with 94.
+- **Spares.** 124 spare groups of Rev B2's make, named ``spare_<column>_<row>_<n>_<cell>``, placed by the flow before the clock tree, 103 in the 150 um grid and 21 over the control units, 2,356 cells. ``spares.rpt`` gives each group's place and region. Rev C's base layers can therefore take a metal-only fix as Rev B3's can.
+- **Views.** Rev C's timing views, LEF, netlist and SPEF are its own, and the chip must be timed again with them.
 
 The spares serve combinational fixes only. A group holds no flip-flop, since it would sit on no scan chain and its clock pin could not join a ``clk`` leaf without a new leaf buffer, so a fix that needs a new register is an all-layer change, as release 1.1 was. Rev A1 has no spares, and any fix there is an all-layer change too.
 

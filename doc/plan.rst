@@ -620,7 +620,7 @@ The floorplan keeps Rev A's data flow: the OVB and forward delay strips in the w
 - **Channels.** Each face-to-face pair sends 165 to 211 nets across its channel's mouth (Rev A's placement): both write ports' address and data, both read addresses and controls, and the outputs of the read data registers in the channel. The horizontal tracks at the mouth are the channel's width over the 0.42 um pitch on Metal3 and Metal5, of which the routing adjustments leave 0.55 and 0.85, about 3.3 tracks per micron. Rev A's busiest channel (BS2 and BS3, 211 nets) routed at 80 um, 1.25 tracks a net, and every Rev C channel gets that share: OVB and FD0 71 um (185 nets), BS0 and BS1 77 um (202), BS2 and BS3 80 um (211), IW0 and IW1 63 um (165). A 55 um mouth would give about 180 tracks for 200 nets, too few. The narrower channels lift IW1 by 20 um and give the region under it 238 um. Strips that stand back to back stay 10 um apart, since they face no pins.
 - **Column-edge strips.** The strips of R10 are derived again from the new macro boxes by the same rule: 30 um beside the inner edge of each column, at half density, down to one strip width below the column.
 - **Pins** stay on their edges in their order: ``s_*`` west beside the OVB channel, ``m_*`` east below IW1, APB north over the band, clock, resets and scan south.
-- **Grid.** Rev A's layers, widths and pitch: TopMetal1 straps 2.2 um wide, each rail every 75.6 um over the core, and Metal5 straps over the macro strips. The core is 90 um narrower and the cells about 15% denser, and Rev A's drop was under 0.1% at 3% allowed, so the pitch stands. There are 26 straps of each rail. The via stacks from a strap down to the rails block Metal2 to Metal5 at every row, and a strap beside a column's inner edge overflowed that corridor at global routing, so the offset keeps every strap as far as the pitch allows from both macro halos (15.9 um), the first VSS strap 4.48 um inside the core's west edge. Static IR drop is at most 3% per rail, fed at the crossings with the chip's TopMetal2 straps (doc/integration.rst).
+- **Grid.** Rev A's layers, widths and pitch: TopMetal1 straps 2.2 um wide, each rail every 75.6 um over the core, and Metal5 straps over the macro strips. The core is 90 um narrower and the cells about 15% denser, and Rev A's drop was under 0.1% at 3% allowed, so the pitch stands. There are 27 VSS and 26 VDD straps. The via stacks from a strap down to the rails block Metal2 to Metal5 at every row, and a strap beside a column's inner edge overflowed that corridor at global routing, so the offset keeps every strap as far as the pitch allows from both macro halos (15.9 um), the first VSS strap 4.48 um inside the core's west edge. Static IR drop is at most 3% per rail, fed at the crossings with the chip's TopMetal2 straps (doc/integration.rst).
 - **Spares.** Rev C's base layers will go out too, so it carries Rev B2's groups, tiles, tie rule and ``spare_*`` names, placed by the flow after detailed placement and before the clock tree, where the legalizer makes room. Every tile with rows therefore gets its group, and the groups count in the utilization.
 
 Flow

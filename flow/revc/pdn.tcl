@@ -55,8 +55,8 @@ for {set step 0} {$step * 0.02 <= $slack} {incr step} {
     }
 }
 set offset $best_offset
-puts [format "Core grid: %d strap pairs at %.1f um from %.2f um, %.2f um clear of the column edges" \
-    $pairs $pitch $offset $best_clearance]
+puts [format "Core grid: straps every %.1f um from %.2f um, %.2f um clear of the column edges" \
+    $pitch $offset $best_clearance]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
