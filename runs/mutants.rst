@@ -378,3 +378,8 @@ seed 5      29 of 30              16 of 20              4, one on the new read l
 ==========  ====================  ====================  =========================================
 
 No mutant of the new logic survived any draw. Seed 3 fails its first bar with the seven survivors in 1.0 logic of the section above, and seed 5's survivor 109 is the top bit of the 16-bit overrun counter, which no short run reaches. Where stalls run during a read, ``STALL_COUNT`` is still checked against a band only, ``presetn`` is never asserted during a transfer to 0x010, and the count just before a core reset is not read.
+
+Release 2.0
+-----------
+
+Rev C carries release 1.2's RTL unchanged: no third patch was made, so there is no new logic to draw mutants from, and the testbench is locked for the release. The sign-off's own draw on Rev C's configuration (the doubly patched design) is that of Rev B3: 27 of 30 caught with two proved equivalent, 19 of 20 control mutants caught, survivors 17, 22, 29 and 108 as in release 1.2, all in 1.0 logic and answered as recorded above. The seed-3 draw and its answers stand as in release 1.2.

@@ -45,3 +45,10 @@ r16 reva1,"60237fe, functional ECO on r14's Rev A (variant base_reva1)",final,0.
 r16 revb1,"60237fe, functional ECO on r15's Rev B (variant base_revb1)",final,0.458,0.000,0.118,0.079,0,0,0,0,,,1139340,59.7,"release 1.1: 226 cells added, 46 removed, 0.409% touched; 4 clock leaf buffers; rounds found nothing to repair"
 r17 revb2,"spare groups on r16's Rev B1 (variant base_revb2), attempt 3",final,,,0.114,0.079,,,0,0,,0,1160541,60.8,"release 1.2: 123 spare groups, 2,337 cells, no existing net rerouted; attempt 1 rerouted 505 existing nets"
 r17 revb3,"metal-only change on Rev B2 (variant base_revb3), cones attempt 4",final,,,0.114,0.079,,,0,0,,0,1160541,60.8,"release 1.2: 40 spares used (one a buffer for fanout), 0 base cells changed, 99 nets rerouted and one moved by the router; changed registers +1.977 setup, +0.296 hold"
+r18 c1,"release 1.2 netlist, Rev C outline, 80 um channels (variant base_revc)",grt,,,0.217,,,,,,0,0,,67.2,"Rev C first layout; placed regions 69.5 to 82.6%; 64.1% at the floorplan by the die-size estimate"
+r18 c2,"grid pairs centred (variant base_revc)",grt,,,0.196,,,,,,5,,,,"route gate stopped: a VDD strap in the corridor beside IW1"
+r18 c9,"Metal2 adjustment 0.4 (variant base_revc)",final,,,0.142,0.086,,,,,0,0,1162127,69.8,"whole sign-off failed electrical only: IW1 A_DOUT[10] 67.18 fF against 64; sign-off setup +0.059, hold +0.074"
+r18 c10,"floorplan check of c9's floorplan (variant trial_revc)",floorplan,,,,,,,,,,,1078245,64.8,"first run of Rev C's bars: failed at 64.8% against 64%; 64.0% with the synthesis buffers removed at the floorplan"
+r18 c13,"channels sized by their nets (variant trial_revc)",grt,,,0.120,,,,,,0,,,67.3,"IW1 20 um higher; no overflow"
+r18 c19,"Rev C netlist, shared SRAM ties, Metal2 0.3 (variant base_revc)",final,,,0.125,0.054,,,,,0,0,1139752,68.5,"ECO round sized one cell; sign-off setup +0.019, hold +0.058, all checks but the record passed"
+r18 c20,"0.2 ns kept through repair and recovery (variant base_revc)",final,,,0.342,0.037,,,,,0,0,1146360,68.8,"Rev C: sign-off setup +0.310, hold +0.040, 101.92 mW; all checks but the record passed"

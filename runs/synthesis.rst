@@ -44,3 +44,23 @@ Release 1.2
 The doubly patched copy (both patches of eco/) is synthesized with the same script and settings against 8.51 ns. It gave 57,601 cells with 9,729 registers, as many as release 1.1, since ``STALL_COUNT`` reads registers that exist, and 1,846,263 um2 of cell area. The estimate met 8.51 ns with 0.16 ns to spare (tools/README.rst has the line).
 
 The sign-off counts 57,592 synthesized cells and 55,424 logic cells, 117 more than release 1.1, because the read multiplexer of bits 16 to 25 is built afresh. That netlist is what the sign-off proves Rev B3 against. The layout itself takes none of it: Rev B3's change is 39 gates and one buffer on spare cells (runs/r17_release_1.2_spares_metal.rst).
+
+Release 2.0
+-----------
+
+Rev C is synthesized from the same doubly patched copy with ``tools/synth_area.tcl`` (``make revc-synth``), the release script with four builds at high effort from different seeds, of which the best by the estimate stands. The settings tried on the release 1.2 sources, with standard-cell area counting every flip-flop as its scan twin:
+
+==================================  ================  ==========================  =========================
+setting                             cells             cell area, scan (um²)       estimated slack at 8.51
+==================================  ================  ==========================  =========================
+release script                      57,601            1,067,307                   +0.16 ns
+goal area                           57,601            1,067,307                   +0.16 ns (balanced kept)
+high effort                         56,713            1,061,475                   +0.000 ns
+high effort, goal area              56,877            1,063,745                   +0.001 ns
+high effort, four seeds             56,344            1,059,454                   +0.009 ns
+three trade-offs, free clock        58,515 to 59,106  1,099,003 to 1,104,515      period 8.51 to 8.59 ns  
+==================================  ================  ==========================  =========================
+
+Eight seeds gave the same netlist as four, and maximum effort the same as high. Keeping the larger units apart, with or without their ports, renamed registers (``u_x/...``), which the register checks against the RTL cannot follow, and did not save area. The tool has no goal or trade-off per module, and the units with slack are small in logic: the area lies in the flip-flops (58%) and in the twiddle units and multipliers that set the clock.
+
+The chosen netlist has 56,344 cells with the same 9,729 registers under the same names and polarity (``registers.tsv`` unchanged), 0.74% less cell area than release 1.2's, and the estimate meets 8.51 ns with 0.009 ns to spare. The equivalence check against the doubly patched RTL passed; a copy of the netlist with one NAND2 swapped for a NOR2 failed it. The sign-off counts 56,335 synthesized cells and 54,268 logic cells. At placement (R18, C13 against C19) the netlist took the layout from 67.3% to 66.8%, and its worst setup at placement from +0.275 ns to +0.147 ns, which repair and recovery restored.
