@@ -67,3 +67,16 @@ Rev B3      +0.1146 (flow 0.1140)  +0.0787 (flow 0.0788)  15.4204 (flow 15.4242)
 ==========  =====================  =====================  =====================
 
 The timing views of both were at most 0.78 ps optimistic against flat timing of the layout, and at most 6.87 ps (Rev B2) and 7.18 ps (Rev B3, hold of ``psel`` at typical) pessimistic. The four hand-offs of releases 1.0 and 1.1 passed again in the same run.
+
+Release 2.0
+-----------
+
+``make handoff`` now writes seven folders. Rev C's (``build/handoff/revc``, from ``base_revc_eco`` at 8.51 ns) carries its spare report (``spares.rpt``), and its LEF abstract has Rev C's outline, pins and 27 VSS and 26 VDD straps. In the clean-checkout ``make signoff`` of 0d8fe13 it passed every hand-off check with the same tolerances:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev C       +0.3425 (flow 0.3422)  +0.0369 (flow 0.0369)  14.5896 (flow 14.5943)
+==========  =====================  =====================  =====================
+
+Rev C's timing views were at most 0.78 ps optimistic against flat timing of the layout, and at most 15.96 ps pessimistic (hold of ``m_ready`` at slow). The six hand-offs of releases 1.0 to 1.2 passed again in the same run.

@@ -99,3 +99,19 @@ channelizer-revb3,setup_slack_ns,0.03693
 channelizer-revb3,synth_cells,57592
 channelizer-revb3,timed_endpoints,59279
 channelizer-revb3,wire_length_um,2.83939e+06
+channelizer-revc,bench_cycles,8820
+channelizer-revc,bench_forward_points_per_512_cycles,512
+channelizer-revc,bench_inverse_points_per_512_cycles,200
+channelizer-revc,cell_area_um2,1.14636e+06
+channelizer-revc,core_area_um2,2.58584e+06
+channelizer-revc,die_area_um2,2.68673e+06
+channelizer-revc,excepted_endpoints,24254
+channelizer-revc,exceptions,17
+channelizer-revc,hold_slack_ns,0.039888
+channelizer-revc,max_delays_ns,73.51
+channelizer-revc,period_ns,8.51
+channelizer-revc,power_mw,101.923
+channelizer-revc,setup_slack_ns,0.31047
+channelizer-revc,synth_cells,56335
+channelizer-revc,timed_endpoints,59279
+channelizer-revc,wire_length_um,2.73189e+06
