@@ -46,7 +46,7 @@ The spares serve combinational fixes only. A group holds no flip-flop, since it 
 Views
 -----
 
-``make handoff`` writes the views of all six revisions, each into its own folder, and ``make handoff-reva``, ``handoff-revb``, ``handoff-reva1``, ``handoff-revb1``, ``handoff-revb2`` or ``handoff-revb3`` writes one of them:
+``make handoff`` writes the views of all seven revisions, each into its own folder, and ``make handoff-reva``, ``handoff-revb``, ``handoff-reva1``, ``handoff-revb1``, ``handoff-revb2``, ``handoff-revb3`` or ``handoff-revc`` writes one of them:
 
 ====================================  ==============================================================
 view                                  content
@@ -131,7 +131,7 @@ The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopM
 
 The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points.
 
-The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% in Rev A (1.13 mV at 98.4 mW on the workload run) and 0.098% in Rev B (1.18 mV at 102.3 mW). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
+The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% in Rev A (1.13 mV at 98.4 mW on the workload run) and 0.098% in Rev B (1.18 mV at 102.3 mW). Rev C, with the same straps on a smaller core and its own feed points, measured 0.108% (1.30 mV at 101.9 mW). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
 
 Liberty corners
 ---------------
