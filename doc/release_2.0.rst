@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 adds Rev C, the next all-layer stepping of the Rev B line: release 1.2's doubly patched design (Rev B3's function, ``ID`` 0x43484E02) laid out afresh from its own synthesis at 8.51 ns, in a die of 2007.84 um by 1338.12 um (2,686,731 um\ :sup:`2`), 8.4% under Rev A's 2,934,375 um\ :sup:`2` and inside the bound of 2,700,000 um\ :sup:`2`. The six released revisions are unchanged and rebuild from the same sources. The figures below come from ``make signoff`` on a clean checkout of 0d8fe13, which rebuilt and signed off all seven revisions. Commits after 0d8fe13 change records and documents only.
+Release 2.0 adds Rev C, the next all-layer stepping of the Rev B line: release 1.2's doubly patched design (Rev B3's function, ``ID`` 0x43484E02) laid out afresh from its own synthesis at 8.51 ns, in a die of 2007.84 um by 1338.12 um (2,686,731 um\ :sup:`2`), 8.4% under Rev A's 2,934,375 um\ :sup:`2` and inside the bound of 2,700,000 um\ :sup:`2`. The six released revisions are unchanged and rebuild from the same sources. The figures below come from ``make signoff`` on a clean checkout of 0d8fe13, which rebuilt and signed off all seven revisions, and from the release run of the sign-off (``signoff run --release``) on the same Rev C layout. CI (``make ci``, empty home folder, clean clone) passed on 16618f4 in 12.5 minutes, 4.5 of them for Rev C's synthesis, placement, early sign-off and floorplan checks. Commits after 0d8fe13 change records and documents only.
 
 Contents
 --------
@@ -18,6 +18,8 @@ Sign-off
 figure                          Rev C                       Rev B3, for comparison
 ==============================  ==========================  ==========================
 verdict of the whole run        SIGNOFF PASS                SIGNOFF PASS
+verdict of the release run      SIGNOFF PASS, record        SIGNOFF PASS, record
+                                18 of 18                    18 of 18
 die                             2007.84 x 1338.12 um,       2098.08 x 1398.60 um,
                                 2,686,731 um²               2,934,375 um²
 period                          8.51 ns                     8.51 ns

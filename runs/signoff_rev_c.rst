@@ -60,4 +60,6 @@ Goals and size::
            2.6867e+06 (at most 2.7e+06)
     size   54268 cells (at most 96000), buffers and ties aside; 64000 planned
 
-Not run: the kit's extra DRC decks and the density check (as for every revision), and a release run of Rev C.
+The sign-off's release run (``signoff run --release``) on the same layout, in the clean checkout after the whole run, gave SIGNOFF PASS with 30 checks passed and the record 18 of 18, the same figures to the last digit.
+
+Not run: the kit's extra DRC decks and the density check, as for every revision.

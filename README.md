@@ -30,7 +30,7 @@ All figures come from one `make signoff` on a clean checkout of commit 0d8fe13, 
 
 ## Status
 
-- **Closed.** All seven revisions are signed off, and the project's own checks passed in the same run: scan shift through all 8 chains of each revision, the four-state reset check on the 1.0 netlist, on the RTL of both patched releases and on Rev C's routed netlist, the floorplan and scan check (placed 1.0 layout; routed Rev A1, Rev B1, Rev B2 and Rev B3; Rev C at the floorplan, placed and routed against its own bars), utilization, the clock reports, the unit checks of all three RTL releases (13 runs each) and the hand-off views of all seven revisions with their checks.
+- **Closed.** All seven revisions are signed off, and the project's own checks passed in the same run: scan shift through all 8 chains of each revision, the four-state reset check on the 1.0 netlist, on the RTL of both patched releases and on Rev C's routed netlist, the floorplan and scan check (placed 1.0 layout; routed Rev A1, Rev B1, Rev B2 and Rev B3; Rev C at the floorplan, placed and routed against its own bars), utilization, the clock reports, the unit checks of all three RTL releases (13 runs each) and the hand-off views of all seven revisions with their checks. The sign-off's release run (`signoff run --release`) on the same Rev C layout passed too, with the record 18 of 18, as those of Rev B2 and Rev B3 did in release 1.2.
 - **Rev A** is repaired against its own 8.85 ns and then recovers power with 0.1 ns of setup kept in hand (runs/r14_reva_recovery.rst). Synthesis stays at 8.51 ns for both revisions, so Rev B can be reached by sizing alone.
 - **Rev B** is one round on Rev A's routed layout, which sized up one NOR2 to bring two endpoints to the 0.1 ns margin (runs/r15_revb_rounds.rst, runs/signoff_rev_b.rst).
 - **Rev A1 and Rev B1** (release 1.1) add `STALL_MAX` and `STATUS.stall_budget` by a functional ECO on each revision's signed-off database: the patched netlist's cones copied where the layout lacks their function, 22 scan flip-flops stitched into the nearest chain on four new clock leaf buffers, electrical repair on the new nets alone, incremental routing. The RTL, constraints and scripts of 1.0 are unchanged, and the patch stands in eco/ (runs/r16_release_1.1_eco.rst).
@@ -44,7 +44,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the sign-off tool's lock, design, bench, mutant and coverage checks, applies the release 1.1 patch and runs the lock, design and bench checks of the patched design, does the same with both patches for release 1.2 and on Rev C's configuration, runs the unit checks and the area report's own test, synthesizes and places the block, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and checks the floorplan and scan targets, then synthesizes and places Rev C and runs its early sign-off and floorplan checks against its own bars (about 13 minutes, 4.5 of them for Rev C).
+It runs the model tests, the sign-off tool's lock, design, bench, mutant and coverage checks, applies the release 1.1 patch and runs the lock, design and bench checks of the patched design, does the same with both patches for release 1.2 and on Rev C's configuration, runs the unit checks and the area report's own test, synthesizes and places the block, proves the placed netlist equal to the RTL, runs the early sign-off on the placed layout and checks the floorplan and scan targets, then synthesizes and places Rev C and runs its early sign-off and floorplan checks against its own bars (12.5 minutes on 16618f4, 4.5 of them for Rev C).
 
     make final        # synthesis, then Rev A's floorplan, placement, clock tree, routing and GDS
     make revb         # Rev B's rounds on the Rev A layout after its hold ECO (make eco-hold)
