@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The channelizer is delivered as a hard block in seven revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, and Rev C has its own smaller outline. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+The channelizer is delivered as a hard block in eight revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, Rev C has its own smaller outline, and Rev D has Rev C's. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
 
 Revisions
 ---------
@@ -23,9 +23,11 @@ Rev B3      8.51 ns (117.5 MHz)           ``build/handoff/revb3``, Rev B2 with `
                                           and the new ``ID`` in metal only (release 1.2)
 Rev C       8.51 ns (117.5 MHz)           ``build/handoff/revc``, Rev B3's function laid out
                                           afresh in a die 8.4% smaller (release 2.0)
+Rev D       8.00 ns (125 MHz)             ``build/handoff/revd``, Rev C's function laid out
+                                          afresh at 8.00 ns in Rev C's abstract (release 2.1)
 ==========  ============================  ======================================================
 
-Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
+Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns, and Rev D's to run it at 8.00 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
 
 Release 1.1 adds ``STALL_MAX`` (0x010) and ``STATUS.stall_budget`` (bit 3), see doc/interface.rst, "Back-pressure monitor". Rev A1 and Rev B1 keep the ports, pins, outline, grid and macros of Rev A and Rev B. They add 22 flip-flops and the logic around them, four clock leaf buffers, and change the register bridge's read path, as their change lists name (``release_1.1_changes.txt`` with every cell added, resized, moved or removed and every net whose wires changed, clock nets marked, and ``release_1.1_touched.txt`` with the counts). Their timing views are written from their own layouts, and a chip timed with Rev A or Rev B views must be timed again with the release 1.1 views, since ``m_ready`` now also feeds the stall flip-flop.
 
@@ -40,6 +42,13 @@ Release 2.0 adds Rev C, the next all-layer stepping of the Rev B line. It has Re
 - **Scan.** Eight chains, chains 0 to 2 with 1,377 flip-flops, 3 to 6 with 1,376, chain 7 on ``pclk`` with 94.
 - **Spares.** 124 spare groups of Rev B2's make, named ``spare_<column>_<row>_<n>_<cell>``, placed by the flow before the clock tree, 103 in the 150 um grid and 21 over the control units, 2,356 cells. ``spares.rpt`` gives each group's place and region. Rev C's base layers can therefore take a metal-only fix as Rev B3's can.
 - **Views.** Rev C's timing views, LEF, netlist and SPEF are its own, and the chip must be timed again with them.
+
+Release 2.1 adds Rev D, a 125 MHz grade of Rev C for a front end whose converter runs at 62.5 MS/s. It has Rev C's function, ports, registers and clocks, and reads ``ID`` 0x43484E02, so software cannot tell it from Rev C by ``ID`` either. Its abstract is Rev C's: outline, pin shapes, places and order, and the TopMetal1 straps are the same, which the sign-off's frozen check confirms against Rev C's final layout, so a chip floorplan made for Rev C takes Rev D unchanged, with the same feed points. What differs for the chip:
+
+- **Clock.** Rev D is signed off with ``clk`` at 8.00 ns. The port budgets keep their outside delays, so the block's inside share shrinks by 0.51 ns: 4.33 ns for the west inputs and 3.43 ns for the east outputs and ``m_ready``. The APB, reset and scan budgets are those of Rev C, scaled with the period where the constraints say so.
+- **Views.** Rev D's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns. A chip timed with Rev C's views must be timed again with Rev D's, since every cell below the top metal is new and the clock arrivals at the registers differ.
+- **Power.** The workload at 8.00 ns draws more than Rev C's at 8.51 ns (the plan expects about 108 mW against 101.9 mW). The chip's supply and its grid budget must allow for Rev D's figure, which README gives.
+- **Spares.** Rev D carries spare groups of Rev B2's make as Rev C does, placed by its own flow, so their places differ from Rev C's.
 
 The spares serve combinational fixes only. A group holds no flip-flop, since it would sit on no scan chain and its clock pin could not join a ``clk`` leaf without a new leaf buffer, so a fix that needs a new register is an all-layer change, as release 1.1 was. Rev A1 has no spares, and any fix there is an all-layer change too.
 

@@ -640,6 +640,107 @@ The congestion map at global routing is committed as a picture beside the layout
 
 Rev C has its own sign-off configuration, named ``channelizer-revc``, which includes the locked Rev C limits (``period_ns`` at most 8.51, ``die_area_um2`` at most 2,700,000), with the doubly patched design and netlist (or the third patch's) and no ``[frozen]`` table, because every layer is new. If the die bound is missed after three well-founded attempts, each addressing a different cause, the goal stays open with its best figure, Rev C is handed off from its best routed database, and the README says that Rev C is not signed off.
 
+Release 2.1: Rev D, Rev C's die at 125 MHz
+------------------------------------------
+
+The front end's next converter runs at 62.5 MS/s, and the core clock is twice the sample rate, so the chip wants a 125 MHz (8.00 ns) grade of the block. Rev D is that speed grade: Rev C's function laid out afresh at 8.00 ns in Rev C's abstract (outline, pins and their places, the TopMetal1 grid and its feed points), so that the chip takes either die without change. The seven released revisions keep their RTL, constraints, scripts and patches, and still rebuild.
+
+Function and netlist
+~~~~~~~~~~~~~~~~~~~~
+
+Rev D is built from the doubly patched sources of release 1.2, as Rev C is, and reads ``ID`` 0x43484E02, because ``ID`` marks ``STALL_COUNT`` and not the die. The testbench, the test vectors and both patches stay locked, since this release pushes speed and the bench is what shows that nothing else moved.
+
+The first candidate netlist is Rev C's own (``tools/synth_area.tcl`` at 8.51 ns, 63.6% at the floorplan), closed at 8.00 ns by repair in the layout, with no power recovery on the critical units. Any other netlist (another synthesis target or effort, or a third patch) is measured at the floorplan against the 64% bar before it is laid out further, and recorded in runs/synthesis.rst with its area and its slack at placement.
+
+A third RTL patch in ``eco/`` is made only with a reason from a timing report, and only if the budgets below carry its flip-flops, counted before its first run. It touches no testbench file or vector, keeps every port cycle for cycle (the port record of every bench run equals release 1.2's), and the locked bench passes on it unchanged.
+
+Where the time is
+~~~~~~~~~~~~~~~~~
+
+Rev C signed off at 8.51 ns with +0.310 ns after repair and power recovery kept 0.2 ns in hand, and the sign-off read the worst paths 0.08 to 0.106 ns worse than the flow (R13, R18). The paths that set the clock are register to register through one multiply:
+
+- In the forward twiddle units the coefficient is already registered (``coef_cos``), and the path is the 17 x 16 multiply and the three-input sums into ``result``.
+- In the inverse engine it is ``mul1_im`` to ``im_cos_low`` in ``u_multiplier1``, inside a pass that already uses the whole nine-cycle bound, so it must close by sizing.
+
+Before power recovery, Rev C's global routing read +0.770 ns at 8.51 ns on the release 1.2 netlist (R18 C1), and the Rev C netlist placed 0.13 ns slower, which puts it near +0.13 ns at 8.00 ns before repair. The twiddle units sit under FD1, the densest region of Rev C (83.1% routed), and the inverse engine's multipliers under IW1 (80.5%), so upsizing lands there first.
+
+A register inside the twiddle multiply-add (a cut of the product before the final sums) would shorten the path, but it costs about 107 scan flip-flops per table unit, some 20,000 um\ :sup:`2` for the three (1.2 points), and needs a register taken out elsewhere in the forward pipeline to keep the latency. Moving the table lookup a cycle earlier would not help, because ``coef_cos`` is already a register. The cut is made only if repair cannot close the twiddle paths and the budgets carry it.
+
+The placement that set the budgets below (run D1, Rev C's netlist in Rev C's floorplan at 8.00 ns, the record in runs/) read -0.063 ns at placement before repair, +0.444 ns after repair at the clock tree and +0.390 ns after repair at global routing, with no recovery.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delays and the 0.2655 ns setup uncertainty stay as they are. The uncertainty is now 3.3% of the period, above the 3% asked. The inside budgets are the period less the outside delay and the uncertainty:
+
+==========================  ==============  ==========
+interface                   outside         inside
+==========================  ==============  ==========
+west inputs                 3.4 ns          4.33 ns
+east outputs                4.3 ns          3.43 ns
+``m_ready``                 4.3 ns          3.43 ns
+APB, both ways              11 ns of 25 ns  13.25 ns
+==========================  ==============  ==========
+
+The crossing, reset and scan-port bounds follow the period as the constraints write them.
+
+The OVB read path has nothing to size. At 8.00 ns the 512x32 read leaves 8.00 - 6.89 - 0.27 = 0.84 ns before the lead, for the wire to the read data register, its setup and skew, so it needs an SRAM clock lead of about 0.39 to 0.47 ns. Rev C's leads (0.52 to 0.60 ns ungated) cover it, and the clock report keeps the window's lower edge at 0.4 ns.
+
+Area is the binding budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One point of our utilization is 16,650 um\ :sup:`2` in this die (1.665 mm\ :sup:`2` of core less macros). Rev C used 63.6% at the floorplan and 68.8% routed against the bars of 64% and 70%, which stay as constants of the floorplan and scan check. A Rev D netlist may therefore grow by at most 0.4 points (about 6,600 um\ :sup:`2`) before the floorplan, and the layout may add at most 1.2 points more than Rev C's did after it.
+
+Synthesis buys slack with area. The release script's 0.15 ns of estimated slack over the high-effort netlist cost 7,853 um\ :sup:`2` (0.47 points), more than the 0.4 points left, and the free-clock builds cost 2.4 to 2.7 points. A netlist synthesized for 8.00 ns is therefore likely over the floorplan bar, and Rev C's netlist goes first. The bars and the die stay, and the three-attempt rule covers a bar as it covers the period.
+
+Region budgets
+~~~~~~~~~~~~~~
+
+The budgets come from D1's placement of the Rev D netlist at 8.00 ns, with sizing counted where it lands (``scripts/unit_area.py``, cells by centre), against Rev C's placed and routed figures. Each region's routed budget is Rev C's routed figure, which global routing showed routable, and the 1.2 points (20,000 um\ :sup:`2`) that the 70% bar leaves above Rev C go to the least dense regions, 16,000 um\ :sup:`2` to the east half of the middle band and 4,000 um\ :sup:`2` to the north strip:
+
+=============================  ==============  ===============  ===============  ===============
+region                         rows            Rev C placed     D1 placed        budget routed
+                               (um\ :sup:`2`)  (um\ :sup:`2`)   (um\ :sup:`2`)   (um\ :sup:`2`)
+=============================  ==============  ===============  ===============  ===============
+forward stages, under FD1      504,773         407,451 (80.7%)  408,465 (80.9%)  419,667 (83.1%)
+west channel                   42,599          4,959 (11.6%)    4,955 (11.6%)    4,260 (10%)
+north strip                    126,526         87,969 (69.5%)   89,151 (70.5%)   97,405 (77.0%)
+middle band, west              308,232         243,850 (79.1%)  244,594 (79.4%)  253,183 (82.1%)
+middle band, east              305,884         225,069 (73.6%)  224,644 (73.4%)  249,034 (81.4%)
+east channels                  127,589         13,797 (10.8%)   13,927 (10.9%)   12,759 (10%)
+east column, under IW1         162,144         126,979 (78.3%)  126,246 (77.9%)  130,519 (80.5%)
+=============================  ==============  ===============  ===============  ===============
+
+FD1's and IW1's regions are held to Rev C's routed densities unless global routing shows more routable.
+
+- **Under FD1.** Of Rev C's 419,667 um\ :sup:`2` routed there, 412,803 is ``u_fwd_fft``, so moving every other unit out frees only 6,864 um\ :sup:`2`, and the west half of the band beside it is at 82.1% already. In D1 the only other unit there is the overlap buffer's read logic (2,273 um\ :sup:`2`), whose place is the west channel beside the OVB and which the placer may move there. The forward transform stays whole, and the twiddle units' upsizing must fit in the 11,200 um\ :sup:`2` between D1's placement and Rev C's routed figure.
+- **Under IW1.** At 8.00 ns the timing-driven placement pulls the output formatter toward the east pins: D1 put 52,868 um\ :sup:`2` of ``u_output_formatter`` under IW1, where Rev C's placement had almost only the inverse engine (124,573 um\ :sup:`2`). About 54,000 um\ :sup:`2` of the inverse engine leaves the region for the middle band (85,313 um\ :sup:`2` of it in the east half and 78,119 in the west half in D1), and the formatter's 47,000 um\ :sup:`2` leaves the west half of the band for the region under IW1. The region's total stays at 77.9%, under Rev C's routed 80.5%, and the middle band's totals barely move. The cost is wiring between the inverse engine's parts, which crosses the corridor at IW1's south-west corner, and global routing must show it routable.
+- **Means.** A placement density limit on one region made global placement diverge (C17), so the regions are met by where the other units' cells go, not by a cap. Each run record gives the region table at placement and routed and the overflow at global routing.
+
+Layout
+~~~~~~
+
+``make revd`` runs from Rev C's netlist to GDS in the variant ``base_revd``:
+
+1. Rev C's floorplan: outline derived from the bound, scan swap, macros by query with Rev C's channels, cut rows and column-edge strips, the grid with Rev C's offset,
+2. the pins read from Rev C's final DEF and fixed as the floorplan is made, shape for shape; the pin placement step is a copy of the database, so the pin placer never runs (the flow otherwise places pins after a first global placement within each edge's span, which moves them when the netlist or a macro moves),
+3. the first placement without pins and the scan stitch by location (8 chains, chain 7 on ``pclk``), then timing-driven placement,
+4. spare groups as on Rev C (Rev B2's groups, placed after detailed placement and before the tree), then the clock tree with the SRAM lead and clock-pin slew at most 0.15 ns at typical,
+5. global routing with repair to 0.2 ns in hand at slow at 8.00 ns and hold at slow and fast in both modes, and no power recovery,
+6. detailed routing only with no overflow and setup within 0.1 ns of the margin (at least +0.1 ns) at global routing,
+7. the Rev B rounds at 8.00 ns as the scripted ECO stage on the routed database, then fill and GDS.
+
+Macros, channels and strips may move where a run shows why, as long as the pins, the TopMetal1 straps and the feed points stay.
+
+The congestion picture at global routing is drawn from the router's own gcell grid (``scripts/congestion_grid.tcl`` reads capacity, blocked tracks and usage of every gcell and layer from the global-route database, and ``scripts/layout_picture.tcl`` draws the viewer's routing congestion heat map from them), for Rev C and Rev D alike. It replaces the estimate of release 2.0.
+
+Sign-off
+~~~~~~~~
+
+Rev D has its own sign-off configuration, named ``channelizer-revd``. It includes the locked Rev D limits (``period_ns`` at most 8.00, ``die_area_um2`` at most 2,700,000), with the doubly patched design (or the third patch's), the Rev D netlist, ``CLK_PERIOD`` 8.00 and the power workload at 8.00 ns, whose figure (about 108 mW by scaling Rev C's) is recorded beside Rev C's 101.9 mW. Its ``[frozen]`` table holds ports, pins, pin order, outline and the TopMetal1 layer against Rev C's final DEF. The own checks run on Rev D as on Rev C, with Rev C's bars.
+
+If 8.00 ns or a bar is missed after three well-founded attempts, each on a different cause, the miss stays in ``signoff/pending`` with its best figure (for the period, the sign-off's worst slack at 8.00 ns and the period that it implies) and what limits it, Rev D is handed off from its best routed database, and the README says that Rev D is not signed off.
+
 Verification
 ------------
 
