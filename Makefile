@@ -687,23 +687,29 @@ revc-report:
 	  RUN_LOG_NAME_STEM=$(STAGE)_clocks STAGE=$(STAGE) SCAN_PORTS_FREE=0
 
 # Rev C's pictures: the routed layout, and the congestion at global routing drawn from the
-# route guides against the tracks that the routing settings leave.
-ROUTE_LEFS = --lef $(CELL_DIR)/lef/sg13g2_tech.lef \
-	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+# router's own gcell grid.
 AREA_LEFS = --lef $(CELL_DIR)/lef/sg13g2_stdcell.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 .PHONY: revc-pictures revc-area revc-checks
 
-revc-pictures: $(REVC_ECO_RESULTS)/6_final.def $(REVC_RESULTS)/route.guide $(REVC_RESULTS)/4_cts.def
+# The grid's capacity, blocked tracks and usage of every gcell and layer, read from the
+# global-route database of one variant ($(1): make command, $(2) reports, $(3) logs), then
+# drawn over the floorplan as the viewer's routing congestion heat map ($(4) DEF, $(5) PNG).
+define congestion_picture
+	$(1) run RUN_SCRIPT=$(CURDIR)/scripts/congestion_grid.tcl RUN_LOG_NAME_STEM=5_congestion_grid \
+	  NUM_CORES=4 CONGESTION_GRID=$(2)/5_congestion_grid.csv
+	sed -n '/^Gcell grid/,$$p' $(3)/5_congestion_grid.log > $(2)/5_congestion.txt
+	cat $(2)/5_congestion.txt
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(4) CONGESTION_GRID=$(2)/5_congestion_grid.csv LAYOUT_PICTURE=$(5) \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+endef
+
+revc-pictures: $(REVC_ECO_RESULTS)/6_final.def $(REVC_RESULTS)/5_1_grt.odb $(REVC_RESULTS)/4_cts.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVC_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revc.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-	python3 scripts/congestion_map.py $(REVC_RESULTS)/route.guide --def $(REVC_RESULTS)/4_cts.def $(ROUTE_LEFS) \
-	  --settings flow/route_layers.tcl --settings flow/revc/route_layers.tcl --log $(REVC_LOGS)/5_1_grt.log \
-	  --title "channelizer Rev C: global-route congestion (estimate from the route guides)" \
-	  -o doc/congestion_revc.png | tee $(REVC_REPORTS)/5_congestion.txt
+	$(call congestion_picture,$(REVC_MAKE),$(REVC_REPORTS),$(REVC_LOGS),$(REVC_RESULTS)/4_cts.def,doc/congestion_revc.png)
 
 # Cell area by unit of Rev C's netlist, and by unit and region at placement and routed.
 revc-area: $(REVC_NETLIST) $(REVC_RESULTS)/3_place.def $(REVC_ECO_RESULTS)/6_final.def
