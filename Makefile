@@ -140,10 +140,14 @@ clean-layout:
 # scan chains are stitched and the placement checks run at global placement. Detailed
 # placement follows, since the floorplan check needs cells that keep out of the macro
 # halos, and its netlist and DEF are the ones that CI checks. Rev C is synthesized and
-# placed in the ci_revc variant and checked the same way against its own bars.
+# placed in the ci_revc variant and checked the same way against its own bars. Rev D
+# places Rev C's netlist in the ci_revd variant with the pins of that Rev C placement, which
+# are those of Rev C's final layout, and is checked against Rev C's bars. Its lock, design
+# and bench checks are Rev C's, since it has the same design and testbench.
 CI_DIR := build/ci
 CI_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci
 CI_REVC_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_revc
+CI_REVD_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_revd
 CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=ci SYNTH_DIR=$(CI_DIR)/synth
 
 .PHONY: ci
@@ -188,6 +192,17 @@ ci:
 	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(CI_REVC_RESULTS)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(CI_REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@echo "CI $$(date +%T) Rev D placement"
+	$(CI_MAKE) revd-place REVD_PIN_DEF=$(CI_REVC_RESULTS)/3_place.def
+	@echo "CI $$(date +%T) Rev D early sign-off"
+	signoff run signoff/channelizer_revd.toml --early $(CI_REVD_RESULTS)/3_place.def --out $(CI_DIR)/early_revd \
+	  > $(CI_DIR)/early_revd.log 2>&1 || { cat $(CI_DIR)/early_revd.log; exit 1; }
+	cat $(CI_DIR)/early_revd.log
+	grep -q "SIGNOFF PARTIAL" $(CI_DIR)/early_revd.log
+	@echo "CI $$(date +%T) Rev D floorplan check"
+	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(CI_REVD_RESULTS)/2_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C PLACED_DEF=$(CI_REVD_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	@echo "CI $$(date +%T) passed"
 
 # GATE-LEVEL CHECKS
@@ -233,9 +248,11 @@ HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIA
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
 
 .PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
+	handoff-revd \
 	handoff-views
 
-handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc
+handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
+	handoff-revd
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
@@ -277,6 +294,11 @@ handoff-revc:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revc \
 	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc_eco HANDOFF_PERIOD=8.51 \
 	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc/3_spares.rpt"
+
+handoff-revd:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revd \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd_eco HANDOFF_PERIOD=8.00 \
+	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd/3_spares.rpt"
 
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
@@ -323,9 +345,9 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 # From a clean checkout: the layout to GDS and the hold ECO on it (Rev A), the Rev B rounds,
 # the release 1.1 functional ECO on both (Rev A1, Rev B1), the spare groups (Rev B2) and the
 # metal-only change (Rev B3) of release 1.2, Rev C of release 2.0 from its own synthesis,
-# the whole sign-off of all seven, one at a time, then the project's own checks and the
-# hand-off views. The layout runs go side by side with
-# the sign-off of the revision before them. Every step runs even when one before it failed,
+# Rev D of release 2.1 from Rev C's netlist and pins, the whole sign-off of all eight, one
+# at a time, then the project's own checks and the hand-off views. The layout runs go side
+# by side with the sign-off of the revision before them. Every step runs even when one before it failed,
 # so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
 SIGNOFF_LOGS := build/signoff/logs
@@ -375,9 +397,15 @@ signoff: final
 	done; \
 	wait; \
 	$(call finished,revc); \
+	$(call background,revd) \
 	$(MAKE) --no-print-directory revc-report revc-pictures revc-area STAGE=6_final \
 	  REVC_STAGE_VARIANT=$(REVC_ECO_VARIANT) || status=1; \
 	signoff run signoff/channelizer_revc.toml --record || status=1; \
+	wait; \
+	$(call finished,revd); \
+	$(MAKE) --no-print-directory revd-report revd-pictures revd-area STAGE=6_final \
+	  REVD_STAGE_VARIANT=$(REVD_ECO_VARIANT) || status=1; \
+	signoff run signoff/channelizer_revd.toml --record || status=1; \
 	for revision in eco revb; do \
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
@@ -392,6 +420,8 @@ signoff: final
 	done; \
 	STITCH_LOG=$(REVC_LOGS)/3_1_place_gp_skip_io.log \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVC_ECO_VARIANT) scan-sim || status=1; \
+	STITCH_LOG=$(REVD_LOGS)/3_1_place_gp_skip_io.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVD_ECO_VARIANT) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
@@ -399,8 +429,11 @@ signoff: final
 	  XPROP_DIR=build/xprop_release_1.2 || status=1; \
 	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVC_ECO_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_revc || status=1; \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVD_ECO_RESULTS)/6_final.v \
+	  XPROP_DIR=build/xprop_revd || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
+	$(MAKE) --no-print-directory revd-checks || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
 	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$${revision%[123]}1/patch.txt) \
@@ -410,6 +443,7 @@ signoff: final
 	  python3 scripts/utilization.py $$report/report.json || status=1; \
 	done; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revc/report.json C || status=1; \
+	python3 scripts/utilization.py $(SIGNOFF_OUT)-revd/report.json C || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
 	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design.json UNIT_DIR=build/unit_checks_release_1.1 \
 	  || status=1; \
@@ -724,4 +758,111 @@ revc-checks: $(REVC_RESULTS)/2_floorplan.def $(REVC_RESULTS)/3_place.def $(REVC_
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVC_ECO_RESULTS)/6_final.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# REV D
+
+# Rev C's function, die, pins and grid laid out afresh at 8.00 ns from Rev C's netlist,
+# with its own hooks (flow/revd) and its own variant. The pins are read from Rev C's final
+# layout, so Rev D follows it.
+REVD_VARIANT := $(FLOW_VARIANT)_revd
+REVD_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVD_VARIANT)
+REVD_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVD_VARIANT)
+REVD_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVD_VARIANT)
+REVD_NETLIST := $(REVC_NETLIST)
+REVD_PIN_DEF := $(REVC_ECO_RESULTS)/6_final.def
+REVD_ECO_VARIANT := $(REVD_VARIANT)_eco
+REVD_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVD_ECO_VARIANT)
+REVD_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/revd/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(REVD_VARIANT) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(REVD_NETLIST)) \
+	PIN_SOURCE_DEF=$(abspath $(REVD_PIN_DEF)) \
+	-o $(REVD_RESULTS)/1_2_yosys.v \
+	-o $(REVD_RESULTS)/1_2_yosys.sdc
+
+.PHONY: revd revd-netlist revd-floorplan revd-place revd-cts revd-grt revd-route revd-final revd-eco \
+	revd-report
+
+revd: revc-synth
+	$(MAKE) --no-print-directory revd-final
+	$(MAKE) --no-print-directory revd-eco
+
+# The stages are redone when the netlist, the constraints or Rev C's pins change.
+revd-netlist: $(REVD_NETLIST) constraints/func.sdc $(REVD_PIN_DEF)
+	mkdir -p $(REVD_RESULTS)
+	sed -n '/^PINS /,/^END PINS/p' $(REVD_PIN_DEF) > $(REVD_RESULTS)/pins_revc.new
+	if cmp -s $(REVD_NETLIST) $(REVD_RESULTS)/1_2_yosys.v && \
+	    cmp -s constraints/func.sdc $(REVD_RESULTS)/1_2_yosys.sdc && \
+	    cmp -s $(REVD_RESULTS)/pins_revc.new $(REVD_RESULTS)/pins_revc.def; then \
+	  touch $(REVD_RESULTS)/1_2_yosys.v; \
+	else \
+	  rm -f $(REVD_RESULTS)/[1-6]_*; \
+	  cp $(REVD_NETLIST) $(REVD_RESULTS)/1_2_yosys.v; \
+	  cp constraints/func.sdc $(REVD_RESULTS)/1_2_yosys.sdc; \
+	  mv $(REVD_RESULTS)/pins_revc.new $(REVD_RESULTS)/pins_revc.def; \
+	fi
+	rm -f $(REVD_RESULTS)/pins_revc.new
+
+revd-floorplan: revd-netlist
+	$(REVD_MAKE) floorplan
+
+# The flow's pin placement step is taken by a copy of the database, as the flow itself does
+# when a footprint fixes the pins, so that the pin placer never runs.
+revd-place: revd-floorplan
+	$(REVD_MAKE) $(REVD_RESULTS)/3_1_place_gp_skip_io.odb
+	test $(REVD_RESULTS)/3_2_place_iop.odb -nt $(REVD_RESULTS)/3_1_place_gp_skip_io.odb || \
+	  { cp $(REVD_RESULTS)/3_1_place_gp_skip_io.odb $(REVD_RESULTS)/3_2_place_iop.odb; \
+	    rm -f $(REVD_LOGS)/3_2_place_iop.*; }
+	$(REVD_MAKE) place
+
+revd-cts revd-grt revd-route revd-final: revd-%: revd-place
+	$(REVD_MAKE) $*
+
+# The last setup and hold misses are mended on the routed database by the Rev B rounds at
+# 8.00 ns, into the ECO variant, whose final files are the layout that is signed off.
+REVD_ECO_MAKE = $(REVD_MAKE) FLOW_VARIANT=$(REVD_ECO_VARIANT)
+
+revd-eco: $(addprefix $(REVD_RESULTS)/6_final.,odb sdc spef)
+	mkdir -p $(REVD_ECO_RESULTS)
+	rm -f $(REVD_ECO_RESULTS)/6_*
+	$(REVD_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_revd_eco \
+	  ECO_SOURCE=$(REVD_RESULTS) ECO_STEM=6_revd_eco ECO_LABEL="Rev D" ECO_BASE_LABEL="Rev D flow" \
+	  SCAN_PORTS_FREE=1
+	cp $(REVD_RESULTS)/6_final.sdc $(REVD_ECO_RESULTS)/6_1_fill.sdc
+	cp $(REVD_RESULTS)/6_final.sdc $(REVD_ECO_RESULTS)/6_final.sdc
+	$(REVD_ECO_MAKE) do-6_report do-gds
+	python3 scripts/eco_diff.py $(REVD_RESULTS)/6_final.def $(REVD_ECO_RESULTS)/6_final.def
+
+# Figures of one saved stage of Rev D at 8.00 ns, as sign-off reads the constraints, and
+# its clock report. REVD_STAGE_VARIANT picks the ECO variant.
+REVD_STAGE_VARIANT ?= $(REVD_VARIANT)
+
+revd-report:
+	$(REVD_MAKE) FLOW_VARIANT=$(REVD_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_figures_8.00 STAGE=$(STAGE) SLACK_MARGIN=0.08 SCAN_PORTS_FREE=0
+	$(REVD_MAKE) FLOW_VARIANT=$(REVD_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_clocks STAGE=$(STAGE) SCAN_PORTS_FREE=0
+
+.PHONY: revd-pictures revd-area revd-checks
+
+revd-pictures: $(REVD_ECO_RESULTS)/6_final.def $(REVD_RESULTS)/5_1_grt.odb $(REVD_RESULTS)/4_cts.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVD_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revd.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	$(call congestion_picture,$(REVD_MAKE),$(REVD_REPORTS),$(REVD_LOGS),$(REVD_RESULTS)/4_cts.def,doc/congestion_revd.png)
+
+# Cell area by unit and region of Rev D at placement and routed.
+revd-area: $(REVD_RESULTS)/3_place.def $(REVD_ECO_RESULTS)/6_final.def
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVD_RESULTS)/3_place.def --out $(REVD_REPORTS)/area_placed.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVD_ECO_RESULTS)/6_final.def --out $(REVD_REPORTS)/area_routed.txt
+
+# The floorplan and scan check of Rev D against Rev C's bars: at the floorplan, placed and
+# routed.
+revd-checks: $(REVD_RESULTS)/2_floorplan.def $(REVD_RESULTS)/3_place.def $(REVD_ECO_RESULTS)/6_final.def
+	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(REVD_RESULTS)/2_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C PLACED_DEF=$(REVD_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVD_ECO_RESULTS)/6_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
