@@ -30,8 +30,10 @@ export SLEW_MARGIN = 35
 
 export PRE_GLOBAL_ROUTE_TCL = $(REVD_DIR)/route_layers.tcl
 
-# No power recovery, so the critical units keep the sizes that repair gave them.
+# No power recovery, so the critical units keep the sizes that repair gave them, and a
+# second electrical repair after timing repair.
 export RECOVERY_MARGIN =
+export POST_GLOBAL_ROUTE_TCL = $(REVD_DIR)/post_grt.tcl
 
 # Detailed routing starts only within 0.1 ns of the 0.2 ns repair margin.
 export ROUTE_GATE_SLACK = 0.1
