@@ -38,3 +38,6 @@ export POST_GLOBAL_ROUTE_TCL = $(REVD_DIR)/post_grt.tcl
 # Detailed routing starts only within 0.1 ns of the 0.2 ns repair margin.
 export ROUTE_GATE_SLACK = 0.1
 export PRE_DETAIL_ROUTE_TCL = $(REVD_DIR)/route_gate.tcl
+
+# Electrical repair once more on the routed and extracted wires.
+export POST_DETAIL_ROUTE_TCL = $(REVD_DIR)/post_drt.tcl
