@@ -247,3 +247,43 @@ The plan for Rev C (release 1.2's function laid out afresh in a smaller die) was
      - low
      - The interface and the integration notes say that 0x43484E02 marks ``STALL_COUNT`` and is read on Rev B3 and Rev C alike, that 0x43484E01 does not tell release 1.0 from 1.1, and that ``ID`` does not identify the die.
      - the bench's ``ID`` read on Rev C's RTL and netlist (Rev C sign-off) and the four-state check of Rev C's routed netlist with 0x43484E02
+
+Release 2.1 review
+------------------
+
+The plan for Rev D (Rev C's function and abstract laid out afresh at 8.00 ns) was reviewed before the first Rev D run, against the Rev C run and sign-off records, the synthesis record of release 2.0, the constraints, the twiddle unit's RTL and the flow's pin hooks. The review recomputed the utilization, the region areas and the port budgets. It reported four faults and one lesser error, and we changed the plan for all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - One point of utilization is 16,650 um\ :sup:`2` in this die. Rev C's netlist (63.6%) reads about +0.13 ns at 8.00 ns before recovery, under the flow's 0.2 ns margin. The release script's 0.15 ns of estimated slack cost 7,853 um\ :sup:`2` (0.47 points), more than the 0.4 points left under the 64% bar, and the free-clock builds cost 2.4 to 2.7 points. The plan promised synthesis at 8.00 ns without saying where its area would go.
+     - high
+     - Area is the binding budget. Rev C's netlist, closed by repair with no recovery on the critical units, is the first candidate, and any other netlist is measured at the floorplan against 64% before it is laid out further. Bars and die stay, and the three-attempt rule covers a bar as it covers the period.
+     - the floorplan and scan check of Rev D at the floorplan (63.6%, Rev C's netlist), placed and routed, with the slack at placement and global routing in the Rev D run record (R19)
+   * - H2
+     - Under FD1, 412,803 of the 419,667 um\ :sup:`2` routed is ``u_fwd_fft``, so moving every other unit out frees 6,864 um\ :sup:`2`, and the west band beside it is at 82.1%. About 9,800 um\ :sup:`2` can leave in all. Under IW1 other units hold 4,369 of 130,519 um\ :sup:`2`. A density cap on IW1's region made placement diverge (C17).
+     - high
+     - Region budgets in um\ :sup:`2` come from a placement of the Rev D netlist with sizing counted where it lands, the plan names what leaves and where it goes, FD1 and IW1 are held to Rev C's routed densities unless global routing shows more routable, and no region gets a cap.
+     - the region table at placement and routed in each Rev D run record, and the overflow at global routing (R19)
+   * - H3
+     - The plan suggested moving a table lookup a cycle earlier, but the twiddle unit already registers the coefficient (``coef_cos``), and the worst path is the 17 x 16 multiply and the sums into ``result``. A register inside the multiply-add costs about 107 scan flip-flops a unit (about 20,000 um\ :sup:`2` for three, 1.2 points) and needs a register removed elsewhere to keep the latency. The inverse engine's pass has no spare stage.
+     - medium
+     - The plan names the cut that would help, its area, and the condition that the budgets carry it before its first run. The inverse engine's multipliers close by sizing.
+     - no third patch was needed: repair closed 8.00 ns on Rev C's netlist (R19, Rev D sign-off)
+   * - H4
+     - The flow places pins after a first global placement (``PRE_IO_PLACEMENT_TCL`` fixes only each edge's span), so a new netlist moves them within the spans, and moving a macro moves the spans. The frozen pins and pin order against Rev C's final DEF would then fail.
+     - medium
+     - Rev D's pins are read from Rev C's final DEF and fixed at the floorplan, and the pin placer is not run.
+     - the sign-off's frozen check of ports, pins, pin order, outline and TopMetal1 against Rev C's final DEF; the pin hook seen to fail on a DEF with one pin left out
+   * - H5
+     - The plan gave 4.60 ns and 3.70 ns inside the block, the period less the outside delay, where the specification's rule also takes off the 0.2655 ns setup uncertainty.
+     - low
+     - 4.33 ns west and 3.43 ns east and on ``m_ready``.
+     - the sign-off's port budgets and setup at slow in the functional mode (Rev D sign-off)

@@ -730,7 +730,13 @@ Layout
 6. detailed routing only with no overflow and setup within 0.1 ns of the margin (at least +0.1 ns) at global routing,
 7. the Rev B rounds at 8.00 ns as the scripted ECO stage on the routed database, then fill and GDS.
 
-Macros, channels and strips may move where a run shows why, as long as the pins, the TopMetal1 straps and the feed points stay.
+Macros, channels and strips may move where a run shows why, as long as the pins, the TopMetal1 straps and the feed points stay. None moved. The runs of R19 added to Rev C's flow:
+
+- the inverse engine's clock gate fixed at the mouth of its banks' channel before the tree, since among the engine's registers in the middle band it left the gated SRAM lead at 0.16 ns,
+- a buffer beside each SRAM input whose driver stands behind a macro, and a 35% slew margin, since the SRAM inputs' 0.595 ns is the only slew limit that repair comes near and the routers take such nets different ways round the macro,
+- electrical repair once more after timing repair at global routing, and on the extracted wires after detailed routing, where the smallest drivers over their load less the margin get the next size,
+- global-route adjustments of 0.2, 0.3, 0.1 and 0.1 on Metal2 to Metal5 (Rev C: 0.3, 0.45, 0.15, 0.15), since every edge that ran over at IW1's south-west corner had tracks free under the adjustment and detailed routing takes seconds,
+- a route gate that also counts the final global routes' gcells over capacity and any slew or load over its limit.
 
 The congestion picture at global routing is drawn from the router's own gcell grid (``scripts/congestion_grid.tcl`` reads capacity, blocked tracks and usage of every gcell and layer from the global-route database, and ``scripts/layout_picture.tcl`` draws the viewer's routing congestion heat map from them), for Rev C and Rev D alike. It replaces the estimate of release 2.0.
 
