@@ -383,3 +383,8 @@ Release 2.0
 -----------
 
 Rev C carries release 1.2's RTL unchanged: no third patch was made, so there is no new logic to draw mutants from, and the testbench is locked for the release. The sign-off's own draw on Rev C's configuration (the doubly patched design) is that of Rev B3: 27 of 30 caught with two proved equivalent, 19 of 20 control mutants caught, survivors 17, 22, 29 and 108 as in release 1.2, all in 1.0 logic and answered as recorded above. The seed-3 draw and its answers stand as in release 1.2.
+
+Release 2.1
+-----------
+
+Rev D carries release 1.2's RTL unchanged, as Rev C does, so there is no new logic to draw mutants from, and the testbench stays locked. The sign-off's own draw on Rev D's configuration (the doubly patched design) is that of Rev B3 and Rev C, with the same survivors; the figures of the recorded run are in runs/signoff_rev_d.rst.

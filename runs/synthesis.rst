@@ -64,3 +64,8 @@ three trade-offs, free clock        58,515 to 59,106  1,099,003 to 1,104,515    
 Eight seeds gave the same netlist as four, and maximum effort the same as high. Keeping the larger units apart, with or without their ports, renamed registers (``u_x/...``), which the register checks against the RTL cannot follow, and did not save area. The tool has no goal or trade-off per module, and the units with slack are small in logic: the area lies in the flip-flops (58%) and in the twiddle units and multipliers that set the clock.
 
 The chosen netlist has 56,344 cells with the same 9,729 registers under the same names and polarity (``registers.tsv`` unchanged), 0.74% less cell area than release 1.2's, and the estimate meets 8.51 ns with 0.009 ns to spare. The equivalence check against the doubly patched RTL passed; a copy of the netlist with one NAND2 swapped for a NOR2 failed it. The sign-off counts 56,335 synthesized cells and 54,268 logic cells. At placement (R18, C13 against C19) the netlist took the layout from 67.3% to 66.8%, and its worst setup at placement from +0.275 ns to +0.147 ns, which repair and recovery restored.
+
+Release 2.1
+-----------
+
+Rev D is laid out from Rev C's netlist unchanged (``build/revc/synth/channelizer.v``, 56,344 cells), as the plan's first candidate. It is 63.6% at the floorplan by the floorplan and scan check against the bar of 64%, and placed in Rev C's floorplan at 8.00 ns it reads -0.060 ns at placement before repair and +0.459 ns at global routing after repair (R19, D13). No other synthesis target or effort was tried, since repair closed 8.00 ns with no power recovery and every other setting of release 2.0 costs area that the floorplan bar no longer has.
