@@ -41,6 +41,24 @@ Runs that decided something
 
 The route gate was seen to stop detailed routing on each of its conditions: overflow (D8), and slew at global routing (D10). The pin hook was seen to fail on a copy of Rev C's final DEF with ``m_valid`` left out (``port m_valid has no pin``).
 
+Congestion picture from the router's data
+-----------------------------------------
+
+Release 2.0 drew Rev C's congestion with an estimator of our own (its own LEF and DEF reader, track model and PNG writer), which marked one gcell at FD1's corner over capacity where the router showed none. The router keeps its capacity and usage of every gcell and layer in the global-route database, and ``scripts/congestion_grid.tcl`` reads them there. The router counts the tracks that obstructions and adjustments take as used, so the script routes the same database a second time with the stage's settings and no nets, and takes what that leaves in each gcell as blocked. The picture shows the demand of the nets (usage less blocked) against the tracks left (capacity less blocked), in the fuller direction of each gcell, which is how the router's table gives its usage. ``scripts/layout_picture.tcl`` loads that grid into the open viewer's gcell grid and saves its routing congestion heat map. Tried first and not used: a heat-map dump in the router (it has none), the router's congestion report (it lists only edges over capacity), and the open viewer's own global router on the DEF (its totals agree within 0.2%, but it spreads the demand over the layers differently, 41.9% on Metal2 against the router's 19.4%).
+
+On Rev C the grid agrees with the flow log's table (after the repairs, which rerouted some nets), and the figures that the viewer drew equal the grid's on all 51,430 gcells:
+
+=======  ============================  ============================
+layer    log, demand / resource        grid, demand / tracks left
+=======  ============================  ============================
+Metal2   60,560 / 312,212 (19.40%)     60,051 / 311,884 (19.25%)
+Metal3   104,621 / 289,663 (36.12%)    105,507 / 290,276 (36.35%)
+Metal4   94,448 / 369,783 (25.54%)     94,237 / 373,050 (25.26%)
+Metal5   110,194 / 638,013 (17.27%)    110,323 / 640,641 (17.22%)
+=======  ============================  ============================
+
+No gcell of Rev C is over capacity, as the router's table says; 109 are full, the fullest in the corridor beside IW1 and beside FD0 and FD1. The gcell that the estimate put over capacity at FD1's south-east corner is at 3 of 4 vertical tracks. On Metal2 the macro pin rows differ by 1,674 tracks over 753 gcells, where the real route opens a track for each pin that the empty one keeps blocked; their demand is taken as 0. ``doc/congestion_revc.png`` and ``doc/congestion_revd.png`` are drawn this way by ``make signoff``, and the estimator is retired.
+
 The layout
 ----------
 
