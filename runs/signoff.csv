@@ -115,3 +115,19 @@ channelizer-revc,setup_slack_ns,0.31047
 channelizer-revc,synth_cells,56335
 channelizer-revc,timed_endpoints,59279
 channelizer-revc,wire_length_um,2.73189e+06
+channelizer-revd,bench_cycles,8820
+channelizer-revd,bench_forward_points_per_512_cycles,512
+channelizer-revd,bench_inverse_points_per_512_cycles,200
+channelizer-revd,cell_area_um2,1.15221e+06
+channelizer-revd,core_area_um2,2.58584e+06
+channelizer-revd,die_area_um2,2.68673e+06
+channelizer-revd,excepted_endpoints,24254
+channelizer-revd,exceptions,17
+channelizer-revd,hold_slack_ns,0.074401
+channelizer-revd,max_delays_ns,73
+channelizer-revd,period_ns,8
+channelizer-revd,power_mw,109.356
+channelizer-revd,setup_slack_ns,0.470952
+channelizer-revd,synth_cells,56335
+channelizer-revd,timed_endpoints,59279
+channelizer-revd,wire_length_um,2.85879e+06
