@@ -45,10 +45,11 @@ Release 2.0 adds Rev C, the next all-layer stepping of the Rev B line. It has Re
 
 Release 2.1 adds Rev D, a 125 MHz grade of Rev C for a front end whose converter runs at 62.5 MS/s. It has Rev C's function, ports, registers and clocks, and reads ``ID`` 0x43484E02, so software cannot tell it from Rev C by ``ID`` either. Its abstract is Rev C's: outline, pin shapes, places and order, and the TopMetal1 straps are the same, which the sign-off's frozen check confirms against Rev C's final layout, so a chip floorplan made for Rev C takes Rev D unchanged, with the same feed points. What differs for the chip:
 
-- **Clock.** Rev D is signed off with ``clk`` at 8.00 ns. The port budgets keep their outside delays, so the block's inside share shrinks by 0.51 ns: 4.33 ns for the west inputs and 3.43 ns for the east outputs and ``m_ready``. The APB, reset and scan budgets are those of Rev C, scaled with the period where the constraints say so.
+- **Clock.** Rev D is signed off with ``clk`` at 8.00 ns. The port budgets keep their outside delays, so the block's inside share shrinks by 0.51 ns: 4.33 ns for the west inputs and 3.43 ns for the east outputs and ``m_ready``. The APB, reset and scan budgets are those of Rev C, scaled with the period where the constraints say so. The mean register arrival at slow, from which the budgets count, is 1.521 ns after ``clk``'s pin (registers from 1.468 to 1.648 ns), and the SRAM leads are 0.57 to 0.58 ns, 0.44 ns behind the inverse engine's clock gate.
 - **Views.** Rev D's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns. A chip timed with Rev C's views must be timed again with Rev D's, since every cell below the top metal is new and the clock arrivals at the registers differ.
-- **Power.** The workload at 8.00 ns draws more than Rev C's at 8.51 ns (the plan expects about 108 mW against 101.9 mW). The chip's supply and its grid budget must allow for Rev D's figure, which README gives.
-- **Spares.** Rev D carries spare groups of Rev B2's make as Rev C does, placed by its own flow, so their places differ from Rev C's.
+- **Power.** The workload at 8.00 ns draws 109.4 mW, against Rev C's 101.9 mW at 8.51 ns, and the sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.122% (1.47 mV). The chip's supply and its grid budget must allow for Rev D's figure.
+- **Spares.** Rev D carries 125 spare groups of Rev B2's make (2,375 cells), placed by its own flow, so their places differ from Rev C's. ``spares.rpt`` in its hand-off gives them.
+- **Scan.** The chains are Rev C's in length (1,377 flip-flops in chains 0 to 2, 1,376 in chains 3 to 6, 94 in chain 7 on ``pclk``), and they are stitched on Rev D's own first placement.
 
 The spares serve combinational fixes only. A group holds no flip-flop, since it would sit on no scan chain and its clock pin could not join a ``clk`` leaf without a new leaf buffer, so a fix that needs a new register is an all-layer change, as release 1.1 was. Rev A1 has no spares, and any fix there is an all-layer change too.
 
