@@ -80,3 +80,16 @@ Rev C       +0.3425 (flow 0.3422)  +0.0369 (flow 0.0369)  14.5896 (flow 14.5943)
 ==========  =====================  =====================  =====================
 
 Rev C's timing views were at most 0.78 ps optimistic against flat timing of the layout, and at most 15.96 ps pessimistic (hold of ``m_ready`` at slow). The six hand-offs of releases 1.0 to 1.2 passed again in the same run.
+
+Release 2.1
+-----------
+
+``make handoff`` now writes eight folders. Rev D's (``build/handoff/revd``, from ``base_revd_eco`` at 8.00 ns) carries its spare report (``spares.rpt``), and its LEF abstract has Rev C's outline, pins and 27 VSS and 26 VDD straps. Each timing view is written in a session with that corner alone, so the fast view carries fast delays (``clk`` to ``m_valid`` 0.89 ns at fast against 2.05 ns at slow). In the clean-checkout ``make signoff`` of cf6449d it passed every hand-off check with the same tolerances:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev D       +0.5304 (flow 0.5293)  +0.0709 (flow 0.0710)  16.5139 (flow 16.5192)
+==========  =====================  =====================  =====================
+
+Rev D's timing views were at most 0.92 ps optimistic against flat timing of the layout, and at most 7.58 (hold of ``pwdata[13]`` at slow) ps pessimistic. The seven hand-offs of releases 1.0 to 2.0 passed again in the same run.
