@@ -747,6 +747,82 @@ Rev D has its own sign-off configuration, named ``channelizer-revd``. It include
 
 If 8.00 ns or a bar is missed after three well-founded attempts, each on a different cause, the miss stays in ``signoff/pending`` with its best figure (for the period, the sign-off's worst slack at 8.00 ns and the period that it implies) and what limits it, Rev D is handed off from its best routed database, and the README says that Rev D is not signed off.
 
+Release 2.2: Rev E, the 125 MHz grade within Rev C's power
+----------------------------------------------------------
+
+The payload's supply budget for the channelizer was set with Rev C's workload power, 101.9 mW. Rev D draws 109.4 mW at 8.00 ns, so it cannot take Rev C's place on that budget. Rev E is Rev D's function, clock and abstract (Rev C's outline, pins in their places, TopMetal1 grid and feed points) at no more than 101.9 mW on the workload at 8.00 ns, so that the chip takes Rev C, Rev D or Rev E with no change to its supply. The eight released revisions keep their RTL, constraints, scripts and patches.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Leakage is negligible (0.016 mW), so the power is energy per cycle times the clock. Rev D spends 874.9 pJ a cycle and Rev C 867.4 pJ. The goal is 815.2 pJ, 59.7 pJ (7.46 mW at 8.00 ns) less than Rev D. We sum the sign-off's own power runs instance by instance (``scripts/power_breakdown.py``, ``make power-breakdown``, runs/power_breakdown.txt), with combinational cells and clock buffers under the unit whose registers their fan-out reaches. The sums equal the sign-off's total and its four groups to 0.001 mW:
+
+=================  ========  ========
+group (mW)         Rev C     Rev D
+=================  ========  ========
+clock              14.607    15.832
+sequential         55.305    59.007
+combinational      11.884    13.145
+macro              20.127    21.372
+total              101.923   109.356
+=================  ========  ========
+
+Registers draw more than half of the power, and their clock pins most of that, since a scan flip-flop takes about 43 fJ a cycle from its clock whether or not its data moves. ``u_fwd_fft`` takes 67.8 mW of Rev D's 109.4, ``u_inverse_engine`` 15.8 and ``u_config_regs`` 8.5. The register banks that matter here (Rev D, sequential power of the bank's own registers):
+
+=================================================  =========  ======  ====================================
+bank                                               registers  mW      loads
+=================================================  =========  ======  ====================================
+stage 3 delay line (63 words)                      2,016      14.455  every edge
+stage 4 delay line (31 words)                      992        7.183   every edge
+stages 5 to 8 delay lines                          832        6.081   every edge
+carrier table                                      512        2.754   on its APB write
+profiles (staged and active)                       608        3.263   on their APB writes
+``BLOCK_COUNT``, ``OVERRUN_COUNT``, ``STALL_MAX``  58         0.306   on their events or writes
+formatter FIFO storage                             480        2.122   one entry on a push
+crossbar side stages                               213        0.982   on the request pipe's valids
+scheduler table state                              109        0.506   on a grant, and while the lane walks
+=================================================  =========  ======  ====================================
+
+Power recovery is counted at no more than 0.1% (R14 measured 0.107% with 1 ns of slack to spend), so it has no part in the budget.
+
+Means
+~~~~~
+
+Two means, both in a third RTL patch (``eco/low_power.patch``, applied after the other two):
+
+- **Banks that load rarely**, each register group behind its own clock gate whose enable is the group's old load condition, with the hold multiplexer removed: the 32 carrier entries, the 8 staged and 8 active profile words, ``BLOCK_COUNT`` (on ``blk_done``), ``OVERRUN_COUNT`` (on the overrun event or its write) and ``STALL_MAX`` (on a rise of the count or its write), each of the 16 FIFO entries (on a push to it), the crossbar's three side stages on one gate enabled as the mask lanes' gates are (any of the three valids, each stage keeping its own load condition), the scheduler's grant group (``snap_*``, ``ctx_*``, ``lane_req_pair``, ``lane_req_negate``) and request group (``lane_on``, ``lane_index``, ``lane_req_bin*``, ``lane_req_offset*``). That is 70 gates over 1,980 registers. Their registers drew 9.93 mW in Rev D. Gated, they draw only in their load cycles, and the tree below each gate stops with them. The gates themselves cost about 22 fJ a cycle each (0.19 mW for 70), so we expect 9 to 11 mW.
+- **Stage 4's delay line as an addressed line**: 30 rows of 32 bits, each behind its own gate, written one a cycle from ``feedback_data`` by a pointer that steps every edge, and a 32-bit output word that takes the row the same edge overwrites through an AND-OR read. The line returns exactly the word that the shift line returned, zero for the first 31 cycles after reset. It clocks 32 output registers, one row and a 5-bit pointer a cycle instead of 992 registers. Less the read multiplexer's and write bus's switching and 30 gates, we expect 5 to 6 mW.
+
+Together we expect 92 to 95 mW at 8.00 ns. Stage 3's line would save about twice stage 4's, but it costs twice the area in the forward transform's region, which is already over its budget (next section). It is held as the next means if Rev E misses the goal.
+
+Stays ungated, because it loads on every edge or is not worth a gate: ``STATUS`` and the stall count, the crossbar's bank address, select, data and valid registers, the scheduler's 76 ``entry_*`` copies, walk state and ``elapsed``, the remaining delay lines (stages 3, 5 to 8), the pipelines of the forward and inverse transforms. The clock tree above each gate keeps running.
+
+Area
+~~~~
+
+One point of our utilization is 16,650 um\ :sup:`2`. Synthesis of the gated banks alone (``tools/synth_area.tcl``, as Rev C's netlist) took 33,645 um\ :sup:`2` (2.0 points) off the netlist, 22,357 of it in ``u_config_regs`` and 9,846 in the formatter, with the 70 gates (2,160 um\ :sup:`2`) counted. Stage 4's addressed line adds 10,450 um\ :sup:`2` (0.63 points), of which 925 are its 30 gates. Stage 3's would add 20,960. Rev C's netlist stood at 63.6% at the floorplan against the 64% bar, so Rev E's should stand near 62.2%, and the netlist is measured at the floorplan before it is laid out further.
+
+The region budgets of Rev D stand. The area freed lands where the banks are, in the north strip and the west half of the middle band (``u_config_regs``) and under IW1 (the FIFO, 9,846 um\ :sup:`2`, against that region's 1,000 um\ :sup:`2` over budget in Rev D). Stage 4's read multiplexer lands with the forward transform, under FD1 (84.1% routed in Rev D against 83.1%) or in the west half of the middle band (82.3% against 82.1%), and the region table at placement shows which.
+
+Function and checks
+~~~~~~~~~~~~~~~~~~~
+
+Every gate is the existing ``clock_gate`` wrapper with its test enable on ``scan_en``, so scan shift opens every gate and the stitch traces clocks through them. A gated group loads exactly on the edges on which it loaded before, and every port shows what release 1.2 shows, cycle for cycle: the port record of every bench run (east port on ``clk``, APB outputs on ``pclk``) equals release 1.2's. ``ID`` stays 0x43484E02. The testbench, the vectors and both released patches stay locked.
+
+- The gate checks (``scripts/gate_checks.sh``) run every bench run and the slot order run with the existing unit checks and one check per new gate, computed from the module's own inputs: no gated edge outside the group's load condition and none missed, the delay line's rows written once each in turn and its word equal to ``feedback_data`` 31 edges before. Each gate must be seen stopped in every run and running in at least one, and the record names the runs. The ``registers`` run writes all 32 carriers and both words of all 8 profiles. The checks are seen to fail on a copy with one enable stuck at 0 and one stuck at 1, and the port comparison on a record with one line changed.
+- Mutants are drawn over the patched RTL against the same bars, and a survivor gets a unit check or a trace and is listed.
+- Each enable is timed to its gate's clock pin, which the tree reaches before the registers. Most enables come from registered strobes, but the scheduler's two gates take ``start_grant``, which is combinational from the inverse engine's reservation, as the engine's own gate already does.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``make reve`` runs Rev D's flow in its own variant (flow/reve), from Rev E's netlist: Rev C's floorplan, Rev C's pins fixed with no pin placer, the inverse engine's gate at its banks' channel, the SRAM input buffers, spares as on Rev C, 8 scan chains with chain 7 on ``pclk``, the tree with the SRAM lead windows and clock-pin slew at most 0.15 ns at typical, repair to 0.2 ns in hand at slow at 8.00 ns and hold at slow and fast in both modes, no power recovery, the route gate, routed-wire repair, the Rev B rounds as the ECO stage, fill and GDS. Two hooks differ from Rev D's:
+
+- each new gate is placed at the centre of the registers that it clocks before the tree, so that the gated net stays short and the enable does not cross the die,
+- the routed-wire repair reads each driver's capacitance limit from the slow library for every drive strength, where Rev D's takes 0.3 pF for the smallest size only.
+
+Rev E's sign-off configuration, ``channelizer-reve``, includes the locked Rev E limits (``period_ns`` at most 8.00, ``die_area_um2`` at most 2,700,000, ``power_mw`` at most 101.9), with the patched design, the Rev E netlist, ``CLK_PERIOD`` 8.00, the workload at 8.00 ns and a ``[frozen]`` table of ports, pins, pin order, outline and TopMetal1 against Rev C's final DEF. The breakdown is made again from Rev E's sign-off beside Rev D's and Rev C's, with each means' measured saving. If 101.9 mW, 8.00 ns or a bar is missed after three well-founded attempts, each on a different cause, the miss stays in ``signoff/pending`` with its best figure and what limits it, and Rev E is handed off from its best routed database as not signed off.
+
 Verification
 ------------
 
