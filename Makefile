@@ -866,3 +866,145 @@ revd-checks: $(REVD_RESULTS)/2_floorplan.def $(REVD_RESULTS)/3_place.def $(REVD_
 	CHECK_REVISION=C PLACED_DEF=$(REVD_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVD_ECO_RESULTS)/6_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# REV E
+
+# Rev D's function, clock and abstract within Rev C's power. The third patch gates the clocks
+# of the register banks that load rarely and writes two of the forward transform's delay lines
+# as addressed lines. It is applied after the other two to a copy of the sources, and the
+# result is synthesized as Rev C's netlist is.
+REVE_PATCH := eco/low_power.patch
+REVE_SRC := build/release_2.2
+REVE_RTL_FILES = $(patsubst rtl/%,$(REVE_SRC)/rtl/%,$(RTL_FILES))
+REVE_SYNTH_DIR := build/reve/synth
+REVE_NETLIST := $(REVE_SYNTH_DIR)/channelizer.v
+
+.PHONY: reve-sources reve-synth
+
+reve-sources:
+	rm -rf $(REVE_SRC).new
+	mkdir -p $(REVE_SRC).new $(REVE_SRC)
+	cp -r rtl tb $(REVE_SRC).new/
+	patch -p1 -s -d $(REVE_SRC).new < $(ECO_PATCH)
+	patch -p1 -s -d $(REVE_SRC).new < $(ECO12_PATCH)
+	patch -p1 -s -d $(REVE_SRC).new < $(REVE_PATCH)
+	rsync -rc $(REVE_SRC).new/ $(REVE_SRC)/
+	rm -rf $(REVE_SRC).new
+
+reve-synth: reve-sources
+	$(MAKE) --no-print-directory synth RTL_FILES="$(REVE_RTL_FILES)" SYNTH_DIR=$(REVE_SYNTH_DIR) \
+	  SYNTH_SCRIPT=tools/synth_area.tcl
+
+# The layout follows Rev D's flow with Rev E's own hooks (flow/reve), from Rev E's netlist, in
+# its own variant, with the pins of Rev C's final layout.
+REVE_VARIANT := $(FLOW_VARIANT)_reve
+REVE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE_VARIANT)
+REVE_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVE_VARIANT)
+REVE_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVE_VARIANT)
+REVE_PIN_DEF := $(REVC_ECO_RESULTS)/6_final.def
+REVE_ECO_VARIANT := $(REVE_VARIANT)_eco
+REVE_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE_ECO_VARIANT)
+REVE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/reve/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(REVE_VARIANT) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(REVE_NETLIST)) \
+	PIN_SOURCE_DEF=$(abspath $(REVE_PIN_DEF)) \
+	-o $(REVE_RESULTS)/1_2_yosys.v \
+	-o $(REVE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: reve reve-netlist reve-floorplan reve-place reve-cts reve-grt reve-route reve-final reve-eco \
+	reve-report reve-pictures reve-area reve-checks
+
+reve: reve-synth
+	$(MAKE) --no-print-directory reve-final
+	$(MAKE) --no-print-directory reve-eco
+
+# The stages are redone when the netlist, the constraints or Rev C's pins change.
+reve-netlist: $(REVE_NETLIST) constraints/func.sdc $(REVE_PIN_DEF)
+	mkdir -p $(REVE_RESULTS)
+	sed -n '/^PINS /,/^END PINS/p' $(REVE_PIN_DEF) > $(REVE_RESULTS)/pins_revc.new
+	if cmp -s $(REVE_NETLIST) $(REVE_RESULTS)/1_2_yosys.v && \
+	    cmp -s constraints/func.sdc $(REVE_RESULTS)/1_2_yosys.sdc && \
+	    cmp -s $(REVE_RESULTS)/pins_revc.new $(REVE_RESULTS)/pins_revc.def; then \
+	  touch $(REVE_RESULTS)/1_2_yosys.v; \
+	else \
+	  rm -f $(REVE_RESULTS)/[1-6]_*; \
+	  cp $(REVE_NETLIST) $(REVE_RESULTS)/1_2_yosys.v; \
+	  cp constraints/func.sdc $(REVE_RESULTS)/1_2_yosys.sdc; \
+	  mv $(REVE_RESULTS)/pins_revc.new $(REVE_RESULTS)/pins_revc.def; \
+	fi
+	rm -f $(REVE_RESULTS)/pins_revc.new
+
+reve-floorplan: reve-netlist
+	$(REVE_MAKE) floorplan
+
+# The pin placement step is taken by a copy of the database, as for Rev D.
+reve-place: reve-floorplan
+	$(REVE_MAKE) $(REVE_RESULTS)/3_1_place_gp_skip_io.odb
+	test $(REVE_RESULTS)/3_2_place_iop.odb -nt $(REVE_RESULTS)/3_1_place_gp_skip_io.odb || \
+	  { cp $(REVE_RESULTS)/3_1_place_gp_skip_io.odb $(REVE_RESULTS)/3_2_place_iop.odb; \
+	    rm -f $(REVE_LOGS)/3_2_place_iop.*; }
+	$(REVE_MAKE) place
+
+reve-cts reve-grt reve-route reve-final: reve-%: reve-place
+	$(REVE_MAKE) $*
+
+# The Rev B rounds at 8.00 ns on the routed database, into the ECO variant that is signed off.
+REVE_ECO_MAKE = $(REVE_MAKE) FLOW_VARIANT=$(REVE_ECO_VARIANT)
+
+reve-eco: $(addprefix $(REVE_RESULTS)/6_final.,odb sdc spef)
+	mkdir -p $(REVE_ECO_RESULTS)
+	rm -f $(REVE_ECO_RESULTS)/6_*
+	$(REVE_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_reve_eco \
+	  ECO_SOURCE=$(REVE_RESULTS) ECO_STEM=6_reve_eco ECO_LABEL="Rev E" ECO_BASE_LABEL="Rev E flow" \
+	  SCAN_PORTS_FREE=1
+	cp $(REVE_RESULTS)/6_final.sdc $(REVE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(REVE_RESULTS)/6_final.sdc $(REVE_ECO_RESULTS)/6_final.sdc
+	$(REVE_ECO_MAKE) do-6_report do-gds
+	python3 scripts/eco_diff.py $(REVE_RESULTS)/6_final.def $(REVE_ECO_RESULTS)/6_final.def
+
+REVE_STAGE_VARIANT ?= $(REVE_VARIANT)
+
+reve-report:
+	$(REVE_MAKE) FLOW_VARIANT=$(REVE_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_figures_8.00 STAGE=$(STAGE) SLACK_MARGIN=0.08 SCAN_PORTS_FREE=0
+	$(REVE_MAKE) FLOW_VARIANT=$(REVE_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_clocks STAGE=$(STAGE) SCAN_PORTS_FREE=0
+
+reve-pictures: $(REVE_ECO_RESULTS)/6_final.def $(REVE_RESULTS)/5_1_grt.odb $(REVE_RESULTS)/4_cts.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVE_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_reve.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	$(call congestion_picture,$(REVE_MAKE),$(REVE_REPORTS),$(REVE_LOGS),$(REVE_RESULTS)/4_cts.def,doc/congestion_reve.png)
+
+reve-area: $(REVE_NETLIST) $(REVE_RESULTS)/3_place.def $(REVE_ECO_RESULTS)/6_final.def
+	python3 scripts/unit_area.py $(AREA_LEFS) --netlist $(REVE_NETLIST) --out $(REVE_REPORTS)/area_netlist.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVE_RESULTS)/3_place.def --out $(REVE_REPORTS)/area_placed.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVE_ECO_RESULTS)/6_final.def --out $(REVE_REPORTS)/area_routed.txt
+
+reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_ECO_RESULTS)/6_final.def
+	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(REVE_RESULTS)/2_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C PLACED_DEF=$(REVE_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVE_ECO_RESULTS)/6_final.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
+# of their sign-off power runs.
+POWER_RUNS ?= "Rev C=$(SIGNOFF_OUT)-revc" "Rev D=$(SIGNOFF_OUT)-revd" "Rev E=$(SIGNOFF_OUT)-reve"
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(AREA_LEFS) $(addprefix --run ,$(POWER_RUNS)) \
+	  --out runs/power_breakdown.txt
+
+# Rev E's gate checks: every bench run and the slot order run with the unit checks and one
+# check for each new clock gate, and each run's port record against release 1.2's.
+GATE_DIR ?= build/gate_checks
+
+.PHONY: gate-checks
+
+gate-checks: reve-sources eco12-sources
+	UNIT_DESIGN=eco/design_2.2.json scripts/gate_checks.sh $(GATE_DIR)
