@@ -37,6 +37,7 @@ CATEGORIES = [
     ('spares', ['spare_*']),
     ('ECO', ['eco_*', 'clkbuf_leaf_eco_*']),
     ('SRAM clock lead', ['sram_clock_buffer_*']),
+    ('SRAM input buffers', ['sram_input_buffer*']),
     ('clock tree', ['clkbuf_*', 'clkload*']),
     ('hold repair', ['hold*']),
     ('setup repair', ['rebuffer*', 'remap*', 'split*', 'wire*', 'max_cap*', 'load_slew*', 'fanout*']),
