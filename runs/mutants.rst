@@ -121,7 +121,7 @@ On mutant 108 the testbench passes the ``slot_order`` run, and all 1,056 transfe
 the same cycles and with the same values as on the RTL. The slot order check fails at each
 of the 12 issues::
 
-    ERROR: /work/main/tests/unit_checks/slot_order_check.sv:46: 22979.0 ns: slot 0 issued while both slots were ready, but slot 1 holds the carrier started first (channelizer_tb.dut.u_inverse_engine.u_slot_order_check)
+    ERROR: tests/unit_checks/slot_order_check.sv:46: 22979.0 ns: slot 0 issued while both slots were ready, but slot 1 holds the carrier started first (channelizer_tb.dut.u_inverse_engine.u_slot_order_check)
     UNIT slot_order channelizer_tb.dut.u_inverse_engine.u_slot_order_check grants=96 both_ready_issues=12 faults=12
 
 The check takes "both ready" and the issued slot from the engine's own ``pass_ready``,
@@ -277,7 +277,7 @@ The lane 0 copy takes a ``GATE_STUCK`` parameter that only ``u_mask_lane0`` sets
 1 passes, as on the mutant. On mutant 108 the conflict comes once, in the ``registers``
 run::
 
-    ERROR: /work/wt_mut/tests/unit_checks/memory_checks.sv:86: 125630.2 ns: both ports of the macro address word 64 in one cycle (channelizer_tb.dut.u_inverse_engine.u_iw1.u_memory_port_check)
+    ERROR: tests/unit_checks/memory_checks.sv:86: 125630.2 ns: both ports of the macro address word 64 in one cycle (channelizer_tb.dut.u_inverse_engine.u_iw1.u_memory_port_check)
 
 The idle formatter leaves ``rd_addr`` at word 64 after the reset (slot 0, output region,
 point 0), and the first carrier's last pass writes that word of IW1. In the kit's model,

@@ -88,6 +88,6 @@ Clock tree at 6_final: register arrivals of ``clk`` 1.468 to 1.648 ns at slow (s
 
 Global routing (``scripts/congestion_grid.tcl``, the router's own grid in the global-route database): no gcell over capacity on any layer, 67 gcells full, 264 at 90% or more and 822 at 80% or more of 51,430, against Rev C's 109, 362 and 922. The routing adjustments of Metal2 to Metal5 are lower than Rev C's, so the same demand stands against more tracks. The fullest gcells are still those round IW1's south-west corner (116 at 90% or more and 40 full in the south ninth of the die), then the corridors beside FD0 and FD1. Pictures: ``doc/layout_revd.png`` (routed) and ``doc/congestion_revd.png`` (global routing), both written by ``make signoff``.
 
-In the clean-checkout ``make signoff`` of cf6449d (runs/signoff_rev_d.rst) Rev C's netlist, Rev D's placement and Rev D's final DEF were byte for byte those of D13. A first such run was stopped after Rev A's sign-off, when a process-kill command of the development session, meant for D13's own sign-off, ended its make as well; it was started again from an empty build folder.
+In the clean-checkout ``make signoff`` of cf6449d (runs/signoff_rev_d.rst) Rev C's netlist, Rev D's placement and Rev D's final DEF were byte for byte those of D13. A first such run was stopped after Rev A's sign-off: a ``pkill -f`` whose pattern was meant for D13's own sign-off also matched the command line of the clean run's ``make signoff`` and ended that process group, and with it the run. It was started again from an empty build folder, and since then processes are stopped by their own process number only.
 
 Not run or not kept: a whole sign-off of D7, D8, D10 and D12 (D12's layout still had the FD0 net at 0.282 pF), the end of D13's own sign-off, and the placement and region tables of D6 to D12, whose layouts were overwritten. D2a, D2b, D3, D4, D5a and D5b kept only their logs. No other netlist than Rev C's was synthesized or measured, and no third RTL patch was made (H3): repair closed 8.00 ns.

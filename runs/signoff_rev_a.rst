@@ -26,7 +26,7 @@ Report lines
 
 ::
 
-    signoff 1.6d: channelizer (block, ihp-sg13g2); logs in /var/cache/chn-build-final2/signoff/channelizer
+    signoff 1.6d: channelizer (block, ihp-sg13g2); logs in build/signoff/channelizer
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s

@@ -30,7 +30,7 @@ Report lines
 
 ::
 
-    signoff 1.6d: channelizer-reva1 (block, ihp-sg13g2); logs in /var/cache/chn-clean/build/signoff/channelizer-reva1
+    signoff 1.6d: channelizer-reva1 (block, ihp-sg13g2); logs in build/signoff/channelizer-reva1
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s

@@ -33,7 +33,7 @@ Report lines
 
 ::
 
-    signoff 1.6d: channelizer-revb (block, ihp-sg13g2); logs in /var/cache/chn-build-final2/signoff/channelizer-revb
+    signoff 1.6d: channelizer-revb (block, ihp-sg13g2); logs in build/signoff/channelizer-revb
     PASS  lock         1 of 1 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s

@@ -33,7 +33,7 @@ Report lines
 
 ::
 
-    signoff 1.6d: channelizer-revc (block, ihp-sg13g2); logs in /var/cache/chn-clean4/signoff/channelizer-revc
+    signoff 1.6d: channelizer-revc (block, ihp-sg13g2); logs in build/signoff/channelizer-revc
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         3 of 3 items passed, 1 s

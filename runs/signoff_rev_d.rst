@@ -33,7 +33,7 @@ Report lines
 
 ::
 
-    signoff 1.6d: channelizer-revd (block, ihp-sg13g2); logs in /var/cache/chn-clean5/signoff/channelizer-revd
+    signoff 1.6d: channelizer-revd (block, ihp-sg13g2); logs in build/signoff/channelizer-revd
     PASS  lock         3 of 3 items passed, 1 s
     PASS  electrical   19 of 19 items passed, 198 s
     PASS  slack        39 of 39 items passed, 220 s
