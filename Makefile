@@ -140,14 +140,15 @@ clean-layout:
 # scan chains are stitched and the placement checks run at global placement. Detailed
 # placement follows, since the floorplan check needs cells that keep out of the macro
 # halos, and its netlist and DEF are the ones that CI checks. Rev C is synthesized and
-# placed in the ci_revc variant and checked the same way against its own bars. Rev D
-# places Rev C's netlist in the ci_revd variant with the pins of that Rev C placement, which
-# are those of Rev C's final layout, and is checked against Rev C's bars. Its lock, design
-# and bench checks are Rev C's, since it has the same design and testbench.
+# placed in the ci_revc variant and checked the same way against its own bars. Rev E's
+# patched design gets its lock, design, bench and gate checks, and its netlist is placed in
+# the ci_reve variant with the pins of that Rev C placement, which are those of Rev C's final
+# layout, and checked against Rev C's bars. Rev E's placement runs Rev D's hooks, so Rev D's
+# own placement, with Rev C's netlist, is left to make signoff.
 CI_DIR := build/ci
 CI_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci
 CI_REVC_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_revc
-CI_REVD_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_revd
+CI_REVE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_reve
 CI_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=ci SYNTH_DIR=$(CI_DIR)/synth
 
 .PHONY: ci
@@ -192,17 +193,22 @@ ci:
 	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(CI_REVC_RESULTS)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(CI_REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	@echo "CI $$(date +%T) Rev D placement"
-	$(CI_MAKE) revd-place REVD_PIN_DEF=$(CI_REVC_RESULTS)/3_place.def
-	@echo "CI $$(date +%T) Rev D early sign-off"
-	signoff run signoff/channelizer_revd.toml --early $(CI_REVD_RESULTS)/3_place.def --out $(CI_DIR)/early_revd \
-	  > $(CI_DIR)/early_revd.log 2>&1 || { cat $(CI_DIR)/early_revd.log; exit 1; }
-	cat $(CI_DIR)/early_revd.log
-	grep -q "SIGNOFF PARTIAL" $(CI_DIR)/early_revd.log
-	@echo "CI $$(date +%T) Rev D floorplan check"
-	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(CI_REVD_RESULTS)/2_floorplan.def \
+	@echo "CI $$(date +%T) release 2.2 patch"
+	$(MAKE) --no-print-directory reve-sources
+	signoff run signoff/channelizer_reve.toml --only lock,design,bench --out $(CI_DIR)/signoff_reve
+	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(CI_DIR)/gate_checks
+	@echo "CI $$(date +%T) Rev E synthesis and placement"
+	$(MAKE) --no-print-directory reve-synth
+	$(CI_MAKE) reve-place REVE_PIN_DEF=$(CI_REVC_RESULTS)/3_place.def
+	@echo "CI $$(date +%T) Rev E early sign-off"
+	signoff run signoff/channelizer_reve.toml --early $(CI_REVE_RESULTS)/3_place.def --out $(CI_DIR)/early_reve \
+	  > $(CI_DIR)/early_reve.log 2>&1 || { cat $(CI_DIR)/early_reve.log; exit 1; }
+	cat $(CI_DIR)/early_reve.log
+	grep -q "SIGNOFF PARTIAL" $(CI_DIR)/early_reve.log
+	@echo "CI $$(date +%T) Rev E floorplan check"
+	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(CI_REVE_RESULTS)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_REVISION=C PLACED_DEF=$(CI_REVD_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_REVISION=C PLACED_DEF=$(CI_REVE_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	@echo "CI $$(date +%T) passed"
 
 # GATE-LEVEL CHECKS
@@ -248,11 +254,11 @@ HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIA
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
 
 .PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
-	handoff-revd \
+	handoff-revd handoff-reve \
 	handoff-views
 
 handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
-	handoff-revd
+	handoff-revd handoff-reve
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
@@ -300,6 +306,11 @@ handoff-revd:
 	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd_eco HANDOFF_PERIOD=8.00 \
 	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd/3_spares.rpt"
 
+handoff-reve:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reve \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve_eco HANDOFF_PERIOD=8.00 \
+	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
+
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
 # fast view took the slow delays.
@@ -345,8 +356,9 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 # From a clean checkout: the layout to GDS and the hold ECO on it (Rev A), the Rev B rounds,
 # the release 1.1 functional ECO on both (Rev A1, Rev B1), the spare groups (Rev B2) and the
 # metal-only change (Rev B3) of release 1.2, Rev C of release 2.0 from its own synthesis,
-# Rev D of release 2.1 from Rev C's netlist and pins, the whole sign-off of all eight, one
-# at a time, then the project's own checks and the hand-off views. The layout runs go side
+# Rev D of release 2.1 from Rev C's netlist and pins, Rev E of release 2.2 from the third
+# patch's netlist, the whole sign-off of all nine, one at a time, then the project's own
+# checks and the hand-off views. The layout runs go side
 # by side with the sign-off of the revision before them. Every step runs even when one before it failed,
 # so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
@@ -403,9 +415,16 @@ signoff: final
 	signoff run signoff/channelizer_revc.toml --record || status=1; \
 	wait; \
 	$(call finished,revd); \
+	$(call background,reve) \
 	$(MAKE) --no-print-directory revd-report revd-pictures revd-area STAGE=6_final \
 	  REVD_STAGE_VARIANT=$(REVD_ECO_VARIANT) || status=1; \
 	signoff run signoff/channelizer_revd.toml --record || status=1; \
+	wait; \
+	$(call finished,reve); \
+	$(MAKE) --no-print-directory reve-report reve-pictures reve-area STAGE=6_final \
+	  REVE_STAGE_VARIANT=$(REVE_ECO_VARIANT) || status=1; \
+	signoff run signoff/channelizer_reve.toml --record || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	for revision in eco revb; do \
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
@@ -422,6 +441,8 @@ signoff: final
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVC_ECO_VARIANT) scan-sim || status=1; \
 	STITCH_LOG=$(REVD_LOGS)/3_1_place_gp_skip_io.log \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVD_ECO_VARIANT) scan-sim || status=1; \
+	STITCH_LOG=$(REVE_LOGS)/3_1_place_gp_skip_io.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE_ECO_VARIANT) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
@@ -431,9 +452,12 @@ signoff: final
 	  XPROP_DIR=build/xprop_revc || status=1; \
 	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVD_ECO_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_revd || status=1; \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE_ECO_RESULTS)/6_final.v \
+	  XPROP_DIR=build/xprop_reve || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
 	$(MAKE) --no-print-directory revd-checks || status=1; \
+	$(MAKE) --no-print-directory reve-checks || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
 	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$${revision%[123]}1/patch.txt) \
@@ -444,11 +468,13 @@ signoff: final
 	done; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revc/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revd/report.json C || status=1; \
+	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve/report.json C || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
 	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design.json UNIT_DIR=build/unit_checks_release_1.1 \
 	  || status=1; \
 	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_1.2.json UNIT_DIR=build/unit_checks_release_1.2 \
 	  || status=1; \
+	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -993,12 +1019,13 @@ reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_
 # Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
 # of their sign-off power runs.
 POWER_RUNS ?= "Rev C=$(SIGNOFF_OUT)-revc" "Rev D=$(SIGNOFF_OUT)-revd" "Rev E=$(SIGNOFF_OUT)-reve"
+POWER_OUT ?= build/power_breakdown.txt
 
 .PHONY: power-breakdown
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(AREA_LEFS) $(addprefix --run ,$(POWER_RUNS)) \
-	  --out runs/power_breakdown.txt
+	python3 scripts/power_breakdown.py $(AREA_LEFS) $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
+	cat $(POWER_OUT)
 
 # Rev E's gate checks: every bench run and the slot order run with the unit checks and one
 # check for each new clock gate, and each run's port record against release 1.2's.
