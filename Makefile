@@ -1018,13 +1018,16 @@ reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_
 
 # Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
 # of their sign-off power runs.
-POWER_RUNS ?= "Rev C=$(SIGNOFF_OUT)-revc" "Rev D=$(SIGNOFF_OUT)-revd" "Rev E=$(SIGNOFF_OUT)-reve"
+POWER_REVC ?= $(SIGNOFF_OUT)-revc
+POWER_REVD ?= $(SIGNOFF_OUT)-revd
+POWER_REVE ?= $(SIGNOFF_OUT)-reve
 POWER_OUT ?= build/power_breakdown.txt
 
 .PHONY: power-breakdown
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(AREA_LEFS) $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(AREA_LEFS) --run "Rev C=$(POWER_REVC)" --run "Rev D=$(POWER_REVD)" \
+	  --run "Rev E=$(POWER_REVE)" --out $(POWER_OUT)
 	cat $(POWER_OUT)
 
 # Rev E's gate checks: every bench run and the slot order run with the unit checks and one

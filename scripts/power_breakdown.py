@@ -184,14 +184,21 @@ def report(runs, bank_rows):
                                                                           run['instances']))
 
     text.append('\nWorkload power by group (mW), summed from each instance of the sign-off power run\n\n')
+    change = ['%s less %s' % (labels[-1], labels[-2])] if len(data) > 1 else []
+
+    def difference(values):
+        return [mw(values[-1] - values[-2])] if len(values) > 1 else []
+
     rows = []
     for group in GROUPS:
-        rows.append([group] + [mw(run['groups'][group]) for run in data])
-    rows.append(['total'] + [mw(run['total']) for run in data])
-    rows.append(['sign-off power_mw'] + [mw(run['figures']['power_mw']) for run in data])
+        values = [run['groups'][group] for run in data]
+        rows.append([group] + [mw(value) for value in values] + difference(values))
+    values = [run['total'] for run in data]
+    rows.append(['total'] + [mw(value) for value in values] + difference(values))
+    rows.append(['sign-off power_mw'] + [mw(run['figures']['power_mw']) for run in data] + [''] * len(change))
     rows.append(['energy per cycle (pJ)'] + ['%.1f' % (run['total'] * float(run['period'])) if run['period'] else '-'
-                                             for run in data])
-    text.append(table_text(['group'] + labels, rows))
+                                             for run in data] + [''] * len(change))
+    text.append(table_text(['group'] + labels + change, rows))
 
     text.append('\nBy unit (mW; clock buffers and logic follow the registers their fan-out reaches)\n\n')
     units = sorted({unit for run in data for unit in run['units']},
@@ -212,12 +219,14 @@ def report(runs, bank_rows):
     rows = []
     for label, _ in MEANS:
         row = [label]
+        values = []
         for run in data:
             count, value = run['means'].get(label, (0, 0.0))
             row += [count, mw(value)]
-        rows.append(row)
+            values.append(value)
+        rows.append(row + difference(values))
     text.append(table_text(['bank'] + ['%s %s' % (label, what) for label in labels
-                                       for what in ('registers', 'mW')], rows))
+                                       for what in ('registers', 'mW')] + change, rows))
 
     text.append('\nRegister banks by power, the first %d of the first run (mW)\n\n' % bank_rows)
     first = data[0]['banks']
