@@ -287,3 +287,48 @@ The plan for Rev D (Rev C's function and abstract laid out afresh at 8.00 ns) wa
      - low
      - 4.33 ns west and 3.43 ns east and on ``m_ready``.
      - the sign-off's port budgets and setup at slow in the functional mode (Rev D sign-off)
+
+Release 2.2 review
+------------------
+
+The plan for Rev E (Rev D's function, clock and abstract within Rev C's 101.9 mW) was reviewed before the third patch was written, against the RTL of the configuration registers, the output formatter and its FIFO, the crossbar, the carrier scheduler and the existing clock gates, the constraints, the R14 and Rev D records, the mutant record and the kit's typical libraries. The review recomputed the energy per cycle, the register counts and the savings. It reported two serious faults and four lesser ones, and we changed the plan for all six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The plan counted power recovery at 1%, but R14 ran one netlist at 8.85 ns with and without recovery, with about 1 ns of slack to spend, and drew 98.496 against 98.391 mW (0.107%, 0.9 pJ a cycle) for 1,803 resized cells. Rev E keeps 0.2 ns in hand and may not resize the units that set the clock, so about 8 of the 59.7 pJ a cycle to be saved had no source, and the gated banks alone reached 101.4 to 102.1 mW.
+     - high
+     - Recovery is counted at no more than 0.1%. A second means worth at least 1% is added: stage 4's delay line written as an addressed line, chosen from the measured breakdown by its saving and the area that the budgets carry. Rev E runs no recovery.
+     - the breakdown of Rev C, Rev D and Rev E by group, unit and bank from the sign-off's power runs (runs/power_breakdown.txt), and ``power_mw`` among the sign-off's goals
+   * - J2
+     - The gating list held registers that the core updates or that load every edge. Gated on the APB write decode, ``BLOCK_COUNT`` would stay 0, the workload's poll of 0x00C would never see a block and the run would measure no forward points. ``STATUS``, the stall count, 91 of the crossbar's registers and the scheduler's 76 entry copies load every edge.
+     - high
+     - Banks are gated group by group, each with its own enable (``BLOCK_COUNT`` on ``blk_done``, ``OVERRUN_COUNT`` on its event or write, ``STALL_MAX`` on a rise or its write), and every-edge registers stay ungated. The saving is counted from that list.
+     - the locked bench on the patched RTL, the port record of every run against release 1.2's, and the gate checks (``make gate-checks``)
+   * - J3
+     - Each ``sg13g2_slgcp_1`` takes about 22 fJ a cycle open or closed and 31 um\ :sup:`2`, so about 80 gates cost 1.7 pJ a cycle and 2,470 um\ :sup:`2`, not a few hundred um\ :sup:`2`. The hold multiplexers freed are about 21,770 um\ :sup:`2`, not 0.5 points.
+     - medium
+     - Each bank's saving is counted net of its gate and the tree above it, and the area of the gates and of the freed multiplexers is counted in points against the 64% bar.
+     - Rev E's netlist at the floorplan (62.4%) and its area by synthesis (runs/synthesis.rst), and the measured saving of each bank in the breakdown
+   * - J4
+     - The rule for the existing gates asks each gate to be seen running and stopped in every run. The workload writes only carriers 0, 1, 4 and 9 and profiles 1 and 2, so 28 carrier gates, six profiles' gates and the ``OVERRUN_COUNT`` gate never open in it.
+     - medium
+     - Each new gate must be seen stopped in every run and running in at least one, and the record names the runs. The ``registers`` run writes all 32 carriers and both words of all eight profiles.
+     - the gate checks over the 13 runs, with the table of runs in which each gate ran, and their failure on a copy with one enable stuck at 0 and one stuck at 1
+   * - J5
+     - With its gate stuck open, the crossbar's side address stage still holds the request of the cycle before, and the memory stage loads only after its valid, so every port shows the same as with a working gate. The plan said that the bench sees every stuck enable, and the 30-mutant draw stood one above its bar with the bench locked.
+     - medium
+     - The crossbar's three side stages share one gate enabled as the mask lanes' gates are, and each stage keeps its own load condition. A stuck-open enable there is answered by the gate checks, and a drawn survivor by a gate check or a trace, and is listed.
+     - the gate checks on a copy with the side gate's enable stuck at 1 (all 13 runs fail with equal port records), and the mutant record of release 2.2, whose draw missed its bar by one with five port-equivalent survivors
+   * - J6
+     - A breakdown scaled from estimates, within 2%, can't rank the means: 2% of 874.9 pJ is 17.5 pJ, 29% of the saving sought and more than any single bank saves but the configuration registers.
+     - low
+     - The breakdown sums the sign-off's own power run, its group figures and each instance's power, by unit and bank, so that its total equals the sign-off's figure.
+     - the breakdown's totals and groups against the sign-off's figures, to 0.001 mW (``scripts/power_breakdown.py`` stops otherwise, and on a run without the instance table)

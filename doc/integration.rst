@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The channelizer is delivered as a hard block in eight revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, Rev C has its own smaller outline, and Rev D has Rev C's. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+The channelizer is delivered as a hard block in nine revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, Rev C has its own smaller outline, and Rev D and Rev E have Rev C's. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
 
 Revisions
 ---------
@@ -25,9 +25,11 @@ Rev C       8.51 ns (117.5 MHz)           ``build/handoff/revc``, Rev B3's funct
                                           afresh in a die 8.4% smaller (release 2.0)
 Rev D       8.00 ns (125 MHz)             ``build/handoff/revd``, Rev C's function laid out
                                           afresh at 8.00 ns in Rev C's abstract (release 2.1)
+Rev E       8.00 ns (125 MHz)             ``build/handoff/reve``, Rev D's function within Rev C's
+                                          power, by clock gating (release 2.2)
 ==========  ============================  ======================================================
 
-Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns, and Rev D's to run it at 8.00 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
+Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns, and Rev D's or Rev E's to run it at 8.00 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
 
 Release 1.1 adds ``STALL_MAX`` (0x010) and ``STATUS.stall_budget`` (bit 3), see doc/interface.rst, "Back-pressure monitor". Rev A1 and Rev B1 keep the ports, pins, outline, grid and macros of Rev A and Rev B. They add 22 flip-flops and the logic around them, four clock leaf buffers, and change the register bridge's read path, as their change lists name (``release_1.1_changes.txt`` with every cell added, resized, moved or removed and every net whose wires changed, clock nets marked, and ``release_1.1_touched.txt`` with the counts). Their timing views are written from their own layouts, and a chip timed with Rev A or Rev B views must be timed again with the release 1.1 views, since ``m_ready`` now also feeds the stall flip-flop.
 
@@ -50,6 +52,14 @@ Release 2.1 adds Rev D, a 125 MHz grade of Rev C for a front end whose converter
 - **Power.** The workload at 8.00 ns draws 109.4 mW, against Rev C's 101.9 mW at 8.51 ns, and the sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.122% (1.47 mV). The chip's supply and its grid budget must allow for Rev D's figure.
 - **Spares.** Rev D carries 125 spare groups of Rev B2's make (2,375 cells), placed by its own flow, so their places differ from Rev C's. ``spares.rpt`` in its hand-off gives them.
 - **Scan.** The chains are Rev C's in length (1,377 flip-flops in chains 0 to 2, 1,376 in chains 3 to 6, 94 in chain 7 on ``pclk``), and they are stitched on Rev D's own first placement.
+
+Release 2.2 adds Rev E, the 125 MHz grade within the supply budget that the payload set with Rev C's workload power, 101.9 mW. Its ports, registers, clocks and ``ID`` (0x43484E02) are those of Rev C and Rev D, and every port shows what release 1.2 shows, cycle for cycle. Inside, 70 register banks that load rarely are clocked through gates and stage 4's delay line is an addressed line, so software can't tell Rev E from Rev C or Rev D. Its abstract is Rev C's, which the sign-off's frozen check confirms against Rev C's final layout, so a chip floorplan made for Rev C or Rev D takes Rev E unchanged, with the same feed points. What differs for the chip:
+
+- **Power.** The workload at 8.00 ns draws 91.6 mW, under the 101.9 mW of Rev C's figure on which the chip's supply was set, so that supply and its grid budget hold for Rev E with no change (Rev D draws 109.4 mW at the same clock). The sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.100% (1.20 mV).
+- **Clock.** Rev E is signed off with ``clk`` at 8.00 ns, with Rev D's port budgets. The mean register arrival at slow is 1.570 ns after ``clk``'s pin (registers from 1.465 to 1.681 ns), and the SRAM leads are 0.57 to 0.60 ns, 0.42 ns behind the inverse engine's clock gate.
+- **Views.** Rev E's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns, and a chip timed with Rev C's or Rev D's views must be timed again with them.
+- **Spares.** 123 spare groups of Rev B2's make (2,337 cells), placed by Rev E's own flow. ``spares.rpt`` in its hand-off gives them.
+- **Scan.** Eight chains stitched on Rev E's own first placement: 1,378 flip-flops in chain 0, 1,377 in chains 1 to 6 and 94 in chain 7 on ``pclk`` (five more registers than Rev C). ``scan_en`` opens every clock gate, so a shift moves every register as before.
 
 The spares serve combinational fixes only. A group holds no flip-flop, since it would sit on no scan chain and its clock pin could not join a ``clk`` leaf without a new leaf buffer, so a fix that needs a new register is an all-layer change, as release 1.1 was. Rev A1 has no spares, and any fix there is an all-layer change too.
 

@@ -388,3 +388,35 @@ Release 2.1
 -----------
 
 Rev D carries release 1.2's RTL unchanged, as Rev C does, so there is no new logic to draw mutants from, and the testbench stays locked. The sign-off's own draw on Rev D's configuration (the doubly patched design) is that of Rev B3 and Rev C, with the same survivors; the figures of the recorded run are in runs/signoff_rev_d.rst.
+
+Release 2.2
+-----------
+
+Rev E's RTL differs from release 1.2's in five files, so the sign-off draws its mutants afresh over the patched RTL, and the testbench stays locked. The draw caught 25 of 30 over all modules against the bar of 26, and 20 of 20 in control logic against 14. Mutants 0 and 15 were proved equivalent and replaced. The same draw, with the same verdicts, came from the sign-off of the first Rev E layout (E1), a run with ``--only design,bench,coverage,mutants``, and a run with the prover's time-outs four times as long (``patience = 4``), which decided none of the five survivors. Coverage was 100% of lines (1,158) and 99.6% of branches (547 of 549).
+
+The five survivors change no output in any run. Three were survivors of earlier draws, and two lie in the new logic. For each of those two, a copy of the patched RTL with the mutant written in was run through the gate checks (``scripts/gate_checks.sh`` with ``UNIT_RTL_DIR``): every port record equalled release 1.2's, and the gate checks failed.
+
+====  ==============================================  ===============================================
+no.   mutant                                          finding
+====  ==============================================  ===============================================
+17    the clock of profile 7's staged-word gate       equivalent at the ports: the gate passes the
+      inverted                                        inverted clock's edge half a cycle before the
+                                                      true one, and the held APB write data is the
+                                                      same then. The gate checks fail the core_reset
+                                                      run (``config_regs.staged_clk[7] ran at an edge
+                                                      without its load condition``), and all 13 port
+                                                      records stay equal.
+22    ``entry_valid`` of the scheduler never reset    equivalent, as in release 1.0's draw
+24    row 16 of stage 4's addressed line never        equivalent at the ports: after a reset the row
+      reset                                           is written again long before the stage takes a
+                                                      valid word, since the overlap buffer needs a
+                                                      window first. The gate checks fail all 13 runs
+                                                      (``delay line returned xxxxxxxx, expected
+                                                      00000000``), and all port records stay equal.
+28    ``entry_enable`` never reset                    equivalent, as in release 1.0's draw (no. 28
+                                                      there)
+31    the multiplier's ``pass`` flag never reset      equivalent, as in release 1.0's draw, where it
+                                                      was proved and set aside
+====  ==============================================  ===============================================
+
+The miss stands in ``signoff/pending`` as ``channelizer-reve:mutants:all``. A survivor is answered by a better test, but the testbench is locked for this release, and no bench that only drives and reads the ports can tell these five from the design. The design and the draw were left as they are.

@@ -67,3 +67,4 @@ r19 d10,"electrical repair after timing repair, gate on slew and load (variant b
 r19 d11,buffer beside 35 SRAM inputs behind a macro (variant base_revd),final,,,,0.070,,,,,0,0,1152055,69.2,0.529,sign-off failed electrical: max_cap11702 320.2 fF on an FD0 read-data net
 r19 d12,electrical repair on routed wires (variant base_revd),final,,,,,,,,,0,0,,,0.529,repair by estimate left the FD0 net at 0.282 pF; not signed off
 r19 d13,smallest drivers over 0.255 pF routed sized up (variant base_revd),final,,,,0.071,,,,,0,0,1152211,69.2,0.529,electrical passed; the layout of make revd; signed off in the clean-checkout run
+r20 e1,"third patch's netlist with Rev E's hooks, 24a403f (variant base_reve)",final,,,,0.058,,,,,0,0,1138872,68.4,0.155,"sign-off: 29 checks passed, setup +0.053 ns, hold +0.070 ns, 91.60 mW; failed mutants (25 of 30) and the record (no row yet); the layout of make reve"

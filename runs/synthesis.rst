@@ -69,3 +69,18 @@ Release 2.1
 -----------
 
 Rev D is laid out from Rev C's netlist unchanged (``build/revc/synth/channelizer.v``, 56,344 cells), as the plan's first candidate. It is 63.6% at the floorplan by the floorplan and scan check against the bar of 64%, and placed in Rev C's floorplan at 8.00 ns it reads -0.060 ns at placement before repair and +0.459 ns at global routing after repair (R19, D13). No other synthesis target or effort was tried, since repair closed 8.00 ns with no power recovery and every other setting of release 2.0 costs area that the floorplan bar no longer has.
+
+Release 2.2
+-----------
+
+Rev E's netlist is the third patch's RTL (``eco/low_power.patch`` after the other two) synthesized as Rev C's netlist is, by ``tools/synth_area.tcl`` at 8.51 ns (``make reve-synth``, ``build/reve/synth/channelizer.v``). It was measured at the floorplan and placement before the layout went further (R20, run E1):
+
+======================================  ======  =========  ===================  ================
+netlist                                 cells   registers  area (um\ :sup:`2`)  at the floorplan
+======================================  ======  =========  ===================  ================
+Rev C (Rev C and Rev D)                 56,344  9,729      1,838,576            63.6%
+gated banks alone (trial)               52,380  9,729      1,804,931            -
+Rev E (gated banks and stage 4's line)  53,327  9,734      1,815,627            62.4%
+======================================  ======  =========  ===================  ================
+
+The 70 bank gates and the hold multiplexers that they replace took 33,645 um\ :sup:`2` (2.0 points) off Rev C's netlist, and stage 4's addressed line put 10,696 um\ :sup:`2` back (30 gates, the AND-OR read and the pointer). Synthesis' own estimate read -1.68 ns with ideal clocks (Rev C's netlist: -1.75 ns). Placed in Rev C's floorplan at 8.00 ns it reads -0.177 ns at detailed placement before repair and +0.165 ns at the route gate after repair (Rev C's netlist in D13: -0.060 and +0.459 ns). The gate checks and the locked bench passed on the patched RTL before synthesis.
