@@ -793,7 +793,7 @@ Two means, both in a third RTL patch (``eco/low_power.patch``, applied after the
 - **Banks that load rarely**, each register group behind its own clock gate whose enable is the group's old load condition, with the hold multiplexer removed: the 32 carrier entries, the 8 staged and 8 active profile words, ``BLOCK_COUNT`` (on ``blk_done``), ``OVERRUN_COUNT`` (on the overrun event or its write) and ``STALL_MAX`` (on a rise of the count or its write), each of the 16 FIFO entries (on a push to it), the crossbar's three side stages on one gate enabled as the mask lanes' gates are (any of the three valids, each stage keeping its own load condition), the scheduler's grant group (``snap_*``, ``ctx_*``, ``lane_req_pair``, ``lane_req_negate``) and request group (``lane_on``, ``lane_index``, ``lane_req_bin*``, ``lane_req_offset*``). That is 70 gates over 1,980 registers. Their registers drew 9.93 mW in Rev D. Gated, they draw only in their load cycles, and the tree below each gate stops with them. The gates themselves cost about 22 fJ a cycle each (0.19 mW for 70), so we expect 9 to 11 mW.
 - **Stage 4's delay line as an addressed line**: 30 rows of 32 bits, each behind its own gate, written one a cycle from ``feedback_data`` by a pointer that steps every edge, and a 32-bit output word that takes the row the same edge overwrites through an AND-OR read. The line returns exactly the word that the shift line returned, zero for the first 31 cycles after reset. It clocks 32 output registers, one row and a 5-bit pointer a cycle instead of 992 registers. Less the read multiplexer's and write bus's switching and 30 gates, we expect 5 to 6 mW.
 
-Together we expect 92 to 95 mW at 8.00 ns. Stage 3's line would save about twice stage 4's, but it costs twice the area in the forward transform's region, which is already over its budget (next section). It is held as the next means if Rev E misses the goal.
+Together we expect 92 to 95 mW at 8.00 ns. The first Rev E layout drew 91.6 mW, the banks 9.0 mW and stage 4's line 4.9 mW less than in Rev D, and the clock tree 3.6 mW less (R20). Stage 3's line would save about twice stage 4's, but it costs twice the area in the forward transform's region, which is already over its budget (next section). It is held as the next means if Rev E misses the goal.
 
 Stays ungated, because it loads on every edge or is not worth a gate: ``STATUS`` and the stall count, the crossbar's bank address, select, data and valid registers, the scheduler's 76 ``entry_*`` copies, walk state and ``elapsed``, the remaining delay lines (stages 3, 5 to 8), the pipelines of the forward and inverse transforms. The clock tree above each gate keeps running.
 
@@ -807,7 +807,7 @@ The region budgets of Rev D stand. The area freed lands where the banks are, in 
 Function and checks
 ~~~~~~~~~~~~~~~~~~~
 
-Every gate is the existing ``clock_gate`` wrapper with its test enable on ``scan_en``, so scan shift opens every gate and the stitch traces clocks through them. A gated group loads exactly on the edges on which it loaded before, and every port shows what release 1.2 shows, cycle for cycle: the port record of every bench run (east port on ``clk``, APB outputs on ``pclk``) equals release 1.2's. ``ID`` stays 0x43484E02. The testbench, the vectors and both released patches stay locked.
+Every gate is the existing ``clock_gate`` wrapper with its test enable on ``scan_en``, so scan shift opens every gate and the stitch traces clocks through them. Every new gate also opens while the core reset is asserted: the banks take the reset from the reset synchronizer's register, and a simulator that starts that register at 0 sees no falling edge on it, so a closed gate would leave the bank unreset (R20, E0). A gated group loads exactly on the edges on which it loaded before, and every port shows what release 1.2 shows, cycle for cycle: the port record of every bench run (east port on ``clk``, APB outputs on ``pclk``) equals release 1.2's. ``ID`` stays 0x43484E02. The testbench, the vectors and both released patches stay locked.
 
 - The gate checks (``scripts/gate_checks.sh``) run every bench run and the slot order run with the existing unit checks and one check per new gate, computed from the module's own inputs: no gated edge outside the group's load condition and none missed, the delay line's rows written once each in turn and its word equal to ``feedback_data`` 31 edges before. Each gate must be seen stopped in every run and running in at least one, and the record names the runs. The ``registers`` run writes all 32 carriers and both words of all 8 profiles. The checks are seen to fail on a copy with one enable stuck at 0 and one stuck at 1, and the port comparison on a record with one line changed.
 - Mutants are drawn over the patched RTL against the same bars, and a survivor gets a unit check or a trace and is listed.
