@@ -38,7 +38,7 @@ scan_out      out   8      clk     scan chain outputs (chain 7 on pclk)
 
 In functional use ``scan_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is don't care.
 
-The shortest ``clk`` period depends on the revision: 8.85 ns (113 MHz) for Rev A and Rev A1, 8.51 ns (117.5 MHz) for Rev B, B1, B2, B3 and Rev C, and 8.00 ns (125 MHz, a 62.5 MS/s converter) for Rev D. The ports behave the same on every revision. doc/integration.rst lists each revision's timing views.
+The shortest ``clk`` period depends on the revision: 8.85 ns (113 MHz) for Rev A and Rev A1, 8.51 ns (117.5 MHz) for Rev B, B1, B2, B3 and Rev C, and 8.00 ns (125 MHz, a 62.5 MS/s converter) for Rev D and Rev E. The ports behave the same on every revision. doc/integration.rst lists each revision's timing views.
 
 West port
 ---------
@@ -98,16 +98,16 @@ Byte addresses, 32-bit registers. Bits not listed read 0 and ignore writes.
 address     name                type  reset       description
 ==========  ==================  ====  ==========  =========================================
 0x000       ID                  RO    0x43484E01  register map identifier; 0x43484E02 on
-                                                  Rev B3, Rev C and Rev D (from release 1.2
-                                                  on)
+                                                  Rev B3 and every later revision (from
+                                                  release 1.2 on)
 0x004       STATUS              W1C   0           sticky event bits
 0x008       OVERRUN_COUNT       RW    0           blocks with skipped carriers, bits 15:0
 0x00C       BLOCK_COUNT         RO    0           blocks transformed since the core reset
 0x010       STALL_MAX           RW    0           largest stall count of a window, bits 9:0
                                                   (from release 1.1 on); the window's stall
                                                   count ``STALL_COUNT``, bits 25:16, read
-                                                  only (from release 1.2 on, Rev B3, Rev C
-                                                  and Rev D)
+                                                  only (from release 1.2 on, Rev B3 and
+                                                  every later revision)
 0x100+4n    CARRIER[n]          RW    0           carrier table entry, n = 0 to 31
 0x200+8p    PROFILE_A[p]        RW    see below   profile p, first word, p = 0 to 7
 0x204+8p    PROFILE_B[p]        RW    see below   profile p, second word
@@ -142,10 +142,10 @@ The east port may hold ``m_ready`` low for at most 16 cycles per block without l
 - **Write.** A write of any value clears ``STALL_MAX`` and restarts the window's count; the written data is ignored. A stall counted at the edge of the write is counted after the clear, so the count and ``STALL_MAX`` then read 1.
 - **STATUS.stall_budget** (bit 3, W1C) is set at the edge at which the 17th stall of a window is counted, also the 17th after a write to ``STALL_MAX``. As for the other status bits, if it is set at the edge of a write that clears it, it stays set.
 - **Resets.** The core reset clears the count, ``STALL_MAX`` and ``STATUS.stall_budget``. The APB reset alone clears none of them, since they live in the ``clk`` domain behind the register bridge.
-- **STALL_COUNT** (from release 1.2 on, Rev B3, Rev C and Rev D): ``STALL_MAX`` bits 25:16 read the current window's stall count at the edge at which the core takes the read, with the one-edge counting delay above: the read returns the stalls counted at earlier edges of the window, and a stall counted at the read's own edge is not yet in it. A read at the edge at which the count restarts (a ``BLOCK_COUNT`` increment or a write to 0x010) returns the count of the window that ends there. ``STALL_MAX`` bits 9:0 are read at the same edge, so a read never shows ``STALL_COUNT`` above ``STALL_MAX``. The field saturates at 1023 with the count.
-- **Writes to 0x010 on Rev B3, Rev C and Rev D.** ``STALL_COUNT`` cannot be written: written bits 25:16 are ignored, as is all written data, but any write to 0x010 still clears ``STALL_MAX`` and restarts the count, as in release 1.1. A read after the write therefore returns 0 in both fields, or 1 in both if a stall is counted at the write's edge. The resets act on the count as above, so the field reads 0 after a core reset and keeps its value through an APB reset alone.
-- **Revisions.** Rev A, Rev B, Rev A1, Rev B1 and Rev B2 read 0 in bits 25:16 and 0x43484E01 in ``ID``. Rev B3, Rev C (release 2.0, the same function in a smaller die) and Rev D (release 2.1, Rev C's die at 8.00 ns) read ``STALL_COUNT`` and 0x43484E02.
-- **What ID tells.** 0x43484E02 marks the presence of ``STALL_COUNT`` and nothing else. 0x43484E01 does not tell release 1.0 from release 1.1, so software that needs ``STALL_MAX`` must not infer it from ``ID``, and ``ID`` does not identify the die: Rev B3, Rev C and Rev D read the same value. The die and its stepping are known to the chip, not to the block.
+- **STALL_COUNT** (from release 1.2 on, Rev B3, Rev C, Rev D and Rev E): ``STALL_MAX`` bits 25:16 read the current window's stall count at the edge at which the core takes the read, with the one-edge counting delay above: the read returns the stalls counted at earlier edges of the window, and a stall counted at the read's own edge is not yet in it. A read at the edge at which the count restarts (a ``BLOCK_COUNT`` increment or a write to 0x010) returns the count of the window that ends there. ``STALL_MAX`` bits 9:0 are read at the same edge, so a read never shows ``STALL_COUNT`` above ``STALL_MAX``. The field saturates at 1023 with the count.
+- **Writes to 0x010 on Rev B3, Rev C, Rev D and Rev E.** ``STALL_COUNT`` cannot be written: written bits 25:16 are ignored, as is all written data, but any write to 0x010 still clears ``STALL_MAX`` and restarts the count, as in release 1.1. A read after the write therefore returns 0 in both fields, or 1 in both if a stall is counted at the write's edge. The resets act on the count as above, so the field reads 0 after a core reset and keeps its value through an APB reset alone.
+- **Revisions.** Rev A, Rev B, Rev A1, Rev B1 and Rev B2 read 0 in bits 25:16 and 0x43484E01 in ``ID``. Rev B3, Rev C (release 2.0, the same function in a smaller die), Rev D (release 2.1, Rev C's die at 8.00 ns) and Rev E (release 2.2, Rev D's grade within Rev C's power) read ``STALL_COUNT`` and 0x43484E02.
+- **What ID tells.** 0x43484E02 marks the presence of ``STALL_COUNT`` and nothing else. 0x43484E01 does not tell release 1.0 from release 1.1, so software that needs ``STALL_MAX`` must not infer it from ``ID``, and ``ID`` does not identify the die: Rev B3, Rev C, Rev D and Rev E read the same value. The die and its stepping are known to the chip, not to the block.
 
 In release 1.0, 0x010 is outside the register map: a transfer to it completes with ``pslverr`` = 1, and ``STATUS`` bit 3 reads 0.
 
