@@ -139,8 +139,10 @@ clean-layout:
 # CI synthesizes afresh into its own folder and places the netlist in the ci variant. The
 # scan chains are stitched and the placement checks run at global placement. Detailed
 # placement follows, since the floorplan check needs cells that keep out of the macro
-# halos, and its netlist and DEF are the ones that CI checks. Rev C is synthesized and
-# placed in the ci_revc variant and checked the same way against its own bars. Rev E's
+# halos, and its netlist and DEF are the ones that CI checks. Rev C's design and bench are
+# release 1.2's, checked just before on Rev B3's configuration, so Rev C's gets its lock check
+# alone. Rev C is synthesized and placed in the ci_revc variant and checked the same way
+# against its own bars. Rev E's
 # patched design gets its lock, design, bench and gate checks, and its netlist is placed in
 # the ci_reve variant with the pins of that Rev C placement, which are those of Rev C's final
 # layout, and checked against Rev C's bars. Rev E's placement runs Rev D's hooks, so Rev D's
@@ -165,7 +167,7 @@ ci:
 	$(MAKE) --no-print-directory eco12-sources
 	signoff run signoff/channelizer_revb3.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.2
 	@echo "CI $$(date +%T) release 2.0"
-	signoff run signoff/channelizer_revc.toml --only lock,design,bench --out $(CI_DIR)/signoff_revc
+	signoff run signoff/channelizer_revc.toml --only lock --out $(CI_DIR)/signoff_revc
 	@echo "CI $$(date +%T) unit checks"
 	$(MAKE) --no-print-directory unit-checks UNIT_DIR=$(CI_DIR)/unit_checks
 	sh tests/unit_area/run.sh $(CI_DIR)/unit_area
