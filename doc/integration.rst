@@ -153,6 +153,8 @@ The chip feeds the block from TopMetal2 straps running east to west across it, w
 
 The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% in Rev A (1.13 mV at 98.4 mW on the workload run) and 0.098% in Rev B (1.18 mV at 102.3 mW). Rev C, with the same straps on a smaller core and its own feed points, measured 0.108% (1.30 mV at 101.9 mW). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
 
+The block carries filler cells but no metal fill. The kit's density rules, which the sign-off leaves out at this size, were run on Rev E's GDS: active area (35.3%) and poly (16.6%) meet their minimums, and Metal1 to TopMetal2 (32.6% down to 0%) are under theirs (35% for Metal1 to Metal5, 25% for the top metals). The chip's metal fill must cover the block on every metal layer, outside its pins and straps.
+
 Liberty corners
 ---------------
 

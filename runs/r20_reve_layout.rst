@@ -73,6 +73,27 @@ total              109.356  91.600   -17.757
 
 The banks' registers and gates drew 9.01 mW less (carrier table 2.67, profiles 3.21, counters 0.30, FIFO 1.57, crossbar side stages 0.81, scheduler 0.45), and stage 4's line 4.94 mW less (2.24 mW left, most of it the write bus toggling the rows' data pins and the output word). The clock tree, which now stops below each closed gate, drew 3.55 mW less. Power recovery did not run. The plan expected 14 to 17 mW from the two means and got 17.8 mW.
 
+Density
+-------
+
+The kit's density rules, which the sign-off leaves out, were run once on E1's GDS (``run_drc.py --density_only``, 757 s on two threads). Active and poly pass, and every metal is under its minimum, since the block carries no metal fill:
+
+==========  =========  ==============
+layer       density    rule
+==========  =========  ==============
+Activ       35.32%     35% to 55%
+GatPoly     16.64%     at least 15%
+Metal1      32.55%     35% to 60%
+Metal2      19.50%     35% to 60%
+Metal3      23.36%     35% to 60%
+Metal4      20.10%     35% to 60%
+Metal5      11.21%     35% to 60%
+TopMetal1   5.68%      25% to 70%
+TopMetal2   0.00%      25% to 70%
+==========  =========  ==============
+
+The chip's metal fill must bring every metal to its minimum over the block (doc/integration.rst). The other revisions were not run.
+
 Not run or not kept
 -------------------
 

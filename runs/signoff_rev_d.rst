@@ -46,3 +46,20 @@ Report lines
             note: density was not checked
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS channelizer-revd: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release run
+-----------
+
+The sign-off's release run (``signoff run signoff/channelizer_revd.toml --release``, in its own folder ``build/release_revd``) was made in release 2.2 on Rev D's layout as ``make revd`` builds it, whose final DEF is byte for byte that of the clean-checkout runs of releases 2.1 and 2.2. It gave SIGNOFF PASS with 31 checks passed and the record 18 of 18 (1,179 s), at the release bars, with the figures of the whole run above to the last digit (setup +0.471 ns, hold +0.074 ns, 109.36 mW)::
+
+    signoff 1.6d: channelizer-revd (block, ihp-sg13g2); logs in build/release_revd
+    PASS  mutants      2 of 2 items passed, 352 s
+    PASS  frozen       5 of 5 items passed, 428 s
+    PASS  power        4 of 4 items passed, 708 s
+    PASS  rtl          7 of 7 items passed, 943 s
+            note: not a full proof: 724 of 32029 compare points rest on 20000 random cycles (u_fwd_fft.u_stage4.out_data[13], u_fwd_fft.u_twiddle1.g_table.result[0], u_fwd_fft.u_twiddle1.g_table.result[10 ...
+    PASS  drc          3 of 3 items passed, 1173 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS channelizer-revd: 31 passed; not applicable: rebuilt, levels, faults
