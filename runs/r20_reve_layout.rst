@@ -58,7 +58,7 @@ Global routing had no gcell over capacity. Demand was 16.9%, 28.9%, 23.9% and 17
 
 The clock tree reaches 9,640 registers with a skew of 0.216 ns at slow (Rev D 0.180 ns), the gates included. The SRAM leads are 0.565 to 0.597 ns ungated and 0.418 ns behind the inverse engine's gate (window 0.4 to 0.8 ns, 0.2 to 0.8 ns gated), and the largest clock-pin slew is 0.064 ns at typical.
 
-Power on the workload at 8.00 ns, from the sign-off's power run summed by ``make power-breakdown`` (mW):
+Power on the workload at 8.00 ns, from the sign-off's power run summed by ``make power-breakdown`` (mW). The script's sums must equal the sign-off's total and group figures to 0.001 mW, and it stops on a run folder without the instance table, which it was seen to do once on a copy of Rev D's folder without ``power/`` (``power_breakdown: ...: no power/instances.tsv``):
 
 =================  =======  =======  ===========
 group              Rev D    Rev E    Rev E less
