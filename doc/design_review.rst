@@ -326,7 +326,7 @@ The plan for Rev E (Rev D's function, clock and abstract within Rev C's 101.9 mW
      - With its gate stuck open, the crossbar's side address stage still holds the request of the cycle before, and the memory stage loads only after its valid, so every port shows the same as with a working gate. The plan said that the bench sees every stuck enable, and the 30-mutant draw stood one above its bar with the bench locked.
      - medium
      - The crossbar's three side stages share one gate enabled as the mask lanes' gates are, and each stage keeps its own load condition. A stuck-open enable there is answered by the gate checks, and a drawn survivor by a gate check or a trace, and is listed.
-     - the gate checks on a copy with the side gate's enable stuck at 1 (all 13 runs fail with equal port records), and the mutant record of release 2.2, whose draw missed its bar by one with five port-equivalent survivors
+     - the gate checks on a copy with the side gate's enable stuck at 1 (all 13 runs fail with equal port records), and the mutant record of release 2.2, whose draw missed its bar by one with the locked testbench alone and met it (26 of 30) with the extra bench that binds a clock check into every clock-gate cell
    * - J6
      - A breakdown scaled from estimates, within 2%, can't rank the means: 2% of 874.9 pJ is 17.5 pJ, 29% of the saving sought and more than any single bank saves but the configuration registers.
      - low

@@ -26,3 +26,8 @@ Each check was run once on a copy that it must reject (``UNIT_RTL_DIR`` swaps in
 - **Mutants 17 and 24 of the sign-off's draw**, written into copies, fail the gate checks with equal port records (runs/mutants.rst).
 
 The bench never raises ``scan_en``, so the checks' exemption for scan shift is not exercised. The FIFO's 16 entries are fixed in the script's list of gates.
+
+Clock check
+-----------
+
+``tests/gate_checks/gate_clock_check.sv`` is bound into every clock-gate cell (the 100 gates of the patched design) and fails a run when a gate's ``CLK`` pin rises while the block's ``clk`` is low or falls while it is high. It runs in the sign-off's extra bench of Rev E's configuration, beside the gate checks, on the ``core_reset`` and ``registers`` runs; ``make gate-checks`` does not run it. Its bench passed every run on the patched RTL, and it failed once on mutant 17 of the sign-off's draw, which clocks profile 7's staged-word gate from an inverted ``clk`` (runs/mutants.rst).

@@ -392,7 +392,7 @@ Rev D carries release 1.2's RTL unchanged, as Rev C does, so there is no new log
 Release 2.2
 -----------
 
-Rev E's RTL differs from release 1.2's in five files, so the sign-off draws its mutants afresh over the patched RTL, and the testbench stays locked. The draw caught 25 of 30 over all modules against the bar of 26, and 20 of 20 in control logic against 14. Mutants 0 and 15 were proved equivalent and replaced. The same draw, with the same verdicts, came from the sign-off of the first Rev E layout (E1), a run with ``--only design,bench,coverage,mutants``, and a run with the prover's time-outs four times as long (``patience = 4``), which decided none of the five survivors. Coverage was 100% of lines (1,158) and 99.6% of branches (547 of 549).
+Rev E's RTL differs from release 1.2's in five files, so the sign-off draws its mutants afresh over the patched RTL, and the testbench stays locked. With the locked testbench alone, the draw caught 25 of 30 over all modules against the bar of 26, and 20 of 20 in control logic against 14. Mutants 0 and 15 were proved equivalent and replaced. The same draw, with the same verdicts, came from the sign-off of the first Rev E layout (E1), a run with ``--only design,bench,coverage,mutants``, and a run with the prover's time-outs four times as long (``patience = 4``), which decided none of the five survivors. Coverage was 100% of lines (1,158) and 99.6% of branches (547 of 549).
 
 The five survivors change no output in any run. Three were survivors of earlier draws, and two lie in the new logic. For each of those two, a copy of the patched RTL with the mutant written in was run through the gate checks (``scripts/gate_checks.sh`` with ``UNIT_RTL_DIR``): every port record equalled release 1.2's, and the gate checks failed.
 
@@ -419,4 +419,15 @@ no.   mutant                                          finding
                                                       was proved and set aside
 ====  ==============================================  ===============================================
 
-The miss stands in ``signoff/pending`` as ``channelizer-reve:mutants:all``. A survivor is answered by a better test, but the testbench is locked for this release, and no bench that only drives and reads the ports can tell these five from the design. The design and the draw were left as they are.
+A survivor is answered by a better test, but the testbench is locked for this release, and no bench that only drives and reads the ports can tell these five from the design. The design and the draw were left as they are.
+
+Extra bench
+~~~~~~~~~~~
+
+The sign-off also counts, for coverage and mutants but not at a release run, another bench of the same top. Rev E's configuration gives it one: the locked testbench, unchanged, with the project's checks bound in (``tests/gate_checks``), on the ``core_reset`` and ``registers`` runs. The gate checks and the delay-line check bind into the design's modules, so they act in the coverage runs but not in the mutant runs, which read the design flat as one module; a run of ``--only bench,coverage,mutants`` with them alone still caught 25 of 30. The clock check (``gate_clock_check.sv``) binds into the clock-gate cell, which stays an instance in the flat design, and fails a run when a gate's ``CLK`` pin rises while ``clk`` is low or falls while it is high: every gate of the design takes ``clk`` unchanged through the ``clock_gate`` wrapper.
+
+With it, the same draw caught 26 of 30 against the bar of 26, and 20 of 20 in control logic (``--only bench,coverage,mutants`` on the configuration of commit e56659b). Mutant 17 fails the extra bench's ``core_reset`` run at the first falling edge of ``clk``, which is also the check seen to fail::
+
+    %Error: gate_clock_check.sv:30: Assertion failed in channelizer_tb.dut.u_config_regs.profile[7].u_staged_clk_gate.u_cell.u_gate_clock_check: 4.4 ns: clock gate's CLK fell while clk is 1
+
+The sign-off prints, beside the verdict, the figure of the design's own bench alone (83.3%, 25 of 30), which is what binds at a release run. That miss stands in ``signoff/pending`` as the project's row ``release-2.2:mutants-at-release``: Rev E's release run fails on it. Survivors 22, 24, 28 and 31 remain; 24 is caught by the gate checks outside the sign-off, and the other three are registers that are never reset and are loaded again before any output uses them, as in the earlier draws.
