@@ -30,4 +30,4 @@ The bench never raises ``scan_en``, so the checks' exemption for scan shift is n
 Clock check
 -----------
 
-``tests/gate_checks/gate_clock_check.sv`` is bound into every clock-gate cell (the 100 gates of the patched design) and fails a run when a gate's ``CLK`` pin rises while the block's ``clk`` is low or falls while it is high. It runs in the sign-off's extra bench of Rev E's configuration, beside the gate checks, on the ``core_reset`` and ``registers`` runs; ``make gate-checks`` does not run it. Its bench passed every run on the patched RTL, and it failed once on mutant 17 of the sign-off's draw, which clocks profile 7's staged-word gate from an inverted ``clk`` (runs/mutants.rst).
+``tests/gate_checks/gate_clock_check.sv`` is bound into every clock-gate cell (103 in the patched design: the 100 new gates, the inverse engine's and the two mask lanes') and fails a run when a gate's ``CLK`` pin rises while the block's ``clk`` is low or falls while it is high. It runs in the sign-off's extra bench of Rev E's configuration, beside the gate checks, on the ``core_reset`` and ``registers`` runs; ``make gate-checks`` does not run it. Its bench passed every run on the patched RTL, and it failed once on mutant 17 of the sign-off's draw, which clocks profile 7's staged-word gate from an inverted ``clk`` (runs/mutants.rst).
