@@ -131,3 +131,19 @@ channelizer-revd,setup_slack_ns,0.470952
 channelizer-revd,synth_cells,56335
 channelizer-revd,timed_endpoints,59279
 channelizer-revd,wire_length_um,2.85879e+06
+channelizer-reve,bench_cycles,8820
+channelizer-reve,bench_forward_points_per_512_cycles,512
+channelizer-reve,bench_inverse_points_per_512_cycles,200
+channelizer-reve,cell_area_um2,1.13887e+06
+channelizer-reve,core_area_um2,2.58584e+06
+channelizer-reve,die_area_um2,2.68673e+06
+channelizer-reve,excepted_endpoints,23960
+channelizer-reve,exceptions,17
+channelizer-reve,hold_slack_ns,0.070002
+channelizer-reve,max_delays_ns,73
+channelizer-reve,period_ns,8
+channelizer-reve,power_mw,91.5998
+channelizer-reve,setup_slack_ns,0.05267
+channelizer-reve,synth_cells,53318
+channelizer-reve,timed_endpoints,59509
+channelizer-reve,wire_length_um,2.80567e+06
