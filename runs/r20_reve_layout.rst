@@ -33,6 +33,8 @@ Runs that decided something
 
   The worst setup path is the inverse engine's multiply, ``u_inverse_engine.cos0[2]`` to ``u_multiplier0.re_cos_low[26]``, +0.155 ns in the flow and +0.053 ns at sign-off. Repair at global routing ended at +0.165 ns on it against its 0.2 ns margin, and the sign-off read it 0.10 ns worse than the flow, as it read Rev C's worst path (0.106 ns). In Rev D the same unit was at +0.49 ns. This is the layout that ``make reve`` builds.
 - **Mutant proofs with more time.** The sign-off's prover left the five survivors undecided. A run of the mutants with every time-out four times as long (``patience = 4``, a trial configuration that was not kept) gave the same draw and the same five survivors.
+- **An extra bench for the mutant bar.** The sign-off counts another bench of the same top for coverage and mutants, not at a release run. The locked testbench with the gate checks bound in still caught 25 of 30 (``--only bench,coverage,mutants``), since the mutant runs read the design flat and the checks bound into its modules are not there. A clock check bound into the clock-gate cell, which stays an instance, caught mutant 17 (26 of 30, the bar met; runs/mutants.rst). This is the configuration of e56659b.
+- **The clean-checkout run.** ``make signoff`` on a clean checkout of e56659b laid Rev E out again with the same route gate (+0.165 ns), flow slack (+0.155 ns, hold +0.155 and +0.058 ns) and sign-off figures as E1, and the whole sign-off gave SIGNOFF PASS with 30 checks passed (runs/signoff_rev_e.rst): setup +0.053 ns, hold +0.204 ns at slow and +0.070 ns at fast, 91.60 mW, 0.100% IR drop, 64,737 placed cells, 79.7% by the sign-off's utilization.
 
 Figures of E1
 -------------
@@ -97,4 +99,4 @@ The chip's metal fill must bring every metal to its minimum over the block (doc/
 Not run or not kept
 -------------------
 
-No layout with stage 3's addressed line was made, and no second Rev E layout: E1 met the period, the power goal and the bars. Setup at sign-off keeps +0.053 ns, less than Rev D's +0.471 ns. The mutant miss is not a layout matter and stands in ``signoff/pending``. The trial configuration with the longer time-outs was not committed.
+No layout with stage 3's addressed line was made, and no second Rev E layout: E1 met the period, the power goal and the bars. Setup at sign-off keeps +0.053 ns, less than Rev D's +0.471 ns. The release run's mutant bar, which counts the locked testbench alone (25 of 30), is not a layout matter and stands in ``signoff/pending``. The trial configuration with the longer time-outs was not committed.

@@ -68,3 +68,4 @@ r19 d11,buffer beside 35 SRAM inputs behind a macro (variant base_revd),final,,,
 r19 d12,electrical repair on routed wires (variant base_revd),final,,,,,,,,,0,0,,,0.529,repair by estimate left the FD0 net at 0.282 pF; not signed off
 r19 d13,smallest drivers over 0.255 pF routed sized up (variant base_revd),final,,,,0.071,,,,,0,0,1152211,69.2,0.529,electrical passed; the layout of make revd; signed off in the clean-checkout run
 r20 e1,"third patch's netlist with Rev E's hooks, 24a403f (variant base_reve)",final,,,,0.058,,,,,0,0,1138872,68.4,0.155,"sign-off: 29 checks passed, setup +0.053 ns, hold +0.070 ns, 91.60 mW; failed mutants (25 of 30) and the record (no row yet); the layout of make reve"
+r20 e2,"E1 again in the clean-checkout make signoff of e56659b, with the extra bench (variant base_reve)",final,,,,0.058,,,,,0,0,1138872,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.60 mW, mutants 26 of 30 with the extra bench; route gate, flow and sign-off figures equal to E1"
