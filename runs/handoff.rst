@@ -93,3 +93,16 @@ Rev D       +0.5304 (flow 0.5293)  +0.0709 (flow 0.0710)  16.5139 (flow 16.5192)
 ==========  =====================  =====================  =====================
 
 Rev D's timing views were at most 0.92 ps optimistic against flat timing of the layout, and at most 7.58 (hold of ``pwdata[13]`` at slow) ps pessimistic. The seven hand-offs of releases 1.0 to 2.0 passed again in the same run.
+
+Release 2.2
+-----------
+
+``make handoff`` now writes nine folders. Rev E's (``build/handoff/reve``, from ``base_reve_eco`` at 8.00 ns) carries its spare report (``3_spares.rpt``), and its LEF abstract has Rev C's outline and 160 signal pins (west 25, east 32, north 83, south 20) with 26 VDD and 27 VSS straps on TopMetal1, and antenna values on its pins. Each timing view is written in a session with that corner alone (``clk`` to ``m_valid`` 2.04 ns at slow, 1.31 ns at typical, 0.89 ns at fast). In the clean-checkout ``make signoff`` of e56659b it passed every hand-off check with the same tolerances:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev E       +0.1551 (flow 0.1545)  +0.0577 (flow 0.0578)  16.7553 (flow 16.7557)
+==========  =====================  =====================  =====================
+
+Rev E's timing views were at most 0.99 ps optimistic against flat timing of the layout (hold of ``s_data_q[0]`` at typical), and at most 7.15 ps pessimistic (setup of ``penable`` at slow). The eight hand-offs of releases 1.0 to 2.1 passed again in the same run.

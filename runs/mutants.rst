@@ -426,7 +426,7 @@ Extra bench
 
 The sign-off also counts, for coverage and mutants but not at a release run, another bench of the same top. Rev E's configuration gives it one: the locked testbench, unchanged, with the project's checks bound in (``tests/gate_checks``), on the ``core_reset`` and ``registers`` runs. The gate checks and the delay-line check bind into the design's modules, so they act in the coverage runs but not in the mutant runs, which read the design flat as one module; a run of ``--only bench,coverage,mutants`` with them alone still caught 25 of 30. The clock check (``gate_clock_check.sv``) binds into the clock-gate cell, which stays an instance in the flat design, and fails a run when a gate's ``CLK`` pin rises while ``clk`` is low or falls while it is high: every gate of the design takes ``clk`` unchanged through the ``clock_gate`` wrapper.
 
-With it, the same draw caught 26 of 30 against the bar of 26, and 20 of 20 in control logic (``--only bench,coverage,mutants`` on the configuration of commit e56659b). Mutant 17 fails the extra bench's ``core_reset`` run at the first falling edge of ``clk``, which is also the check seen to fail::
+With it, the same draw caught 26 of 30 against the bar of 26, and 20 of 20 in control logic, first in a run of ``--only bench,coverage,mutants`` on the configuration of commit e56659b and then in the whole sign-off of the clean-checkout ``make signoff`` of that commit. Rev E's release run, which counts the locked testbench alone, caught 25 of 30 against its bar of 85% and failed on it (runs/signoff_rev_e.rst). Mutant 17 fails the extra bench's ``core_reset`` run at the first falling edge of ``clk``, which is also the check seen to fail::
 
     %Error: gate_clock_check.sv:30: Assertion failed in channelizer_tb.dut.u_config_regs.profile[7].u_staged_clk_gate.u_cell.u_gate_clock_check: 4.4 ns: clock gate's CLK fell while clk is 1
 
