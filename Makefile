@@ -1030,6 +1030,94 @@ reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVE_ECO_RESULTS)/6_final.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# REV E1
+
+# Release 2.3 mends a reset race in the register bridge: its transfer logic is cleared from a
+# copy of presetn whose assertion is synchronized too. The fourth patch is applied after the
+# other three to a copy of the sources, the copy is synthesized as Rev E's netlist is, and
+# Rev E1 is Rev E's signed-off layout with the change laid in by the functional ECO of
+# release 1.1, then Rev E's rounds at 8.00 ns, the flow's final step and the GDS merge.
+REVE1_PATCH := eco/apb_reset.patch
+REVE1_SRC := build/release_2.3
+REVE1_RTL_FILES = $(patsubst rtl/%,$(REVE1_SRC)/rtl/%,$(RTL_FILES))
+REVE1_SYNTH_DIR := build/reve1/synth
+REVE1_NETLIST := $(REVE1_SYNTH_DIR)/channelizer.v
+REVE1_NETLIST_PATCH := $(REVE1_SRC)/patch_reve1
+REVE1_VARIANT := $(FLOW_VARIANT)_reve1
+REVE1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE1_VARIANT)
+REVE1_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVE1_VARIANT)
+REVE1_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVE1_VARIANT)
+REVE1_MAKE = $(REVE_MAKE) FLOW_VARIANT=$(REVE1_VARIANT) NUM_CORES=4
+
+.PHONY: reve1-sources reve1-synth reve1 reve1-eco reve1-report reve1-picture reve1-checks
+
+reve1-sources:
+	rm -rf $(REVE1_SRC).new
+	mkdir -p $(REVE1_SRC).new $(REVE1_SRC)
+	cp -r rtl tb $(REVE1_SRC).new/
+	patch -p1 -s -d $(REVE1_SRC).new < $(ECO_PATCH)
+	patch -p1 -s -d $(REVE1_SRC).new < $(ECO12_PATCH)
+	patch -p1 -s -d $(REVE1_SRC).new < $(REVE_PATCH)
+	patch -p1 -s -d $(REVE1_SRC).new < $(REVE1_PATCH)
+	rsync -rc $(REVE1_SRC).new/ $(REVE1_SRC)/
+	rm -rf $(REVE1_SRC).new
+
+reve1-synth: reve1-sources
+	$(MAKE) --no-print-directory synth RTL_FILES="$(REVE1_RTL_FILES)" SYNTH_DIR=$(REVE1_SYNTH_DIR) \
+	  SYNTH_SCRIPT=tools/synth_area.tcl
+
+reve1: reve1-synth
+	$(MAKE) --no-print-directory reve1-eco
+
+reve1-eco: $(REVE1_NETLIST) $(addprefix $(REVE_ECO_RESULTS)/6_final.,odb sdc spef v def)
+	python3 scripts/eco_netlist.py $(REVE_ECO_RESULTS)/6_final.v $(REVE_SYNTH_DIR)/reports/registers.tsv \
+	  $(REVE1_NETLIST) $(REVE1_SYNTH_DIR)/reports/registers.tsv $(REVE1_NETLIST_PATCH) $(CELL_LIB_TYP)
+	mkdir -p $(REVE1_RESULTS)
+	rm -f $(REVE1_RESULTS)/6_*
+	$(REVE1_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_patch \
+	  ECO_SOURCE=$(REVE_ECO_RESULTS) ECO_PATCH=$(abspath $(REVE1_NETLIST_PATCH))/patch.tcl \
+	  CLK_PERIOD=8.00 SCAN_PORTS_FREE=1
+	$(REVE1_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_rounds \
+	  ECO_SOURCE=$(REVE1_RESULTS) ECO_START=6_patch ECO_STEM=6_rounds ECO_TOUCHED_LIMIT=1.0 \
+	  ECO_LABEL="Rev E1" ECO_BASE_LABEL="Rev E1 patch" CLK_PERIOD=8.00 SCAN_PORTS_FREE=1
+	cp $(REVE_ECO_RESULTS)/6_final.sdc $(REVE1_RESULTS)/6_1_fill.sdc
+	cp $(REVE_ECO_RESULTS)/6_final.sdc $(REVE1_RESULTS)/6_final.sdc
+	$(REVE1_MAKE) do-6_report do-gds
+	python3 scripts/eco_changes.py $(REVE_ECO_RESULTS)/6_final.def $(REVE1_RESULTS)/6_final.def \
+	  $(REVE1_REPORTS)/6_release_2.3 --label "Rev E1 against Rev E"
+	python3 scripts/eco_diff.py $(REVE_ECO_RESULTS)/6_final.def $(REVE1_RESULTS)/6_final.def
+
+reve1-report:
+	$(REVE1_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=6_final_figures_8.00 STAGE=6_final SLACK_MARGIN=0.08 SCAN_PORTS_FREE=0
+	$(REVE1_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=6_final_clocks STAGE=6_final SCAN_PORTS_FREE=0
+
+reve1-picture: $(REVE1_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< LAYOUT_PICTURE=doc/layout_reve1.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+reve1-checks: $(REVE1_RESULTS)/6_final.def
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$< \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(REVE1_NETLIST_PATCH)/patch.txt) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The bridge's reset check: the mended bridge must pass, and release 2.2's, which every
+# revision before Rev E1 carries, must fail.
+APB_RESET_DIR ?= build/apb_reset
+
+.PHONY: apb-reset-check
+
+apb-reset-check: reve1-sources
+	mkdir -p $(APB_RESET_DIR)
+	scripts/apb_reset_check.sh $(REVE1_SRC)/rtl/apb_bridge.v $(APB_RESET_DIR)/mended
+	if scripts/apb_reset_check.sh rtl/apb_bridge.v $(APB_RESET_DIR)/release_2.2 \
+	    > $(APB_RESET_DIR)/release_2.2.log 2>&1; then \
+	  cat $(APB_RESET_DIR)/release_2.2.log; echo "apb-reset-check: release 2.2's bridge passed" >&2; exit 1; \
+	fi
+	grep -m 3 "Error" $(APB_RESET_DIR)/release_2.2.log
+	@echo "apb-reset-check: the mended bridge passed and release 2.2's failed"
+
 # Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
 # of their sign-off power runs.
 POWER_REVC ?= $(SIGNOFF_OUT)-revc

@@ -118,7 +118,18 @@ proc eco_connect {name pin nets} {
     }
 }
 
-proc eco_clock {name} {}
+# A new register's clock port, clk unless the patch names another.
+set ::register_clocks [dict create]
+proc eco_clock {name {clock clk}} {
+    set name [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+    set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+    dict set ::register_clocks $name $clock
+}
+
+proc register_clock {inst} {
+    set name [$inst getName]
+    expr {[dict exists $::register_clocks $name] ? [dict get $::register_clocks $name] : "clk"}
+}
 
 proc eco_remove {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -288,13 +299,18 @@ settle $::new_cells 4
 
 # CLOCK
 
-# Each new flip-flop joins the nearest ungated clk leaf with room under the fanout limit.
-# Where none is within reach, a buffer beside the nearest leaf's driver, on the same branch,
-# becomes a new leaf.
-proc leaf_nets {} {
+# Each new flip-flop joins the nearest ungated leaf of its clock with room under the fanout
+# limit. Where none is within reach, a buffer beside the nearest leaf's driver, on the same
+# branch, becomes a new leaf. New leaves of clk keep the names of release 1.1.
+proc eco_leaf_tag {clock} {
+    expr {$clock eq "clk" ? "" : "${clock}_"}
+}
+
+proc leaf_nets {clock} {
     set leaves {}
+    set tag [eco_leaf_tag $clock]
     foreach net [[ord::get_db_block] getNets] {
-        if {[regexp {^clknet_leaf_\d+_clk$|^clknet_leaf_eco_\d+$} [$net getName]]} {
+        if {[regexp "^clknet_leaf_\\d+_${clock}\$|^clknet_leaf_eco_${tag}\\d+\$" [$net getName]]} {
             lappend leaves $net
         }
     }
@@ -313,11 +329,11 @@ proc net_driver {net} {
 set added_leaves {}
 set clock_nets {}
 set reach [expr {$leaf_reach * $dbu}]
-set waiting {}
+set waiting_by_clock [dict create]
 foreach inst $::new_registers {
     lassign [center $inst] x y
     set best ""
-    foreach net [leaf_nets] {
+    foreach net [leaf_nets [register_clock $inst]] {
         lassign [center [net_driver $net]] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {[$net getITermCount] - 1 < $leaf_fanout && $distance <= $reach
@@ -327,7 +343,7 @@ foreach inst $::new_registers {
         }
     }
     if {$best eq ""} {
-        lappend waiting [list $inst $x $y]
+        dict lappend waiting_by_clock [register_clock $inst] [list $inst $x $y]
         continue
     }
     [$inst findITerm CLK] connect $best
@@ -336,63 +352,68 @@ foreach inst $::new_registers {
         [expr {[$best getITermCount] - 1}] [expr {$best_distance / double($dbu)}]]
 }
 
-# The rest go in groups of up to eight nearby flip-flops, each group on a new leaf buffer
-# beside the leaf driver nearest the group whose branch has room.
-while {[llength $waiting]} {
-    set waiting [lsort -integer -index 1 $waiting]
-    lassign [lindex $waiting 0] seed sx sy
-    set ranked [lsort -integer -index 0 [lmap entry $waiting {
-        list [expr {abs([lindex $entry 1] - $sx) + abs([lindex $entry 2] - $sy)}] $entry
-    }]]
-    set group {}
-    set rest {}
-    foreach pair $ranked {
-        if {[llength $group] < $leaf_fanout && [lindex $pair 0] <= $reach} {
-            lappend group [lindex $pair 1]
-        } else {
-            lappend rest [lindex $pair 1]
+# The rest go in groups of up to eight nearby flip-flops of one clock, each group on a new
+# leaf buffer beside the leaf driver of that clock nearest the group whose branch has room.
+set leaf_count [dict create]
+dict for {clock waiting} $waiting_by_clock {
+    while {[llength $waiting]} {
+        set waiting [lsort -integer -index 1 $waiting]
+        lassign [lindex $waiting 0] seed sx sy
+        set ranked [lsort -integer -index 0 [lmap entry $waiting {
+            list [expr {abs([lindex $entry 1] - $sx) + abs([lindex $entry 2] - $sy)}] $entry
+        }]]
+        set group {}
+        set rest {}
+        foreach pair $ranked {
+            if {[llength $group] < $leaf_fanout && [lindex $pair 0] <= $reach} {
+                lappend group [lindex $pair 1]
+            } else {
+                lappend rest [lindex $pair 1]
+            }
         }
-    }
-    set waiting $rest
-    set gx [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-    set gy [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-    set nearby {}
-    foreach net [leaf_nets] {
-        set driver [net_driver $net]
-        lassign [center $driver] dx dy
-        lappend nearby [list [expr {abs($dx - $gx) + abs($dy - $gy)}] $driver]
-    }
-    set branch ""
-    foreach entry [lsort -real -index 0 $nearby] {
-        set driver [lindex $entry 1]
-        set branch [[$driver findITerm A] getNet]
-        if {[$branch getITermCount] - 1 < $leaf_fanout} {
-            break
+        set waiting $rest
+        set gx [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+        set nearby {}
+        foreach net [leaf_nets $clock] {
+            set driver [net_driver $net]
+            lassign [center $driver] dx dy
+            lappend nearby [list [expr {abs($dx - $gx) + abs($dy - $gy)}] $driver]
         }
         set branch ""
-    }
-    if {$branch eq ""} {
-        error "functional ECO: no clk branch with room for a leaf buffer"
-    }
-    set number [expr {[llength $added_leaves] + 1}]
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_eco_$number"]
-    set leaf [odb::dbNet_create $block "clknet_leaf_eco_$number"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm X] connect $leaf
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend ::new_cells $buffer
-    lappend added_leaves $buffer
-    lappend clock_nets $branch $leaf
-    puts $report [format "leaf buffer %s (%s) on %s, beside %s, %.1f um from the middle of its %d flip-flops" \
-        [$buffer getName] [[$buffer getMaster] getName] [$branch getName] [$driver getName] \
-        [expr {[lindex $entry 0] / double($dbu)}] [llength $group]]
-    foreach entry $group {
-        lassign $entry inst x y
-        [$inst findITerm CLK] connect $leaf
-        puts $report [format "clock of %s: %s, driver %.1f um away" [$inst getName] [$leaf getName] \
-            [expr {(abs([lindex [center $driver] 0] - $x) + abs([lindex [center $driver] 1] - $y)) / double($dbu)}]]
+        foreach entry [lsort -real -index 0 $nearby] {
+            set driver [lindex $entry 1]
+            set branch [[$driver findITerm A] getNet]
+            if {[$branch getITermCount] - 1 < $leaf_fanout} {
+                break
+            }
+            set branch ""
+        }
+        if {$branch eq ""} {
+            error "functional ECO: no $clock branch with room for a leaf buffer"
+        }
+        set tag [eco_leaf_tag $clock]
+        dict incr leaf_count $clock
+        set number [dict get $leaf_count $clock]
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_eco_$tag$number"]
+        set leaf [odb::dbNet_create $block "clknet_leaf_eco_$tag$number"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend ::new_cells $buffer
+        lappend added_leaves $buffer
+        lappend clock_nets $branch $leaf
+        puts $report [format "leaf buffer %s (%s) on %s, beside %s, %.1f um from the middle of its %d flip-flops" \
+            [$buffer getName] [[$buffer getMaster] getName] [$branch getName] [$driver getName] \
+            [expr {[lindex $entry 0] / double($dbu)}] [llength $group]]
+        foreach entry $group {
+            lassign $entry inst x y
+            [$inst findITerm CLK] connect $leaf
+            puts $report [format "clock of %s: %s, driver %.1f um away" [$inst getName] [$leaf getName] \
+                [expr {(abs([lindex [center $driver] 0] - $x) + abs([lindex [center $driver] 1] - $y)) / double($dbu)}]]
+        }
     }
 }
 set clock_nets [lsort -unique $clock_nets]
@@ -421,13 +442,12 @@ foreach inst $::new_registers {
 }
 puts $report "nets split for room under the fanout limit: $::splits"
 
-# Each new flip-flop goes into its chain after the nearest clk flip-flop of the layout,
-# whose output it takes as scan input and whose successor now takes its output.
-set chain_flops {}
+# Each new flip-flop goes into a chain after the nearest flip-flop of the layout on its own
+# clock, whose output it takes as scan input and whose successor now takes its output.
+set chain_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $::new_registers $inst] < 0
-            && [clock_source [$inst findITerm CLK]] eq "clk"} {
-        lappend chain_flops [list $inst {*}[center $inst]]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $::new_registers $inst] < 0} {
+        dict lappend chain_flops [clock_source [$inst findITerm CLK]] [list $inst {*}[center $inst]]
     }
 }
 # The pin that carries a flip-flop's output on along its chain: the next scan input, or the
@@ -474,11 +494,17 @@ proc chain_next {net} {
     return [$load getInst]
 }
 
+# A synchronizer's first stage never becomes the last flip-flop of a chain.
 foreach inst $::new_registers {
     lassign [center $inst] x y
+    set clock [register_clock $inst]
+    set first_stage [string match *first_stage [$inst getName]]
     set best ""
-    foreach entry $chain_flops {
+    foreach entry [dict get $chain_flops $clock] {
         lassign $entry other ox oy
+        if {$first_stage && [[chain_load [[$other findITerm Q] getNet]] getTypeName] eq "dbBTerm"} {
+            continue
+        }
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $other
@@ -499,7 +525,7 @@ foreach inst $::new_registers {
     }
     lappend ::touched_nets $output
     connect_pin [$inst findITerm SCD] $link
-    lappend chain_flops [list $inst $x $y]
+    dict lappend chain_flops $clock [list $inst $x $y]
 }
 
 # Chain lengths, traced from each scan input.

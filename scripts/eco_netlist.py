@@ -614,6 +614,22 @@ def main():
             if pin not in outputs:
                 lines.append(f'eco_connect {name} {pin} {spec(place_of(nets[0]))}')
 
+    def clock_port(instance):
+        """The clock port behind a new register's clock pin, through buffers and clock gates."""
+        net = new.instances[instance]['CLK'][0]
+        for _ in range(64):
+            for port in ('clk', 'pclk'):
+                if net in new.port_bits(port):
+                    return port
+            driver = patched.driver.get(net)
+            if driver is None:
+                break
+            pins = new.instances[driver[0]]
+            net = (pins.get('CLK') or pins.get('A') or [None])[0]
+            if net is None:
+                break
+        raise SystemExit(f'eco_netlist: no clock port behind the new register {instance}')
+
     # New registers first, so that their outputs exist for the cones.
     for instance in new_registers_found:
         cell = new.cells[instance]
@@ -629,7 +645,7 @@ def main():
             if pin in library[new.cells[instance]]['outputs'] or pin == 'CLK':
                 continue
             lines.append(f'eco_connect {tcl(instance)} {pin} {spec(place_of(nets[0]))}')
-        lines.append(f'eco_clock {tcl(instance)}')
+        lines.append(f'eco_clock {tcl(instance)} {clock_port(instance)}')
 
     # Changed registers keep their cell and name, and their inputs move to the copies.
     detached = []
