@@ -243,11 +243,11 @@ HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIA
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
 
 .PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
-	handoff-revd handoff-reve \
+	handoff-revd handoff-reve handoff-reve1 \
 	handoff-views
 
 handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 handoff-revb3 handoff-revc \
-	handoff-revd handoff-reve
+	handoff-revd handoff-reve handoff-reve1
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
@@ -300,6 +300,14 @@ handoff-reve:
 	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve_eco HANDOFF_PERIOD=8.00 \
 	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
 
+# Release 2.3: Rev E1 hands over its change list against Rev E.
+REVE1_CHANGES = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve1/6_release_2.3_,changes.txt touched.txt)
+
+handoff-reve1: $(REVE1_CHANGES)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reve1 \
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve1 HANDOFF_PERIOD=8.00 \
+	  HANDOFF_EXTRAS="$(REVE1_CHANGES) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
+
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
 # fast view took the slow delays.
@@ -346,8 +354,8 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 # the release 1.1 functional ECO on both (Rev A1, Rev B1), the spare groups (Rev B2) and the
 # metal-only change (Rev B3) of release 1.2, Rev C of release 2.0 from its own synthesis,
 # Rev D of release 2.1 from Rev C's netlist and pins, Rev E of release 2.2 from the third
-# patch's netlist, the whole sign-off of all nine, one at a time, then the project's own
-# checks and the hand-off views. The layout runs go side
+# patch's netlist, Rev E1 of release 2.3 by a functional ECO on Rev E, the whole sign-off of
+# all ten, one at a time, then the project's own checks and the hand-off views. The layout runs go side
 # by side with the sign-off of the revision before them. Every step runs even when one before it failed,
 # so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
@@ -410,9 +418,14 @@ signoff: final
 	signoff run signoff/channelizer_revd.toml --record || status=1; \
 	wait; \
 	$(call finished,reve); \
+	$(call background,reve1) \
 	$(MAKE) --no-print-directory reve-report reve-pictures reve-area STAGE=6_final \
 	  REVE_STAGE_VARIANT=$(REVE_ECO_VARIANT) || status=1; \
 	signoff run signoff/channelizer_reve.toml --record || status=1; \
+	wait; \
+	$(call finished,reve1); \
+	$(MAKE) --no-print-directory reve1-report reve1-picture || status=1; \
+	signoff run signoff/channelizer_reve1.toml --record || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	for revision in eco revb; do \
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
@@ -432,6 +445,8 @@ signoff: final
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVD_ECO_VARIANT) scan-sim || status=1; \
 	STITCH_LOG=$(REVE_LOGS)/3_1_place_gp_skip_io.log \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE_ECO_VARIANT) scan-sim || status=1; \
+	STITCH_LOG=$(REVE1_LOGS)/6_patch.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE1_VARIANT) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
@@ -443,10 +458,13 @@ signoff: final
 	  XPROP_DIR=build/xprop_revd || status=1; \
 	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE_ECO_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_reve || status=1; \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE1_RESULTS)/6_final.v \
+	  XPROP_DIR=build/xprop_reve1 || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
 	$(MAKE) --no-print-directory revd-checks || status=1; \
 	$(MAKE) --no-print-directory reve-checks || status=1; \
+	$(MAKE) --no-print-directory reve1-checks || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
 	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$${revision%[123]}1/patch.txt) \
@@ -458,12 +476,14 @@ signoff: final
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revc/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revd/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve/report.json C || status=1; \
+	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve1/report.json C || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
 	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design.json UNIT_DIR=build/unit_checks_release_1.1 \
 	  || status=1; \
 	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_1.2.json UNIT_DIR=build/unit_checks_release_1.2 \
 	  || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
+	$(MAKE) --no-print-directory apb-reset-check || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -291,6 +291,25 @@ proc attach {iterm names reach fanout} {
         [[$iterm getMTerm] getName] [$buffer getName]]
 }
 
+# A new register whose data input is itself a choice has no place yet. It takes the place of
+# the driver of its first candidate, the net that carries the function itself, before any
+# choice is judged by distance: a register placed at the origin would otherwise take its other
+# inputs from the far corner.
+set placed_late 0
+foreach choice $::choices {
+    lassign $choice iterm names
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "NONE" && [[$iterm getMTerm] getName] eq "D"} {
+        lassign [driver_place [find_net [lindex $names 0]]] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr placed_late
+    }
+}
+if {$placed_late} {
+    settle $::new_cells 12
+}
+
 foreach choice $::choices {
     lassign $choice iterm names
     attach $iterm $names $leaf_reach_dbu $leaf_fanout
