@@ -146,7 +146,9 @@ clean-layout:
 # patched design gets its lock, design, bench and gate checks, and its netlist is placed in
 # the ci_reve variant with the pins of that Rev C placement, which are those of Rev C's final
 # layout, and checked against Rev C's bars. Rev E's placement runs Rev D's hooks, so Rev D's
-# own placement, with Rev C's netlist, is left to make signoff.
+# own placement, with Rev C's netlist, is left to make signoff. Release 2.3's patched design
+# gets its lock, design and bench checks and the bridge's reset check; its layout is Rev E's
+# with a functional ECO, which make signoff runs.
 CI_DIR := build/ci
 CI_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci
 CI_REVE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_reve
@@ -186,6 +188,10 @@ ci:
 	$(MAKE) --no-print-directory reve-sources
 	signoff run signoff/channelizer_reve.toml --only lock,design,bench --out $(CI_DIR)/signoff_reve
 	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(CI_DIR)/gate_checks
+	@echo "CI $$(date +%T) release 2.3 patch"
+	$(MAKE) --no-print-directory reve1-sources
+	signoff run signoff/channelizer_reve1.toml --only lock,design,bench --out $(CI_DIR)/signoff_reve1
+	$(MAKE) --no-print-directory apb-reset-check APB_RESET_DIR=$(CI_DIR)/apb_reset
 	@echo "CI $$(date +%T) Rev E synthesis and placement"
 	$(MAKE) --no-print-directory reve-synth
 	$(CI_MAKE) reve-place REVE_PIN_DEF=$(REVC_PINS)

@@ -18,14 +18,15 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
      reg [2:0]  refuse_wait; // edges with the core seen in reset
      reg [1:0]  settle;
      reg [11:2] held_addr;
-@@ -55,9 +58,22 @@
+@@ -55,9 +58,23 @@
          .rst_n_out (apb_rst_n)
      );
  
 +    // The request and the held words have no APB reset and load on the transfer decode, so
-+    // the decode may change with presetn only at a pclk edge. The transfer logic is therefore
-+    // cleared from a copy of the APB reset whose assertion is synchronized too. Only pready,
-+    // pslverr and prdata keep the raw asynchronous clear.
++    // presetn may change that decode only at a pclk edge. The transfer logic is therefore
++    // reset synchronously from a copy of the APB reset taken through two more flip-flops, and
++    // the acknowledge synchronizer has no reset. Only pready, pslverr and prdata keep the
++    // raw asynchronous clear.
 +    sync_2ff u_transfer_reset (
 +        .clk   (pclk),
 +        .rst_n (1'b1),
@@ -38,22 +39,22 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
      sync_2ff u_ack_sync (
          .clk   (pclk),
 -        .rst_n (apb_rst_n),
-+        .rst_n (transfer_rst_n),
++        .rst_n (1'b1),
          .d     (ack_core),
          .q     (ack_apb)
      );
-@@ -81,8 +97,8 @@
+@@ -81,8 +98,8 @@
      // A core reset clears both synchronizers at any time, so their outputs are sampled once
      // more before the transfer logic uses them. Otherwise a reset near a pclk edge could
      // reach pready, pslverr and prdata differently.
 -    always @(posedge pclk or negedge apb_rst_n) begin
 -        if (!apb_rst_n) begin
-+    always @(posedge pclk or negedge transfer_rst_n) begin
++    always @(posedge pclk) begin
 +        if (!transfer_rst_n) begin
              core_alive <= 1'b0;
              core_ready <= 1'b0;
          end else begin
-@@ -92,9 +108,9 @@
+@@ -92,18 +109,18 @@
      end
  
      // transfer decode
@@ -61,22 +62,24 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
 +    wire access   = psel & penable & ~done;
      wire idle     = settle[1] & core_alive & core_ready & ~request & ~active;
 -    wire start    = idle & psel & ~pready & ~ack_apb;
-+    wire start    = idle & psel & ~done & ~ack_apb;
++    wire start    = idle & psel & ~done & ~ack_apb & transfer_rst_n;
      wire finish   = settle[1] & core_alive & active & ack_apb;
      wire leftover = settle[1] & core_alive & ~active & request & ack_apb;
      wire abandon  = settle[1] & active & ~core_alive;
-@@ -102,8 +118,8 @@
+     wire in_reset = settle[1] & ~active & access & ~core_alive;
  
-     // The acknowledge synchronizer restarts from 0 after presetn, so nothing
-     // is decided until it holds real samples.
+-    // The acknowledge synchronizer restarts from 0 after presetn, so nothing
+-    // is decided until it holds real samples.
 -    always @(posedge pclk or negedge apb_rst_n) begin
 -        if (!apb_rst_n) begin
-+    always @(posedge pclk or negedge transfer_rst_n) begin
++    // After the transfer reset nothing is decided until the core status
++    // registers hold real samples.
++    always @(posedge pclk) begin
 +        if (!transfer_rst_n) begin
              settle <= 2'b00;
          end else begin
              settle <= {settle[0], 1'b1};
-@@ -140,45 +156,39 @@
+@@ -140,45 +157,39 @@
      // A transfer that meets the core in reset fails only after five edges, so
      // that one started right after the core reset ends is not refused while
      // the release is still in the synchronizers.
@@ -85,7 +88,7 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
 +    wire refuse = in_reset & (refuse_wait == 3'd4);
 +    wire answer = ((abandon | finish) & access) | refuse;
 +
-+    always @(posedge pclk or negedge transfer_rst_n) begin
++    always @(posedge pclk) begin
 +        if (!transfer_rst_n) begin
              active <= 1'b0;
              refuse_wait <= 3'd0;

@@ -235,6 +235,14 @@ proc attach {iterm names reach fanout} {
     if {[dict exists $::split_nets $key]} {
         lappend names {*}[dict get $::split_nets $key]
     }
+    # A port's own net is taken only where no buffered copy of it exists, since every
+    # input port meets the logic through its buffer.
+    set inside [lmap name $names {
+        expr {[string match _*_p_odb__dbNet $name] || [[find_net $name] getBTermCount] == 0 ? $name : [continue]}
+    }]
+    if {[llength $inside]} {
+        set names $inside
+    }
     lassign [center [$iterm getInst]] x y
     set best ""
     set nearest ""
