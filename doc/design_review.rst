@@ -332,3 +332,48 @@ The plan for Rev E (Rev D's function, clock and abstract within Rev C's 101.9 mW
      - low
      - The breakdown sums the sign-off's own power run, its group figures and each instance's power, by unit and bank, so that its total equals the sign-off's figure.
      - the breakdown's totals and groups against the sign-off's figures, to 0.001 mW (``scripts/power_breakdown.py`` stops otherwise, and on a run without the instance table)
+
+Release 2.3 review
+------------------
+
+The plan for Rev E1 (the register bridge's reset mend, laid into Rev E by a functional ECO) was reviewed after the first Rev E1 layout, against the bridge's RTL before and after the fourth patch, the interface and integration notes and the constraints. The review worked ``presetn`` through every phase of a transfer with three kinds of master (not reset, reset at the next edge, cleared at once), ran zero-delay sweeps of the bridge alone and timed the first patched bridge at the slow corner. K1 and K2 are the fault that started the release. The review reported one serious fault (K3) and three lesser ones (K4 to K6), and we changed the patch, the plan and the notes for all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A write to ``CARRIER[3]`` completes, and the master starts a read of ``STATUS``. ``presetn`` falls a fraction of a nanosecond before the edge that ends the setup phase and clears ``settle``, ``active``, ``core_alive``, ``core_ready`` and the acknowledge synchronizer at once, so ``start`` falls while its 45 loads sample it. The request can load 1 while ``held_write`` keeps the write's 1 and ``held_addr`` is part old and part new: the core writes the earlier data to ``STATUS`` or to a mixed address.
+     - high
+     - The transfer logic is reset from a copy of the APB reset taken through two more ``pclk`` flip-flops. Only ``pready``, ``pslverr`` and ``prdata`` keep the raw clear.
+     - ``make apb-reset-check`` (fails on release 2.2's bridge, passes on release 2.3's) and Rev E1's sign-off
+   * - K2
+     - ``presetn`` falls in the cycle in which ``pready`` is high. Clearing ``pready`` and the acknowledge synchronizer raises ``start`` while clearing ``settle``, ``core_alive`` and ``core_ready`` lowers it, so ``start`` can pulse at the next edge and raise the request again with the finished write's words.
+     - high
+     - The decode reads ``done``, a copy of ``pready`` under the transfer reset, and the acknowledge synchronizer has no reset.
+     - ``make apb-reset-check``
+   * - K3
+     - A master that ``presetn`` clears at once drops ``psel`` untimed into the same decode. In 300 falls of ``presetn`` 0.1 ns before an edge, ``start`` changed within 0.5 ns of the edge 52 times on the first patched bridge. The notes told the chip that Rev E1 needs no care with ``presetn``.
+     - high
+     - None in the bridge: raising the request one edge after the setup phase rides it out, but adds a ``pclk`` cycle to every transfer, and the locked testbench's back-pressure run then failed (its ``STALL_MAX`` write is timed to the APB latency). The integration notes ask for ``presetn`` from a ``pclk`` flip-flop on every revision whose master it resets.
+     - integration notes, "Clocks and resets" (the chip's reset, which no block test can drive)
+   * - K4
+     - With the copy of the reset on the asynchronous clears, its path to the request and the held words runs through clear-to-output arcs, which OpenSTA does not time by default: a hold report from ``u_transfer_reset`` to ``held_addr[2]`` found no path.
+     - low
+     - The transfer logic is reset synchronously, so the path is timed as data, and the decode takes no transfer while the copy is asserted.
+     - Rev E1's sign-off (setup and hold at slow and fast)
+   * - K5
+     - The notes counted the edges after ``presetn`` falls wrongly ("from the second edge no transfer is taken", while a transfer was taken at the second edge, and at the third if the first stage resolves late), gave chain 7 as 94 flip-flops where Rev E1 has 97, and did not say that ``ID`` does not tell Rev E1 from Rev E.
+     - medium
+     - The interface note gives the edges for the synchronous reset (taken at the first two edges, three if late, none after), and the integration notes give Rev E1's chains and ``ID``.
+     - ``make apb-reset-check`` (transfers whose setup phase ends at the first edges after ``presetn`` falls) and Rev E1's scan shift through all 8 chains
+   * - K6
+     - The plan said that every register that ``presetn`` does not clear at once loads only from logic that changes at ``pclk`` edges. The request's own clear comes from the core-status synchronizer that the core reset clears at once.
+     - low
+     - The plan names that clear. It can only hold the request low, and the held words are loaded again by the next transfer that is taken.
+     - the review's sweep (2,400 pulses of either reset, no access that the master did not issue)

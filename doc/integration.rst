@@ -132,7 +132,14 @@ Clocks and resets
 
 ``clk`` clocks the whole datapath and ``pclk`` only the APB half of the register bridge. The inverse engine and the two mask lanes run on gated copies of ``clk``. The SRAMs are clocked ahead of the registers: buffer chains inside the block give their clock pins a lead of 0.53 to 0.63 ns at slow over the mean register arrival, and 0.26 ns behind the inverse engine's clock gate. The lead is built into the block and needs nothing from the chip but a clock at the pin with a slew within the timing view's limit. The chip's clock tree must take the block's clock pin as one sink, with the insertion delay that the timing views give, and must not balance to the SRAMs' own clock pins.
 
-``rst_n`` and ``presetn`` may be asserted at any time and released asynchronously. Each is released through a two-flip-flop synchronizer on its own clock. The APB request and acknowledge cross through two-flip-flop synchronizers as well, with the address and data held steady while they cross. Either reset may be used alone:
+``rst_n`` and ``presetn`` may be asserted at any time and released asynchronously, with one condition on ``presetn`` below. Each is released through a two-flip-flop synchronizer on its own clock. The APB request and acknowledge cross through two-flip-flop synchronizers as well, with the address and data held steady while they cross.
+
+The request and the held address, data and direction are not cleared by ``presetn``, and they load together at the ``pclk`` edge that ends a setup phase. On Rev A to Rev E, ``presetn`` clears the logic that decides this load at once, so a ``presetn`` that falls in the last nanosecond before a rising ``pclk`` edge can make the core perform an access that the master never issued, or repeat a finished write. On Rev E1 that logic takes the reset through two more ``pclk`` flip-flops, so ``presetn`` itself needs no care there, but the APB inputs still feed the same decode and must meet their budget at every edge. Hence:
+
+- On Rev A to Rev E, assert ``presetn`` from a ``pclk`` flip-flop (or otherwise away from the rising edge, as a falling-edge flip-flop does).
+- On every revision, if the APB master is reset by ``presetn`` and clears ``psel``, ``paddr``, ``pwdata`` or ``pwrite`` with it at once, assert ``presetn`` from a ``pclk`` flip-flop, so that the master's outputs change just after an edge.
+
+Either reset may be used alone:
 
 - ``rst_n`` alone resets the core, its registers included. An APB transfer during the core reset ends with ``pslverr``, and the next one after the core leaves reset is served.
 - ``presetn`` alone resets only the APB side. The core keeps running with its registers, and the next transfer after the release is served normally.

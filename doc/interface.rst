@@ -52,11 +52,11 @@ East port
 
 The east port is a valid/ready stream. A sample is transferred at a rising edge of ``clk`` where ``m_valid`` and ``m_ready`` are both high. While ``m_valid`` is high and ``m_ready`` is low, ``m_data_i``, ``m_data_q``, ``m_tag`` and ``m_first`` hold their values. ``m_valid`` is low while the core is in reset.
 
-For each block b, the carriers that are served send one output block each, in table order. A carrier of size N sends N/2 samples per block, and ``m_first`` is high on the first of them. The blocks of one carrier follow in block order, so each carrier's samples form a continuous stream at N/512 of the input sample rate, with the carrier's center at DC.
+For each block b, the carriers that are served send one output block each, in table order. A carrier of size N sends N/2 samples per block, and ``m_first`` is high on the first of them. The blocks of one carrier follow in block order, so each carrier's samples form a continuous stream at N/512 of the input sample rate, with the carrier's center at DC. Carrier blocks leave in the order in which their carriers were started: all of block b's before any of block b + 1's, and in table order within a block.
 
 The inverse engine works on at most two carriers at a time and issues their passes on one datapath. When a pass of each can be issued in the same cycle, the pass of the carrier that was started first goes first. This order moves only the cycles in which samples leave, never their values or their order at the port, and the cycle of each transfer is not specified.
 
-``m_ready`` may be low for up to 16 cycles per 512-cycle block without any loss. If it is held low longer, the carrier scheduler falls behind and blocks are skipped by the overrun rule below. Output data is never corrupted or reordered by back-pressure.
+``m_ready`` may be low for up to 16 cycles in any 512 consecutive cycles without any loss. If it is held low longer, the carrier scheduler falls behind and blocks are skipped by the overrun rule below. Output data is never corrupted or reordered by back-pressure.
 
 Carriers
 --------
@@ -85,7 +85,7 @@ Once per block, the carrier scheduler walks the table from entry 0 to 31 and tak
   - Its first-pass bin reads end before the forward transform can start refilling the bank pair that holds the block. Let R be the cycle in which the last bin of block b is written to the bin store. The pair cannot be refilled before cycle R + 513. The carrier whose first bin read would be issued in cycle t is admitted if t + N/2 + 4 <= R + 512.
 
   If a carrier is not admitted, it and every later entry of the block are skipped, ``STATUS.overrun`` is set and ``OVERRUN_COUNT`` is incremented once for the block. Later entries are not examined, so they raise no configuration error. A skipped carrier sends nothing of that block. Carriers that were already started finish normally.
-- **Guarantee.** Every block is served whole when its enabled carriers add up to at most 200 points and ``m_ready`` is low for no more than 16 cycles per block, whatever the load of the blocks before it. Above 200 points, carriers are served in table order while they fit in 200 points.
+- **Guarantee.** Every block is served whole when its enabled carriers add up to at most 200 points and ``m_ready`` is low for no more than 16 cycles in any 512 consecutive cycles, whatever the load of the blocks before it. Above 200 points, carriers are served in table order while they fit in 200 points.
 
 Within the back-pressure limit the deadline is never the binding rule, so the carriers served in an overloaded block are exactly the longest prefix of its valid enabled entries that fits in 200 points. Under longer back-pressure the deadline can cut a block shorter, and the served carriers are still a prefix of that block's valid enabled entries in table order.
 
@@ -133,7 +133,7 @@ BLOCK_COUNT counts the blocks whose 512 bins have been written to the bin store,
 Back-pressure monitor (from release 1.1 on)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The east port may hold ``m_ready`` low for at most 16 cycles per block without loss (see "Guarantee" above). Beyond that, carriers are skipped and ``STATUS.overrun`` shows the effect. The monitor shows the cause and its size, so that the demodulators' buffering can be set from measurement.
+The east port may hold ``m_ready`` low for up to 16 cycles in any 512 consecutive cycles without loss (see "Guarantee" above). Beyond that, carriers are skipped and ``STATUS.overrun`` shows the effect. The monitor shows the cause and its size, so that the demodulators' buffering can be set from measurement.
 
 - A stall cycle is a rising edge of ``clk`` at which ``m_valid`` is high and ``m_ready`` is low.
 - **Fixed delay.** A stall cycle at edge k is counted at edge k + 1: the window's stall count, ``STALL_MAX`` and ``STATUS.stall_budget`` change at that edge, never earlier or later. The rules below name the edge at which a stall is counted.
@@ -182,7 +182,7 @@ The slave follows APB3. In the access phase ``pready`` is low until the transfer
 - A write to ID or BLOCK_COUNT is ignored and completes without error.
 - While the core is in reset, a transfer completes with ``pslverr`` = 1, writes nothing and reads 0.
 - A core reset during a transfer, of any length and at any phase, ends it in one of two ways. If the core had already performed the access, the transfer completes with the core's own result (the value read, or the write done). Otherwise it completes with ``pslverr`` = 1. A read never returns data that the core did not read.
-- While ``presetn`` is low, ``pready`` and ``pslverr`` are low and no transfer is accepted.
+- While ``presetn`` is low, ``pready`` and ``pslverr`` are low. On Rev A to Rev E no transfer is taken once ``presetn`` has fallen. On Rev E1 a transfer whose setup phase ends at one of the first two ``pclk`` edges after ``presetn`` falls (three if the reset's synchronizer resolves late) is still taken and performed whole, with the master's own address, data and direction, although ``pready`` stays low. None is taken after those edges.
 
 Where requests meet
 -------------------
@@ -215,7 +215,7 @@ stall (from release 1.1 on)
 Resets
 ------
 
-``rst_n`` resets the whole core domain, the registers included. It is asserted asynchronously and released through a two-flip-flop synchronizer. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core leaves reset after the edge E2 that follows E1, and the first sample can be accepted at the edge after E2. ``presetn`` resets only the APB side of the register bridge, in the same way on ``pclk``.
+``rst_n`` resets the whole core domain, the registers included. It is asserted asynchronously and released through a two-flip-flop synchronizer. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core leaves reset after the edge E2 that follows E1, and the first sample can be accepted at the edge after E2. ``presetn`` resets only the APB side of the register bridge, in the same way on ``pclk``. On Rev E1 the bridge's transfer logic takes the APB reset through two more ``pclk`` flip-flops and a synchronous reset, so it is reset at the third edge after ``presetn`` falls (the fourth if that synchronizer resolves late) and leaves reset two edges after ``pready``, ``pslverr`` and ``prdata`` are released.
 
 ====================================  ==========================================================
 event                                 effect
@@ -228,7 +228,11 @@ event                                 effect
                                       once the core side has seen the request low.
 ``presetn`` low                       The core keeps running with its registers. ``pready``
                                       is low. A write whose request had reached the core is
-                                      performed whole, otherwise not at all.
+                                      performed whole, otherwise not at all. This holds
+                                      only if ``presetn`` does not fall in the last
+                                      nanosecond before a rising ``pclk`` edge on Rev A to
+                                      Rev E, and if the APB inputs keep their budget at
+                                      every edge on Rev E1.
 ``presetn`` released                  The next transfer is served normally.
 ====================================  ==========================================================
 

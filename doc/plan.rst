@@ -823,6 +823,24 @@ Layout and sign-off
 
 Rev E's sign-off configuration, ``channelizer-reve``, includes the locked Rev E limits (``period_ns`` at most 8.00, ``die_area_um2`` at most 2,700,000, ``power_mw`` at most 101.9), with the patched design, the Rev E netlist, ``CLK_PERIOD`` 8.00, the workload at 8.00 ns and a ``[frozen]`` table of ports, pins, pin order, outline and TopMetal1 against Rev C's final DEF. The breakdown is made again from Rev E's sign-off beside Rev D's and Rev C's, with each means' measured saving. If 101.9 mW, 8.00 ns or a bar is missed after three well-founded attempts, each on a different cause, the miss stays in ``signoff/pending`` with its best figure and what limits it, and Rev E is handed off from its best routed database as not signed off.
 
+Release 2.3: Rev E1, the register bridge's reset
+------------------------------------------------
+
+The request and the held address, data and direction in ``apb_bridge`` are not cleared by ``presetn``, so that a request the core may already have seen runs its whole handshake. They load on one decode (``start``), a net with 45 loads. Up to release 2.2 the APB reset synchronizer's output clears the transfer logic that feeds this decode (``settle``, ``active``, ``core_alive``, ``core_ready``, the acknowledge synchronizer, and ``pready``, which the decode also reads) as soon as ``presetn`` falls. A fall in the last fraction of a nanosecond before a rising ``pclk`` edge therefore reaches the 45 loads untimed, and the edge can load the request from one value of ``start`` and some held bits from the other: the core then performs an access that the master never issued, for example the previous write's data to the address of a read that was only in its setup phase. A fall in the cycle in which ``pready`` is high can pulse ``start`` and repeat the finished write. Neither shows in a zero-delay simulation, the constraints time only the reset's path into its synchronizer, and the sign-off does not judge reset-domain crossings.
+
+Release 2.3 mends the bridge with a fourth RTL patch (``eco/apb_reset.patch``, applied after the other three):
+
+- The transfer logic (``settle``, ``active``, ``refuse_wait``, ``core_alive``, ``core_ready``) is reset synchronously from ``transfer_rst_n``, a copy of the APB reset taken through two more ``pclk`` flip-flops (``u_transfer_reset``, a ``sync_2ff``), so every path from the reset to the decode is timed as data. The copy follows the APB reset synchronizer's output, so it is released after it. In test mode it is the reset pin, as for the other synchronizers.
+- The decode reads ``done``, its own copy of ``pready`` under the transfer reset, and takes no transfer while ``transfer_rst_n`` is low.
+- The acknowledge synchronizer has no reset. It always holds real samples of the core's acknowledge.
+- Only ``pready``, ``pslverr`` and ``prdata`` keep the raw asynchronous clear, so they still fall as soon as ``presetn`` falls.
+
+The request, the held words and the transfer logic then load only from registers that change at ``pclk`` edges and from the APB inputs. The request's own clear, from the core-status synchronizer that the core reset clears, is the one asynchronous input left to the decode: it can only hold the request low, and the held words are loaded again by the next transfer that is taken. When ``presetn`` falls, the transfer logic runs on for two edges (three if the first synchronizer stage resolves late) and is reset at the next. A transfer in flight finishes its handshake, and one whose setup phase ends at one of those two edges is taken whole, with the master's own words, although ``pready`` stays low. The first transfer after ``presetn`` ends waits two more edges than before.
+
+The mend does not cover a master whose outputs ``presetn`` clears at once. Its ``psel`` then falls untimed into the same decode, and the edge can again load the request apart from the held words. The bridge cannot tell such a fall from the end of a transfer without raising the request one edge later, which adds a ``pclk`` cycle to every transfer and fails the locked testbench's back-pressure run, whose ``STALL_MAX`` write is timed to the APB latency. The APB inputs must therefore meet their budget at every edge, and a chip whose master is reset by ``presetn`` must assert it from a ``pclk`` flip-flop, on every revision.
+
+Rev E1 is the only revision that carries the mend. It is Rev E's signed-off layout with the patch laid in by release 1.1's functional ECO (``make reve1``): the four patches applied to a copy and synthesized as Rev E's netlist is, the patched netlist's changed cones copied into the layout, the three new flip-flops clocked from the nearest ``pclk`` leaves with room and stitched into chain 7 after their nearest ``pclk`` neighbour, electrical repair on the new nets, incremental routing, then Rev E's rounds at 8.00 ns. Ports, pins, pin order, outline, the TopMetal1 grid and the clock tree but for the new flip-flops stay as Rev E has them, and at most 1% of the cells may change. ``channelizer-reve1`` signs it off with Rev E's limits. ``ID`` stays 0x43484E02, since ``ID`` marks the register map, so software cannot tell Rev E1 from Rev E. Rev A to Rev E keep the earlier bridge, and the integration notes say how the chip must drive ``presetn`` for them.
+
 Verification
 ------------
 
