@@ -1141,7 +1141,7 @@ apb-reset-check: reve1-sources
 	    > $(APB_RESET_DIR)/release_2.2.log 2>&1; then \
 	  cat $(APB_RESET_DIR)/release_2.2.log; echo "apb-reset-check: release 2.2's bridge passed" >&2; exit 1; \
 	fi
-	grep -m 3 "Error" $(APB_RESET_DIR)/release_2.2.log
+	grep "FAIL" $(APB_RESET_DIR)/release_2.2.log
 	@echo "apb-reset-check: the mended bridge passed and release 2.2's failed"
 
 # Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
