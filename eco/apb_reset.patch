@@ -54,19 +54,28 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
              core_alive <= 1'b0;
              core_ready <= 1'b0;
          end else begin
-@@ -92,18 +109,18 @@
+@@ -92,18 +109,22 @@
      end
  
      // transfer decode
 -    wire access   = psel & penable & ~pready;
-+    wire access   = psel & penable & ~done;
-     wire idle     = settle[1] & core_alive & core_ready & ~request & ~active;
+-    wire idle     = settle[1] & core_alive & core_ready & ~request & ~active;
 -    wire start    = idle & psel & ~pready & ~ack_apb;
-+    wire start    = idle & psel & ~done & ~ack_apb & transfer_rst_n;
-     wire finish   = settle[1] & core_alive & active & ack_apb;
-     wire leftover = settle[1] & core_alive & ~active & request & ack_apb;
-     wire abandon  = settle[1] & active & ~core_alive;
-     wire in_reset = settle[1] & ~active & access & ~core_alive;
+-    wire finish   = settle[1] & core_alive & active & ack_apb;
+-    wire leftover = settle[1] & core_alive & ~active & request & ack_apb;
+-    wire abandon  = settle[1] & active & ~core_alive;
+-    wire in_reset = settle[1] & ~active & access & ~core_alive;
++    // A transfer stays active while the master presents it. psel or penable low at an edge
++    // after the take means that the master has left it, for example through its own reset.
++    wire running  = settle[1] & transfer_rst_n;
++    wire access   = psel & penable & ~done;
++    wire idle     = running & core_alive & core_ready & ~request & ~active;
++    wire start    = idle & psel & ~done & ~ack_apb;
++    wire finish   = running & core_alive & active & ack_apb;
++    wire leftover = running & core_alive & ~active & request & ack_apb;
++    wire abandon  = running & active & ~core_alive;
++    wire in_reset = running & ~active & access & ~core_alive;
++    wire left     = active & ~(psel & penable);
  
 -    // The acknowledge synchronizer restarts from 0 after presetn, so nothing
 -    // is decided until it holds real samples.
@@ -79,18 +88,22 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
              settle <= 2'b00;
          end else begin
              settle <= {settle[0], 1'b1};
-@@ -140,45 +157,39 @@
+@@ -140,45 +161,42 @@
      // A transfer that meets the core in reset fails only after five edges, so
      // that one started right after the core reset ends is not refused while
      // the release is still in the synchronizers.
 -    always @(posedge pclk or negedge apb_rst_n) begin
 -        if (!apb_rst_n) begin
+-            active <= 1'b0;
 +    wire refuse = in_reset & (refuse_wait == 3'd4);
 +    wire answer = ((abandon | finish) & access) | refuse;
 +
++    // The transfer reset keeps a transfer that the master still presents, so that one
++    // taken while presetn was already low is answered once the reset ends, and never taken
++    // a second time.
 +    always @(posedge pclk) begin
 +        if (!transfer_rst_n) begin
-             active <= 1'b0;
++            active <= active & psel & penable;
              refuse_wait <= 3'd0;
 -            pready <= 1'b0;
 -            pslverr <= 1'b0;
@@ -104,7 +117,7 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
              refuse_wait <= in_reset ? refuse_wait + 3'd1 : 3'd0;
  
 -            if (abandon) begin
-+            if (abandon || finish) begin
++            if (abandon || finish || left) begin
                  active <= 1'b0;
 -                if (access) begin
 -                    pready <= 1'b1;
