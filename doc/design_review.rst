@@ -336,7 +336,7 @@ The plan for Rev E (Rev D's function, clock and abstract within Rev C's 101.9 mW
 Release 2.3 review
 ------------------
 
-The plan for Rev E1 (the register bridge's reset mend, laid into Rev E by a functional ECO) was reviewed after the first Rev E1 layout, against the bridge's RTL before and after the fourth patch, the interface and integration notes and the constraints. The review worked ``presetn`` through every phase of a transfer with three kinds of master (not reset, reset at the next edge, cleared at once), ran zero-delay sweeps of the bridge alone and timed the first patched bridge at the slow corner. K1 and K2 are the fault that started the release. The review reported one serious fault (K3) and three lesser ones (K4 to K6), and we changed the patch, the plan and the notes for all four.
+The plan for Rev E1 (the register bridge's reset mend, laid into Rev E by a functional ECO) was reviewed after the first Rev E1 layout, against the bridge's RTL before and after the fourth patch, the interface and integration notes and the constraints. The review worked ``presetn`` through every phase of a transfer with three kinds of master (not reset, reset at the next edge, cleared at once), ran zero-delay sweeps of the bridge alone and timed the first patched bridge at the slow corner. K1 and K2 are the fault that started the release. The review reported one serious fault (K3) and three lesser ones (K4 to K6), and we changed the patch, the plan and the notes for all four. K7 came from the latency measurements for the interface note, on the patch that followed the review.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +377,8 @@ The plan for Rev E1 (the register bridge's reset mend, laid into Rev E by a func
      - low
      - The plan names that clear. It can only hold the request low, and the held words are loaded again by the next transfer that is taken.
      - the review's sweep (2,400 pulses of either reset, no access that the master did not issue)
+   * - K7
+     - A ``presetn`` pulse across a single ``pclk`` edge, and a master that sets up a write at once when the pulse ends, so that its setup phase ends at the first edge after it. The copy of the reset still shows the bridge out of reset at that edge, so the bridge takes the write, then its delayed transfer reset drops it, and after the release the bridge takes the master's waiting write again. A bridge-only sweep of 1,800 pulses performed 51 writes twice; release 2.2's bridge performed none twice.
+     - high
+     - A transfer stays active while the master presents it, the transfer reset keeps it, and every decision of the decode waits for the reset to end, so the write is answered once after the release. A transfer is dropped at the first edge at which the master has left it.
+     - ``make apb-reset-check`` (a pulse across one edge with a transfer set up at once after it) and the same sweep on release 2.3's bridge (no access performed twice)

@@ -141,7 +141,7 @@ The request and the held address, data and direction are not cleared by ``preset
 
 Either reset may be used alone:
 
-- ``rst_n`` alone resets the core, its registers included. An APB transfer during the core reset ends with ``pslverr``, and the next one after the core leaves reset is served.
+- ``rst_n`` alone resets the core, its registers included. An APB transfer that finds the core in reset waits up to five ``pclk`` edges and is served if the core has left reset by then, or else ends with ``pslverr``. One that a core reset cuts ends with ``pslverr`` unless the core had already answered it.
 - ``presetn`` alone resets only the APB side. The core keeps running with its registers, and the next transfer after the release is served normally.
 
 In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pins reach the flip-flops directly, so the tester must hold both high while it shifts.

@@ -85,7 +85,7 @@ Once per block, the carrier scheduler walks the table from entry 0 to 31 and tak
   - Its first-pass bin reads end before the forward transform can start refilling the bank pair that holds the block. Let R be the cycle in which the last bin of block b is written to the bin store. The pair cannot be refilled before cycle R + 513. The carrier whose first bin read would be issued in cycle t is admitted if t + N/2 + 4 <= R + 512.
 
   If a carrier is not admitted, it and every later entry of the block are skipped, ``STATUS.overrun`` is set and ``OVERRUN_COUNT`` is incremented once for the block. Later entries are not examined, so they raise no configuration error. A skipped carrier sends nothing of that block. Carriers that were already started finish normally.
-- **Guarantee.** Every block is served whole when its enabled carriers add up to at most 200 points and ``m_ready`` is low for no more than 16 cycles in any 512 consecutive cycles, whatever the load of the blocks before it. Above 200 points, carriers are served in table order while they fit in 200 points.
+- **Guarantee.** Every block is served whole when its enabled carriers add up to at most 200 points and ``m_ready`` is low for no more than 16 cycles in any 512 consecutive cycles, whatever the load of the blocks before it. Above 200 points, carriers are served in table order while they fit in 200 points. After longer back-pressure the guarantee holds again for every block whose last sample arrives after the end of the last 512-cycle span that exceeded the allowance.
 
 Within the back-pressure limit the deadline is never the binding rule, so the carriers served in an overloaded block are exactly the longest prefix of its valid enabled entries that fits in 200 points. Under longer back-pressure the deadline can cut a block shorter, and the served carriers are still a prefix of that block's valid enabled entries in table order.
 
@@ -176,13 +176,27 @@ H1 to H3 are unsigned fractions of 65536. A write to PROFILE_A[p] goes into a st
 APB transfers
 -------------
 
-The slave follows APB3. In the access phase ``pready`` is low until the transfer completes in the core domain, and is then high for one ``pclk`` cycle together with ``prdata`` (reads) and ``pslverr``. A transfer takes four to five ``pclk`` cycles from its setup phase at 40 MHz and 113 MHz. ``prdata`` is 0 whenever ``pready`` is low or the transfer is a write.
+The slave follows APB3. In the access phase ``pready`` is low until the transfer completes in the core domain, and is then high for one ``pclk`` cycle together with ``prdata`` (reads) and ``pslverr``. ``prdata`` is 0 whenever ``pready`` is low or the transfer is a write. With ``pclk`` at 40 MHz a transfer takes these numbers of ``pclk`` cycles, its setup phase included:
+
+=============================================  ======================  ============
+transfer                                       ``clk`` 8.51, 8.85 ns   ``clk`` 8.00 ns
+=============================================  ======================  ============
+after at least one idle cycle                  5 to 6                  5
+directly after the previous transfer           6 to 7                  6
+found with the core in reset, refused          7                       7
+first after a core reset ends                  up to 12                up to 11
+first after ``presetn`` ends, Rev A to Rev E   up to 13                up to 12
+first after ``presetn`` ends, Rev E1           up to 15                up to 14
+=============================================  ======================  ============
+
+Each crossing of the handshake costs one ``pclk`` edge where three ``clk`` periods fit in one ``pclk`` period (8.00 ns) and one or two otherwise, and the next request waits until the previous acknowledge has fallen.
 
 - A transfer to an address outside the table above completes with ``pslverr`` = 1, writes nothing and reads 0.
 - A write to ID or BLOCK_COUNT is ignored and completes without error.
-- While the core is in reset, a transfer completes with ``pslverr`` = 1, writes nothing and reads 0.
-- A core reset during a transfer, of any length and at any phase, ends it in one of two ways. If the core had already performed the access, the transfer completes with the core's own result (the value read, or the write done). Otherwise it completes with ``pslverr`` = 1. A read never returns data that the core did not read.
-- While ``presetn`` is low, ``pready`` and ``pslverr`` are low. On Rev A to Rev E no transfer is taken once ``presetn`` has fallen. On Rev E1 a transfer whose setup phase ends at one of the first two ``pclk`` edges after ``presetn`` falls (three if the reset's synchronizer resolves late) is still taken and performed whole, with the master's own address, data and direction, although ``pready`` stays low. None is taken after those edges.
+- A transfer that finds the core in reset waits up to five ``pclk`` edges for it to leave reset. It is then served normally, or else it completes with ``pslverr`` = 1, writes nothing and reads 0.
+- The bridge takes a transfer at the edge that ends its setup phase, or later when it directly follows the previous transfer or comes in the first cycles after either reset ends: from the fifth or sixth ``pclk`` edge after E2 of a core reset (the fourth or fifth at 8.00 ns), and from the fifth ``pclk`` edge at which ``presetn`` is high (the seventh on Rev E1), three or four edges later if a transfer cut by ``presetn`` left its request behind (see "Resets" for E2). The bridge sees a core reset at the first ``pclk`` edge after ``rst_n`` falls. A core reset that it sees before it takes the transfer counts as found in reset.
+- A core reset after that, of any length and at any phase, ends the transfer with ``pslverr`` = 1, unless the core's acknowledge has already reached the APB side, in which case the transfer completes with the core's own result (the value read, or the write done). The core may have performed the access although the transfer ends with ``pslverr``. A read never returns data that the core did not read.
+- While ``presetn`` is low, ``pready`` and ``pslverr`` are low. On Rev A to Rev E no transfer is taken once ``presetn`` has fallen. On Rev E1 a transfer whose setup phase ends at one of the first two ``pclk`` edges after ``presetn`` falls (three if the reset's synchronizer resolves late) is still taken and performed whole, with the master's own address, data and direction, although ``pready`` stays low. None is taken after those edges. A transfer that the master still presents when the reset ends is then answered, and performed once.
 
 Where requests meet
 -------------------
@@ -222,10 +236,11 @@ event                                 effect
 ====================================  ==========================================================
 ``rst_n`` low                         Samples are dropped, ``m_valid`` is low, every register
                                       returns to its reset value, the block count restarts.
-                                      APB transfers complete with ``pslverr``.
+                                      An APB transfer waits up to five ``pclk`` edges and then
+                                      completes with ``pslverr`` unless the core has left reset.
 ``rst_n`` released                    Output starts with block 0 of the new sample count. The
-                                      first APB transfer after the release is served normally
-                                      once the core side has seen the request low.
+                                      bridge takes APB transfers again from the fifth or sixth
+                                      ``pclk`` edge after E2.
 ``presetn`` low                       The core keeps running with its registers. ``pready``
                                       is low. A write whose request had reached the core is
                                       performed whole, otherwise not at all. This holds

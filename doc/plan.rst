@@ -831,11 +831,12 @@ The request and the held address, data and direction in ``apb_bridge`` are not c
 Release 2.3 mends the bridge with a fourth RTL patch (``eco/apb_reset.patch``, applied after the other three):
 
 - The transfer logic (``settle``, ``active``, ``refuse_wait``, ``core_alive``, ``core_ready``) is reset synchronously from ``transfer_rst_n``, a copy of the APB reset taken through two more ``pclk`` flip-flops (``u_transfer_reset``, a ``sync_2ff``), so every path from the reset to the decode is timed as data. The copy follows the APB reset synchronizer's output, so it is released after it. In test mode it is the reset pin, as for the other synchronizers.
-- The decode reads ``done``, its own copy of ``pready`` under the transfer reset, and takes no transfer while ``transfer_rst_n`` is low.
+- The decode reads ``done``, its own copy of ``pready`` under the transfer reset, and decides nothing while ``transfer_rst_n`` is low.
+- A transfer stays active while the master presents it (``psel`` and ``penable`` high at every edge after the take), and the transfer reset keeps such a transfer. It is dropped at the first edge at which the master has left it, as a master does when ``presetn`` resets it.
 - The acknowledge synchronizer has no reset. It always holds real samples of the core's acknowledge.
 - Only ``pready``, ``pslverr`` and ``prdata`` keep the raw asynchronous clear, so they still fall as soon as ``presetn`` falls.
 
-The request, the held words and the transfer logic then load only from registers that change at ``pclk`` edges and from the APB inputs. The request's own clear, from the core-status synchronizer that the core reset clears, is the one asynchronous input left to the decode: it can only hold the request low, and the held words are loaded again by the next transfer that is taken. When ``presetn`` falls, the transfer logic runs on for two edges (three if the first synchronizer stage resolves late) and is reset at the next. A transfer in flight finishes its handshake, and one whose setup phase ends at one of those two edges is taken whole, with the master's own words, although ``pready`` stays low. The first transfer after ``presetn`` ends waits two more edges than before.
+The request, the held words and the transfer logic then load only from registers that change at ``pclk`` edges and from the APB inputs. The request's own clear, from the core-status synchronizer that the core reset clears, is the one asynchronous input left to the decode: it can only hold the request low, and the held words are loaded again by the next transfer that is taken. When ``presetn`` falls, the transfer logic runs on for two edges (three if the first synchronizer stage resolves late) and is reset at the next. A transfer in flight finishes its handshake, and one whose setup phase ends at one of those two edges is taken whole, with the master's own words, although ``pready`` stays low. The master, reset too, leaves it, and the request runs out as a leftover after the release. A transfer that the master still presents when the reset ends (the master was not reset, or it was released first and set up a new transfer at once) is answered once the reset ends, and is never taken a second time. Had the transfer reset dropped every transfer, a ``presetn`` pulse across a single edge would let the bridge take a transfer set up at the first edge after it, lose it to the delayed reset and take it again after the release. The first transfer after ``presetn`` ends waits two more edges than before.
 
 The mend does not cover a master whose outputs ``presetn`` clears at once. Its ``psel`` then falls untimed into the same decode, and the edge can again load the request apart from the held words. The bridge cannot tell such a fall from the end of a transfer without raising the request one edge later, which adds a ``pclk`` cycle to every transfer and fails the locked testbench's back-pressure run, whose ``STALL_MAX`` write is timed to the APB latency. The APB inputs must therefore meet their budget at every edge, and a chip whose master is reset by ``presetn`` must assert it from a ``pclk`` flip-flop, on every revision.
 
