@@ -150,17 +150,17 @@ channelizer-reve,wire_length_um,2.80567e+06
 channelizer-reve1,bench_cycles,8828
 channelizer-reve1,bench_forward_points_per_512_cycles,512
 channelizer-reve1,bench_inverse_points_per_512_cycles,200
-channelizer-reve1,cell_area_um2,1.13962e+06
+channelizer-reve1,cell_area_um2,1.13955e+06
 channelizer-reve1,core_area_um2,2.58584e+06
 channelizer-reve1,die_area_um2,2.68673e+06
-channelizer-reve1,eco_touched_pct,0.583414
-channelizer-reve1,excepted_endpoints,24050
+channelizer-reve1,eco_touched_pct,0.592712
+channelizer-reve1,excepted_endpoints,24118
 channelizer-reve1,exceptions,17
 channelizer-reve1,hold_slack_ns,0.070002
 channelizer-reve1,max_delays_ns,73
 channelizer-reve1,period_ns,8
-channelizer-reve1,power_mw,91.5955
-channelizer-reve1,setup_slack_ns,0.052671
-channelizer-reve1,synth_cells,53300
+channelizer-reve1,power_mw,91.585
+channelizer-reve1,setup_slack_ns,0.05267
+channelizer-reve1,synth_cells,53476
 channelizer-reve1,timed_endpoints,59504
-channelizer-reve1,wire_length_um,2.82044e+06
+channelizer-reve1,wire_length_um,2.81674e+06

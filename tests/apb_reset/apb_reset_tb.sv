@@ -583,6 +583,57 @@ module apb_reset_tb;
         end_case();
     endtask
 
+    // A take at the edge that ends the setup phase is counted, not judged. A bridge that holds
+    // its decode in reset until after that edge takes the transfer later.
+    int answers = 0;       // pclk edges with pready high
+    int pulse_takes = 0;
+    int pulse_cases = 0;
+
+    always @(posedge pclk) if (pready === 1'b1) answers++;
+
+    // presetn falls in an idle cycle, stays low over a given number of edges and rises
+    // mid-cycle, and the master starts a transfer right after the rise, so its setup phase ends
+    // at the first edge after the pulse. The transfer must be performed once and answered once.
+    task automatic pulse_case(string name, logic write, int edges, realtime fall_phase, realtime rise_phase,
+                              realtime lead, logic [11:0] address, logic [31:0] data);
+        realtime first_edge = edge_time;
+        realtime fall_time = first_edge + fall_phase;
+        realtime rise_time = first_edge + edges * PCLK_PERIOD + rise_phase;
+        realtime setup_time = rise_time + lead;
+        realtime setup_edge = first_edge + (edges + 1) * PCLK_PERIOD;
+        int answers_before;
+
+        begin_case(name);
+        if (fall_time >= rise_time || setup_time > setup_edge - WINDOW - 0.5 || rise_phase < 0.5 || rise_phase > PCLK_PERIOD - 1.5)
+            $fatal(1, "case %s: pulse from %0.3f to %0.3f ns and setup at %0.3f ns do not fit before the edge at %0.3f ns",
+                   name, fall_time, rise_time, setup_time, setup_edge);
+        answers_before = answers;
+        pulse_cases++;
+        fork
+            begin
+                drop_reset(first_edge + PCLK_PERIOD, PCLK_PERIOD - fall_phase);
+                release_reset(rise_time);
+            end
+            begin
+                #(setup_time - DRIVE_DELAY - $realtime);
+                served(write, address, data);
+            end
+            begin
+                #(setup_edge - 0.5 - $realtime);
+                if (presetn !== 1'b1 || psel !== 1'b1 || penable !== 1'b0)
+                    fail($sformatf("%0.3f ns: case %s: presetn %b, psel %b, penable %b before the setup edge, so the case tests nothing",
+                                   $realtime, name, presetn, psel, penable));
+                if (dut.start === 1'b1) pulse_takes++;
+            end
+        join
+        idle_cycles(6);
+        if (answers - answers_before != 1)
+            fail($sformatf("%0.3f ns: case %s: pready was high at %0d edges for one transfer", $realtime, name, answers - answers_before));
+        served(1'b0, address, 32'd0);
+        idle_cycles(6);
+        end_case();
+    endtask
+
     // RANDOM PART
 
     bit random_running = 1'b0;
@@ -721,6 +772,47 @@ module apb_reset_tb;
         end
         idle_cycles(6);
         end_case();
+
+        // presetn pulses over one edge and within one cycle, each followed by a setup phase
+        // that starts right after the rise
+        begin
+            realtime falls [3];
+            realtime rises [3];
+            realtime leads [2];
+            realtime short_pulses [3][2];  // fall and rise in one cycle
+            int number;
+            logic write;
+            string kind;
+
+            falls = '{2.0, 12.5, 23.0};
+            rises = '{1.0, 8.0, 16.0};
+            leads = '{0.5, 6.0};
+            short_pulses = '{'{2.0, 8.0}, '{6.0, 16.0}, '{12.5, 17.0}};
+            number = 0;
+            for (int direction = 1; direction >= 0; direction--) begin
+                write = 1'(direction);
+                kind = write ? "write" : "read";
+                foreach (falls[fall])
+                    foreach (rises[rise])
+                        foreach (leads[lead]) begin
+                            pulse_case($sformatf("d: %s, presetn from %0.1f ns in a cycle to %0.1f ns after the next edge, setup %0.1f ns later",
+                                                 kind, falls[fall], rises[rise], leads[lead]),
+                                       write, 1, falls[fall], rises[rise], leads[lead],
+                                       12'h140 + 12'((number % 16) * 4), 32'hD000_0000 + number);
+                            number++;
+                        end
+                foreach (short_pulses[pulse])
+                    foreach (leads[lead]) begin
+                        pulse_case($sformatf("e: %s, presetn from %0.1f to %0.1f ns in one cycle, setup %0.1f ns later",
+                                             kind, short_pulses[pulse][0], short_pulses[pulse][1], leads[lead]),
+                                   write, 0, short_pulses[pulse][0], short_pulses[pulse][1], leads[lead],
+                                   12'h140 + 12'((number % 16) * 4), 32'hD000_0000 + number);
+                        number++;
+                    end
+            end
+            $display("apb_reset: presetn pulse cases, %0d of %0d transfers taken at the edge that ends their setup phase",
+                     pulse_takes, pulse_cases);
+        end
 
         // rst_n alone: a transfer in flight, one during the core reset and one after it
         begin_case("rst_n alone");
