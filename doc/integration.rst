@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The channelizer is delivered as a hard block in nine revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, Rev C has its own smaller outline, and Rev D and Rev E have Rev C's. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
+The channelizer is delivered as a hard block in ten revisions. Rev A to Rev B3 share one outline, pins, power grid and macros, Rev C has its own smaller outline, and Rev D, Rev E and Rev E1 have Rev C's. The chip routes to its pins on Metal3 and Metal4 from the four edges and feeds its supply from TopMetal2. This note lists what the chip must provide and what it can rely on. Port behaviour is in doc/interface.rst and the block's internal budgets are in doc/plan.rst.
 
 Revisions
 ---------
@@ -27,9 +27,11 @@ Rev D       8.00 ns (125 MHz)             ``build/handoff/revd``, Rev C's functi
                                           afresh at 8.00 ns in Rev C's abstract (release 2.1)
 Rev E       8.00 ns (125 MHz)             ``build/handoff/reve``, Rev D's function within Rev C's
                                           power, by clock gating (release 2.2)
+Rev E1      8.00 ns (125 MHz)             ``build/handoff/reve1``, Rev E with the register
+                                          bridge's reset mended by functional ECO (release 2.3)
 ==========  ============================  ======================================================
 
-Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns, and Rev D's or Rev E's to run it at 8.00 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
+Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns, and Rev D's, Rev E's or Rev E1's to run it at 8.00 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
 
 Release 1.1 adds ``STALL_MAX`` (0x010) and ``STATUS.stall_budget`` (bit 3), see doc/interface.rst, "Back-pressure monitor". Rev A1 and Rev B1 keep the ports, pins, outline, grid and macros of Rev A and Rev B. They add 22 flip-flops and the logic around them, four clock leaf buffers, and change the register bridge's read path, as their change lists name (``release_1.1_changes.txt`` with every cell added, resized, moved or removed and every net whose wires changed, clock nets marked, and ``release_1.1_touched.txt`` with the counts). Their timing views are written from their own layouts, and a chip timed with Rev A or Rev B views must be timed again with the release 1.1 views, since ``m_ready`` now also feeds the stall flip-flop.
 
@@ -61,12 +63,19 @@ Release 2.2 adds Rev E, the 125 MHz grade within the supply budget that the payl
 - **Spares.** 123 spare groups of Rev B2's make (2,337 cells), placed by Rev E's own flow. ``spares.rpt`` in its hand-off gives them.
 - **Scan.** Eight chains stitched on Rev E's own first placement: 1,378 flip-flops in chain 0, 1,377 in chains 1 to 6 and 94 in chain 7 on ``pclk`` (five more registers than Rev C). ``scan_en`` opens every clock gate, so a shift moves every register as before.
 
+Release 2.3 adds Rev E1, Rev E with the register bridge's transfer logic reset from a copy of ``presetn`` synchronized to ``pclk`` (see "Clocks and resets" and doc/interface.rst, "APB transfers"). It keeps Rev E's ports, pins, outline, grid, macros, clock and power figures.
+
+- **Change.** A functional ECO on Rev E's signed-off layout: 217 cells added and 167 removed (0.593%), three flip-flops on ``pclk`` with two new leaf buffers, as ``release_2.3_changes.txt`` and ``release_2.3_touched.txt`` in its hand-off name.
+- **Scan.** Rev E's chains, with the three new flip-flops in chain 7, which holds 97 flip-flops on ``pclk``. Chains 0 to 6 are unchanged.
+- **Views.** Rev E1's timing views, LEF, netlist and SPEF are its own. The APB paths differ from Rev E's, so a chip timed with Rev E's views must be timed again with them.
+- **ID.** ``ID`` stays 0x43484E02, as ``ID`` marks the register map. Software cannot tell Rev E1 from Rev E, so the chip must record which it carries.
+
 The spares serve combinational fixes only. A group holds no flip-flop, since it would sit on no scan chain and its clock pin could not join a ``clk`` leaf without a new leaf buffer, so a fix that needs a new register is an all-layer change, as release 1.1 was. Rev A1 has no spares, and any fix there is an all-layer change too.
 
 Views
 -----
 
-``make handoff`` writes the views of all seven revisions, each into its own folder, and ``make handoff-reva``, ``handoff-revb``, ``handoff-reva1``, ``handoff-revb1``, ``handoff-revb2``, ``handoff-revb3`` or ``handoff-revc`` writes one of them:
+``make handoff`` writes the views of all ten revisions, each into its own folder, and ``make handoff-reva``, ``handoff-revb``, ``handoff-reva1``, ``handoff-revb1``, ``handoff-revb2``, ``handoff-revb3``, ``handoff-revc``, ``handoff-revd``, ``handoff-reve`` or ``handoff-reve1`` writes one of them:
 
 ====================================  ==============================================================
 view                                  content

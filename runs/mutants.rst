@@ -431,3 +431,27 @@ With it, the same draw caught 26 of 30 against the bar of 26, and 20 of 20 in co
     %Error: gate_clock_check.sv:30: Assertion failed in channelizer_tb.dut.u_config_regs.profile[7].u_staged_clk_gate.u_cell.u_gate_clock_check: 4.4 ns: clock gate's CLK fell while clk is 1
 
 The sign-off prints, beside the verdict, the figure of the design's own bench alone (83.3%, 25 of 30), which is what binds at a release run. That miss stands in ``signoff/pending`` as the project's row ``release-2.2:mutants-at-release``: Rev E's release run fails on it. Survivors 22, 24, 28 and 31 remain; 24 is caught by the gate checks outside the sign-off, and the other three are registers that are never reset and are loaded again before any output uses them, as in the earlier draws.
+
+Release 2.3
+-----------
+
+Rev E1's RTL differs from release 2.2's in the bridge alone, and the sign-off's draw over it (T4 of R21) keeps release 2.2's mutants where their lines are unchanged and draws new ones in the bridge's lines. The locked testbench alone caught 26 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14), and with the extra bench of release 2.2 27 of 30 and 19 of 20. Mutants 0 and 15 were proved equivalent and replaced. Coverage was 99.65% of lines (1,146 of 1,150) and 99.63% of branches (543 of 545).
+
+====  ==============================================  ===============================================
+no.   mutant                                          finding
+====  ==============================================  ===============================================
+17    the clock of profile 7's staged-word gate       caught by the extra bench's clock check, as in
+      inverted                                        release 2.2
+22    ``entry_valid`` of the scheduler never reset    equivalent, as in release 1.0's draw
+24    row 16 of stage 4's addressed line never        equivalent at the ports, as in release 2.2 (the
+      reset                                           gate checks catch it)
+29    ``entry_enable`` never reset                    equivalent, as in release 1.0's draw
+91    the bridge's leftover condition held at 1 but   caught by the bridge's reset check: with the
+      for the acknowledge (control draw)              request cleared while the transfer reset keeps
+                                                      its transfer, a write set up right after a
+                                                      ``presetn`` pulse gets no ``pready`` (``case d``,
+                                                      ``pready was high at 0 edges``). No top-level
+                                                      run holds a transfer through ``presetn``.
+====  ==============================================  ===============================================
+
+Mutant 91 was written into a copy of the release 2.3 bridge (``leftover`` reduced to ``ack_apb``) and run through ``scripts/apb_reset_check.sh``, which failed the pulse cases with a transfer that got no ``pready`` in 64 cycles.

@@ -69,3 +69,6 @@ r19 d12,electrical repair on routed wires (variant base_revd),final,,,,,,,,,0,0,
 r19 d13,smallest drivers over 0.255 pF routed sized up (variant base_revd),final,,,,0.071,,,,,0,0,1152211,69.2,0.529,electrical passed; the layout of make revd; signed off in the clean-checkout run
 r20 e1,"third patch's netlist with Rev E's hooks, 24a403f (variant base_reve)",final,,,,0.058,,,,,0,0,1138872,68.4,0.155,"sign-off: 29 checks passed, setup +0.053 ns, hold +0.070 ns, 91.60 mW; failed mutants (25 of 30) and the record (no row yet); the layout of make reve"
 r20 e2,"E1 again in the clean-checkout make signoff of e56659b, with the extra bench (variant base_reve)",final,,,,0.058,,,,,0,0,1138872,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.60 mW, mutants 26 of 30 with the extra bench; route gate, flow and sign-off figures equal to E1"
+r21 t2,"first release 2.3 patch (reset copy on the asynchronous clears) by functional ECO on Rev E, 3d78319 (variant base_reve1)",final,,,,0.058,,,,,0,0,,68.4,0.155,"sign-off: 29 checks passed, setup +0.053 ns; failed electrical (pwdata[22] met logic without its port buffer)"
+r21 t3,"synchronous transfer reset, f1f8fc3 (variant base_reve1)",final,,,,0.058,,,,,0,0,,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.60 mW, 0.584% touched; superseded: a presetn pulse across one edge performed writes twice (K7)"
+r21 t4,"transfer kept while the master presents it, 78f0766 (variant base_reve1)",final,,,,0.058,,,,,0,0,1139550,68.4,0.155,"sign-off: 30 checks passed, setup +0.053 ns, hold +0.070 ns, 91.59 mW, 0.593% touched, mutants 27 of 30; record failed on T3's rows, which were replaced"

@@ -84,3 +84,17 @@ Rev E (gated banks and stage 4's line)  53,327  9,734      1,815,627            
 ======================================  ======  =========  ===================  ================
 
 The 70 bank gates and the hold multiplexers that they replace took 33,645 um\ :sup:`2` (2.0 points) off Rev C's netlist, and stage 4's addressed line put 10,696 um\ :sup:`2` back (30 gates, the AND-OR read and the pointer). Synthesis' own estimate read -1.68 ns with ideal clocks (Rev C's netlist: -1.75 ns). Placed in Rev C's floorplan at 8.00 ns it reads -0.177 ns at detailed placement before repair and +0.165 ns at the route gate after repair (Rev C's netlist in D13: -0.060 and +0.459 ns). The gate checks and the locked bench passed on the patched RTL before synthesis.
+
+Release 2.3
+-----------
+
+The release 2.3 netlist is the fourth patch's RTL (``eco/apb_reset.patch`` after the other three) synthesized as Rev E's netlist is (``make reve1-synth``, ``build/reve1/synth/channelizer.v``). It serves as the functional ECO's reference for Rev E1 and as the sign-off's ``synth`` netlist, and is not laid out itself.
+
+======================================  ======  ===================
+netlist                                 cells   area (um\ :sup:`2`)
+======================================  ======  ===================
+Rev E                                   53,327  1,815,627
+release 2.3 (Rev E1's reference)        53,485  1,816,883
+======================================  ======  ===================
+
+The sign-off counts 51,782 logic cells in this netlist (53,476 with buffers and ties). Rev E1's layout holds 64,787 placed cells, 50 more than Rev E's.
