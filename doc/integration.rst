@@ -65,7 +65,7 @@ Release 2.2 adds Rev E, the 125 MHz grade within the supply budget that the payl
 
 Release 2.3 adds Rev E1, Rev E with the register bridge's transfer logic reset from a copy of ``presetn`` synchronized to ``pclk`` (see "Clocks and resets" and doc/interface.rst, "APB transfers"). It keeps Rev E's ports, pins, outline, grid, macros, clock and power figures.
 
-- **Change.** A functional ECO on Rev E's signed-off layout: 217 cells added and 167 removed (0.593%), three flip-flops on ``pclk`` with two new leaf buffers, as ``release_2.3_changes.txt`` and ``release_2.3_touched.txt`` in its hand-off name.
+- **Change.** A functional ECO on Rev E's signed-off layout: 217 cells added and 167 removed (0.593%), three flip-flops on ``pclk``, two of them on one new leaf buffer, as ``release_2.3_changes.txt`` and ``release_2.3_touched.txt`` in its hand-off name.
 - **Scan.** Rev E's chains, with the three new flip-flops in chain 7, which holds 97 flip-flops on ``pclk``. Chains 0 to 6 are unchanged.
 - **Views.** Rev E1's timing views, LEF, netlist and SPEF are its own. The APB paths differ from Rev E's, so a chip timed with Rev E's views must be timed again with them.
 - **ID.** ``ID`` stays 0x43484E02, as ``ID`` marks the register map. Software cannot tell Rev E1 from Rev E, so the chip must record which it carries.

@@ -106,3 +106,16 @@ Rev E       +0.1551 (flow 0.1545)  +0.0577 (flow 0.0578)  16.7553 (flow 16.7557)
 ==========  =====================  =====================  =====================
 
 Rev E's timing views were at most 0.99 ps optimistic against flat timing of the layout (hold of ``s_data_q[0]`` at typical), and at most 7.15 ps pessimistic (setup of ``penable`` at slow). The eight hand-offs of releases 1.0 to 2.1 passed again in the same run.
+
+Release 2.3
+-----------
+
+``make handoff`` now writes ten folders. Rev E1's (``build/handoff/reve1``, from ``base_reve1`` at 8.00 ns) carries its change list against Rev E (``release_2.3_changes.txt``, ``release_2.3_touched.txt``) and Rev E's spare report, and its LEF abstract has Rev E's outline and 160 signal pins (west 25, east 32, north 83, south 20). In the clean-checkout ``make signoff`` of 29f2284 it passed every hand-off check with the same tolerances:
+
+==========  =====================  =====================  =====================
+revision    setup, slow            hold, fast             shift setup, slow
+==========  =====================  =====================  =====================
+Rev E1      +0.1551 (flow 0.1545)  +0.0577 (flow 0.0578)  16.7558 (flow 16.7561)
+==========  =====================  =====================  =====================
+
+Rev E1's timing views were at most 0.98 ps optimistic against flat timing of the layout (hold of ``s_data_q[0]`` at typical), and at most 6.72 ps pessimistic (hold of ``pwdata[7]`` at slow). The nine hand-offs of releases 1.0 to 2.2 passed again in the same run.

@@ -454,4 +454,4 @@ no.   mutant                                          finding
                                                       run holds a transfer through ``presetn``.
 ====  ==============================================  ===============================================
 
-Mutant 91 was written into a copy of the release 2.3 bridge (``leftover`` reduced to ``ack_apb``) and run through ``scripts/apb_reset_check.sh``, which failed the pulse cases with a transfer that got no ``pready`` in 64 cycles.
+The release run on Rev E1's clean-checkout layout counted the same: 26 of 30 and 19 of 20 by the locked testbench alone, and passed. Mutant 91 was written into a copy of the release 2.3 bridge (``leftover`` reduced to ``ack_apb``) and run through ``scripts/apb_reset_check.sh``, which failed the pulse cases with a transfer that got no ``pready`` in 64 cycles.

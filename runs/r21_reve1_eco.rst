@@ -58,13 +58,15 @@ mutants (extra bench), control            26 of 30, 20/20   27 of 30, 19/20
 coverage lines / branches                 100% / 99.6%      99.65% / 99.63%
 ========================================  ================  ================
 
-The patch copied 172 cells from the patched netlist, reused 139 nets of the layout (2 through an inverter) and removed 167 cells. The 88 changed registers are the held address, data and direction and ``prdata`` (their load decode now reads ``done``), ``pready``, ``pslverr``, the request and the transfer logic. The three new flip-flops share one new ``pclk`` leaf beside an existing one (23 um) or take a second one, and electrical repair added 8 buffers on the new nets. The Rev E rounds at 8.00 ns found nothing to repair. The four lines of the carrier scheduler that the coverage no longer reaches (lines 138 to 141 of its file) are reached in Rev E's runs; the scheduler is unchanged, and the bench's APB transfers after ``presetn`` now end later.
+The patch copied 172 cells from the patched netlist, reused 139 nets of the layout (2 through an inverter) and removed 167 cells. The 88 changed registers are the held address, data and direction and ``prdata`` (their load decode now reads ``done``), ``pready``, ``pslverr``, the request and the transfer logic. The two synchronizer flip-flops share one new ``pclk`` leaf buffer 23 um away, ``done`` joins an existing ``pclk`` leaf 111 um away, and electrical repair added 8 buffers on the new nets. The Rev E rounds at 8.00 ns found nothing to repair. The four lines of the carrier scheduler that the coverage no longer reaches (lines 138 to 141 of its file) are reached in Rev E's runs; the scheduler is unchanged, and the bench's APB transfers after ``presetn`` now end later.
 
 The mutant draw over the release 2.3 RTL is Rev E's draw with the bridge's lines changed. Survivors 22, 24 and 29 are registers never reset and loaded again before use, as in release 2.2. The control draw's survivor 91 holds the leftover condition of the bridge at 1 but for the acknowledge, so a request is cleared while the transfer reset keeps its transfer: the bridge's reset check catches it (a transfer left without ``pready``, in the 48 pulse cases). The locked testbench alone catches 26 of 30 and 19 of 20, which a release run counts.
 
 Own checks on T4, run in the same checkout: scan shift through all 8 chains (chain 7 97 flip-flops, 353 shifts), four-state check of the routed netlist with ``ID`` 0x43484E02, floorplan and scan check of the routed layout against Rev C's bars (68.4%), the bridge's reset check, and the hand-off of T3's layout (views and SDC passed; T4's hand-off is in the clean-checkout run).
 
-Not run
--------
+Clean checkout
+--------------
 
-The sign-off's release run was started on T3 and stopped before it ended, so that it would not run beside the clean-checkout ``make signoff``. It was not run on T4.
+The ``make signoff`` of a clean checkout of 29f2284 rebuilt Rev E and laid Rev E1 into it again (T5): the final DEF was byte for byte T4's, and the whole sign-off gave SIGNOFF PASS with the figures that T4's record holds (runs/signoff.csv unchanged by the run). The nine earlier revisions passed again with their release figures, and the run took 2 h 56 min (runs/signoff_rev_e1.rst).
+
+The sign-off's release run on T5, after the ``make signoff``, gave SIGNOFF PASS with 31 checks, the record 19 of 19 and 26 of 30 mutants by the locked testbench alone. A release run started on T3 was stopped before it ended, so that it would not run beside the clean-checkout ``make signoff``.

@@ -72,3 +72,4 @@ r20 e2,"E1 again in the clean-checkout make signoff of e56659b, with the extra b
 r21 t2,"first release 2.3 patch (reset copy on the asynchronous clears) by functional ECO on Rev E, 3d78319 (variant base_reve1)",final,,,,0.058,,,,,0,0,,68.4,0.155,"sign-off: 29 checks passed, setup +0.053 ns; failed electrical (pwdata[22] met logic without its port buffer)"
 r21 t3,"synchronous transfer reset, f1f8fc3 (variant base_reve1)",final,,,,0.058,,,,,0,0,,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.60 mW, 0.584% touched; superseded: a presetn pulse across one edge performed writes twice (K7)"
 r21 t4,"transfer kept while the master presents it, 78f0766 (variant base_reve1)",final,,,,0.058,,,,,0,0,1139550,68.4,0.155,"sign-off: 30 checks passed, setup +0.053 ns, hold +0.070 ns, 91.59 mW, 0.593% touched, mutants 27 of 30; record failed on T3's rows, which were replaced"
+r21 t5,"T4 again in the clean-checkout make signoff of 29f2284 (variant base_reve1)",final,,,,0.058,,,,,0,0,1139552,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.59 mW, 0.593% touched, mutants 27 of 30; final DEF byte for byte T4's, sign-off figures equal to T4's record"
