@@ -6,7 +6,7 @@ Release 2.3 mends a reset race of the register bridge (plan, "Release 2.3: Rev E
 The fault in a unit check
 -------------------------
 
-A zero-delay simulation gives every load of a net the same value, so the fault cannot show as a split load there. ``make apb-reset-check`` therefore holds the load conditions of the request and the held words, and the nets they are decoded from, stable through the last nanosecond before every ``pclk`` edge, and prints the access that split loads would make. A core model checks that every access is one the master issued, once. Release 2.2's bridge fails, first on the issue's own case::
+A zero-delay simulation gives every load of a net the same value, so the fault cannot show as a split load there. ``make apb-reset-check`` therefore holds the load conditions of the request and the held words, and the nets they are decoded from, stable through the last nanosecond before every ``pclk`` edge, and prints the access that split loads would make. A core model checks that every access is one the master issued, once. Release 2.2's bridge fails, first on the case that K1 describes::
 
     975.000 ns: within 1.0 ns before this pclk edge start 1->0 at 974.700 ns, idle 1->0 at 974.700 ns, ...
     Derived, not simulated: request may rise while the held words keep write of 0xa5a50103 to CARRIER[3]
