@@ -285,7 +285,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      endfunction
  
      // STALL CONTROL
-@@ -1016,6 +1110,7 @@
+@@ -1017,6 +1111,7 @@
      bit     lock_request  = 1'b0;
      longint lock_start_ps = 0;
      longint lock_anchor   = 0;
@@ -293,7 +293,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
  
      function automatic longint time_ps();
          return longint'($realtime * 1000.0);
-@@ -1106,6 +1201,27 @@
+@@ -1109,6 +1204,27 @@
              fail($sformatf("phase-locked %s %03h did not complete", write ? "write to" : "read of", addr));
      endtask
  
@@ -321,7 +321,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      // WINDOW TRACKING
  
      // BLOCK_COUNT is read back to back from a block's last sample until it counts the block,
-@@ -1252,6 +1368,8 @@
+@@ -1255,6 +1371,8 @@
                  idle--;
              if (j == pause_sample)
                  idle += pause_cycles;
@@ -330,7 +330,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              repeat (idle) begin
                  @(negedge clk);
                  s_valid = 1'b0;
-@@ -1397,12 +1515,13 @@
+@@ -1400,12 +1518,13 @@
                             value, expected));
      endtask
  
@@ -347,7 +347,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      endtask
  
      task automatic check_stall_budget(input bit expected, input string name);
-@@ -1808,8 +1927,27 @@
+@@ -1811,8 +1930,27 @@
  
      // MONITOR CASES
  
@@ -377,7 +377,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      endtask
  
      task automatic presetn_pulse();
-@@ -1831,14 +1969,16 @@
+@@ -1834,14 +1972,16 @@
              fail("no window with room for 16 stalls");
          end else begin
              stall_burst(STALL_LIMIT);
@@ -396,7 +396,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
                  check_stall_budget(1'b1, "right after the 17th stall");
              end
          end
-@@ -1857,10 +1997,15 @@
+@@ -1860,10 +2000,15 @@
              apb_write(ADDR_STATUS, 32'd1 << STATUS_STALL_BUDGET);
              check_stall_budget(1'b0, "after writing 1 to stall_budget");
              stall_burst(10);
@@ -415,7 +415,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b0, "10 stalls, a STALL_MAX write and 16 stalls in one window");
          end
          monitor_require_exact = 1'b0;
-@@ -1877,12 +2022,14 @@
+@@ -1880,12 +2025,14 @@
          end else begin
              stall_burst(9);
              presetn_pulse();
@@ -432,15 +432,15 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b1, "after a second presetn");
          end
          monitor_require_exact = 1'b0;
-@@ -1953,6 +2100,7 @@
-         find_phase_anchor(cycle + 6, start_fresh + longint'(6.0 * pclk_period_ns * 1000.0), start_target, anchor_target);
+@@ -1962,6 +2109,7 @@
+         find_phase_anchor(cycle + 6, start_fresh + spacing, start_target, anchor_target);
          fresh = anchor_fresh + offset;
          target = anchor_target + offset;
 +        trial_anchor = anchor_target;
          free_edges = (target - fresh - 1) - (counted - 1);
          if (free_edges < 0) begin
              fail("phase-locked writes too close for the trial");
-@@ -1973,6 +2121,43 @@
+@@ -1982,6 +2130,43 @@
          lined_up = (counted == STALL_LIMIT) ? access_met_budget : 1'b1;
      endtask
  
@@ -484,7 +484,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      // hold in a window with room
      task automatic hold_in_window(input longint needed, output bit found);
          int started_all;
-@@ -2011,10 +2196,12 @@
+@@ -2020,10 +2205,12 @@
              calibrate_phase(known);
          if (found && known) begin
              clear_budget_held();
@@ -499,7 +499,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b0, "STALL_MAX write on the 17th stall");
              @(negedge clk);
              cancel_plan(cycle + 2);
-@@ -2025,10 +2212,12 @@
+@@ -2034,10 +2221,12 @@
          hold_in_window(360, found);
          if (found && known) begin
              clear_budget_held();
@@ -513,7 +513,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
  
              // STATUS write on and after the 17th
              clear_budget_held();
-@@ -2060,13 +2249,21 @@
+@@ -2069,13 +2258,21 @@
              window_position(started_all, started_any, room);
              window = started_all;
              apb_write(ADDR_STALL_MAX, 32'd0);
@@ -536,7 +536,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b1, "more than 1023 held stalls");
              apb_check(ADDR_BLOCKS, 32'(window), "BLOCK_COUNT in the stretched window");
              clear_budget_held();
-@@ -2079,9 +2276,12 @@
+@@ -2088,9 +2285,12 @@
              end else begin
                  repeat (STALL_LIMIT + 24) @(negedge clk);
                  window_position(started_all, started_any, room);
@@ -551,7 +551,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
  
                  // past the window start and its 17th stall
                  while (started_all == window && cycle < watchdog_end) begin
-@@ -2090,7 +2290,12 @@
+@@ -2099,7 +2299,12 @@
                  end
                  repeat (STALL_LIMIT + 4) @(negedge clk);
                  check_stall_budget(1'b1, "17 stalls held into the next window");
@@ -565,7 +565,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              end
          end
          stall_hold = 1'b0;
-@@ -2107,12 +2312,126 @@
+@@ -2116,12 +2321,126 @@
              fail("no window with room for stalls before the core reset");
          end else begin
              stall_burst(20);
@@ -693,7 +693,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      // RUN STEPS
  
      task automatic bring_up();
-@@ -2519,6 +2838,8 @@
+@@ -2528,6 +2847,8 @@
          stall_from = cycle + 4;
          stall_to = stall_from + 2000;
          note($sformatf("m_ready held low from cycle %0d to %0d", stall_from, stall_to));
@@ -702,7 +702,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
          while (cycle < stall_to)
              @(posedge clk);
  
-@@ -2825,7 +3146,8 @@
+@@ -2834,7 +3155,8 @@
          // for a clk edge. The core samples the request low at E3 and sees it through its
          // synchronizer at E4, samples it high at E5 at the earliest, sees it at E6 and sets the
          // acknowledge at E7, so pready cannot come before the seventh edge after the release.
@@ -712,7 +712,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
          if (apb_result == APB_DONE && release_edges < 7)
              fail($sformatf("first transfer after the core reset ended at clk edge %0d after the release",
                             release_edges));
-@@ -2903,7 +3225,7 @@
+@@ -2912,7 +3234,7 @@
          apb_check(ADDR_STATUS, 32'd0, "STATUS");
          apb_check(ADDR_OVERRUN, 32'd0, "OVERRUN_COUNT");
          apb_check(ADDR_BLOCKS, 32'd0, "BLOCK_COUNT");
@@ -721,7 +721,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
          for (int n = 0; n < 32; n++)
              apb_check(carrier_addr(n), 32'd0, "CARRIER reset value");
          for (int p = 0; p < 8; p++) begin
-@@ -2917,8 +3239,9 @@
+@@ -2926,8 +3248,9 @@
          apb_check(ADDR_ID, ID_VALUE, "ID after a write");
          apb_write(ADDR_BLOCKS, 32'h0000_0055);
          apb_check(ADDR_BLOCKS, 32'd0, "BLOCK_COUNT after a write");
