@@ -207,6 +207,56 @@ module apb_reset_tb;
     int first_cycle_accesses = 0;
     bit after_reset = 1'b0;
 
+    // A master cleared at once by presetn instead takes each output bit to 0 on its own, 0.1
+    // to 0.9 ns after the fall, and drives nothing more until presetn is high again.
+    localparam int ANY_ORDER = 0;
+    localparam int CONTROL_LAST = 1;  // psel and penable after the address, data and direction
+
+    bit master_cleared_at_once = 1'b0;
+    int clear_order = ANY_ORDER;
+    int master_clears = 0;
+
+    // A bit is moved off the next pclk edge and off the start of its window, where it would
+    // race the edge or the window's sample.
+    function automatic realtime clear_delay(int bit_index);
+        realtime delay;
+        realtime clear_time;
+        if (clear_order == CONTROL_LAST)
+            delay = 0.01 * (bit_index < 2 ? $urandom_range(70, 90) : $urandom_range(10, 50));
+        else
+            delay = 0.01 * $urandom_range(10, 90);
+        clear_time = $realtime + delay;
+        if ((clear_time > edge_time - 0.005 && clear_time < edge_time + 0.005) ||
+            (clear_time > edge_time - WINDOW - 0.005 && clear_time < edge_time - WINDOW + 0.005))
+            delay += 0.02;
+        return delay;
+    endfunction
+
+    // bits: psel, penable, pwrite, paddr[11:0], pwdata[31:0]
+    function automatic void clear_master_bit(int bit_index);
+        if (bit_index == 0) psel = 1'b0;
+        else if (bit_index == 1) penable = 1'b0;
+        else if (bit_index == 2) pwrite = 1'b0;
+        else if (bit_index < 15) paddr[bit_index - 3] = 1'b0;
+        else pwdata[bit_index - 15] = 1'b0;
+    endfunction
+
+    task automatic clear_master();
+        master_clears++;
+        for (int bit_index = 0; bit_index < 47; bit_index++) begin
+            fork
+                automatic int index = bit_index;
+                automatic realtime delay = clear_delay(bit_index);
+                begin
+                    #(delay);
+                    clear_master_bit(index);
+                end
+            join_none
+        end
+    endtask
+
+    always @(negedge presetn) if (master_cleared_at_once) clear_master();
+
     task automatic drive_idle();
         #DRIVE_DELAY;
         psel = 1'b0;
@@ -244,13 +294,23 @@ module apb_reset_tb;
     endfunction
 
     // Called at a pclk edge. Returns at the edge that ends the transfer, with psel still high
-    // after a completion so that the next transfer can follow back to back.
+    // after a completion so that the next transfer can follow back to back. A master cleared
+    // at once drops the transfer at the first edge after its clear.
     task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data, output int result);
-        int id = issued.size();
+        int id;
+        int clears;
         int waited = 0;
 
-        issued.push_back('{write: write, word: address[11:2], data: data, performed: 0, answered: 1'b0});
         #DRIVE_DELAY;
+        if (master_cleared_at_once && presetn !== 1'b1) begin
+            abandoned++;
+            wait_reset_end();
+            result = ABANDONED;
+            return;
+        end
+        id = issued.size();
+        clears = master_clears;
+        issued.push_back('{write: write, word: address[11:2], data: data, performed: 0, answered: 1'b0});
         psel = 1'b1;
         penable = 1'b0;
         pwrite = write;
@@ -261,7 +321,7 @@ module apb_reset_tb;
         after_reset = 1'b0;
 
         @(posedge pclk);
-        if (presetn !== 1'b1) begin
+        if (presetn !== 1'b1 || master_clears != clears) begin
             abandoned++;
             drive_idle();
             wait_reset_end();
@@ -269,11 +329,11 @@ module apb_reset_tb;
             return;
         end
         #DRIVE_DELAY;
-        penable = 1'b1;
+        if (master_clears == clears) penable = 1'b1;
 
         forever begin
             @(posedge pclk);
-            if (presetn !== 1'b1) begin
+            if (presetn !== 1'b1 || master_clears != clears) begin
                 abandoned++;
                 drive_idle();
                 wait_reset_end();
@@ -306,51 +366,11 @@ module apb_reset_tb;
 
     // SETUP WINDOW
 
-    // A change of these nets in the window can reach their loads on different sides of the
-    // edge. A zero-delay run cannot split the loads, so the effect of a split is derived.
-    wire [10:0] watched = {dut.start, dut.finish, dut.leftover, dut.idle, dut.access, dut.settle,
-                           dut.core_alive, dut.core_ready, dut.active, dut.ack_apb};
-    localparam int ACCESS = 6;
-    localparam int SETTLE_1 = 5;
-    localparam int CORE_ALIVE = 3;
-    localparam int CORE_READY = 2;
-    localparam int ACTIVE = 1;
-    localparam int ACK_APB = 0;
-    string watched_names [11] = '{"ack_apb", "active", "core_ready", "core_alive", "settle[0]", "settle[1]",
-                                  "access", "idle", "leftover", "finish", "start"};
-
-    bit         window_armed = 1'b0;
-    logic [10:0] watched_last;
-    logic [10:0] window_changed = '0;
-    realtime    change_time [11];
-    logic [10:0] start_watched;  // values at the start of the window
-    logic       start_request;
-    logic       start_psel;
-    logic       start_penable;
-    logic       start_pready;
-    int         edges_checked = 0;
-    int         window_faults = 0;
-
-    always @(watched) begin
-        if (window_armed && $realtime > edge_time - WINDOW) begin
-            for (int bit_index = 0; bit_index < 11; bit_index++) begin
-                if (watched[bit_index] !== watched_last[bit_index] && !window_changed[bit_index]) begin
-                    window_changed[bit_index] = 1'b1;
-                    change_time[bit_index] = $realtime;
-                end
-            end
-        end
-        watched_last = watched;
-    end
-
-    always @(posedge pclk) begin
-        #(PCLK_PERIOD - WINDOW);
-        start_watched = watched;
-        start_request = dut.request;
-        start_psel = psel;
-        start_penable = penable;
-        start_pready = pready;
-    end
+    // A change in the window can reach the loads of one net on different sides of the edge.
+    // A zero-delay run cannot split the loads, so the effect of a split is derived. The
+    // request and the held words must keep their load conditions through the window at the
+    // edge that ends a setup phase, and the request must never be able to rise while the held
+    // words may be a mix.
 
     // Each net may have kept or taken its new value at a load, so a decoded condition can be
     // seen as 1 (or 0) if some mix of old and new inputs gives it.
@@ -367,96 +387,276 @@ module apb_reset_tb;
         return '{can_0: a.can_0 | b.can_0, can_1: a.can_1 & b.can_1};
     endfunction
 
+    function automatic span_t span_or(span_t a, span_t b);
+        return '{can_0: a.can_0 & b.can_0, can_1: a.can_1 | b.can_1};
+    endfunction
+
     function automatic span_t span_not(span_t a);
         return '{can_0: a.can_1, can_1: a.can_0};
     endfunction
 
-    // The decode may use a registered copy of pready rather than the port, so its pready term
-    // is read through access in the access phase. Outside that phase pready is low.
-    function automatic logic ready_term(logic psel_value, logic penable_value, logic access_value, logic pready_value);
-        return (psel_value && penable_value) ? access_value : !pready_value;
+    function automatic span_t span_union(span_t a, span_t b);
+        return '{can_0: a.can_0 | b.can_0, can_1: a.can_1 | b.can_1};
     endfunction
 
-    function automatic string split_effect();
-        span_t settle_span = span(start_watched[SETTLE_1], watched[SETTLE_1]);
-        span_t alive_span = span(start_watched[CORE_ALIVE], watched[CORE_ALIVE]);
-        span_t ready_span = span(start_watched[CORE_READY], watched[CORE_READY]);
-        span_t active_span = span(start_watched[ACTIVE], watched[ACTIVE]);
-        span_t ack_span = span(start_watched[ACK_APB], watched[ACK_APB]);
-        span_t request_span = span(start_request, dut.request);
-        span_t psel_span = span(start_psel, psel);
-        span_t term_span = span(ready_term(start_psel, start_penable, start_watched[ACCESS], start_pready),
-                                ready_term(psel, penable, watched[ACCESS], pready));
-        span_t idle_span = span_and(span_and(span_and(settle_span, alive_span), span_and(ready_span, span_not(request_span))),
-                                    span_not(active_span));
-        span_t start_span = span_and(span_and(idle_span, psel_span), span_and(term_span, span_not(ack_span)));
-        span_t finish_span = span_and(span_and(settle_span, alive_span), span_and(active_span, ack_span));
-        span_t leftover_span = span_and(span_and(span_and(settle_span, alive_span), span_not(active_span)),
-                                        span_and(request_span, ack_span));
-        string effect = "";
-        logic [11:2] held_word = dut.held_addr;
-        logic [31:0] held_data = dut.held_wdata;
-        logic        held_write = dut.held_write;
+    function automatic bit splits(span_t a);
+        return a.can_0 && a.can_1;
+    endfunction
 
-        if (start_span.can_0 && start_span.can_1) begin
-            string bus_text;
-            int match = -1;
+    // The check script writes the bridge's own decode of the request and the held words:
+    // decode_nets and their names, request_set, request_clear and held_load with their
+    // spans, and REQUEST_NET.
+`include "apb_decode.svh"
 
-            // request from start = 1, the held words from start = 0
-            effect = $sformatf("request may rise while the held words keep %s", access_text(held_write, held_word, held_data));
-            bus_text = current >= 0 ? access_text(pwrite, paddr[11:2], pwdata) : "nothing";
-            if (current >= 0 && same_access(issued[current], held_write, held_word, held_data)) begin
-                if (issued[current].performed > 0)
-                    effect = {effect, $sformatf(", the master's transfer %0d, which the core already performed: performed a second time",
-                                                current)};
-                else
-                    effect = {effect, $sformatf(", the master's own transfer %0d", current)};
-            end else begin
-                effect = {effect, $sformatf(", not issued by the master (the bus holds %s)", bus_text)};
-                foreach (issued[id])
-                    if (issued[id].performed > 0 && same_access(issued[id], held_write, held_word, held_data)) match = id;
-                if (match >= 0) effect = {effect, $sformatf("; the core already performed these words for transfer %0d", match)};
+    wire [42:0] bus_words = {pwrite, paddr[11:2], pwdata};
+
+    bit                     window_armed = 1'b0;
+    logic [DECODE_NETS-1:0] nets_last;
+    logic [DECODE_NETS-1:0] window_changed = '0;
+    realtime                change_time [DECODE_NETS];
+    logic [DECODE_NETS-1:0] start_nets;  // values at the start of the window
+    logic [42:0]            bus_last;
+    bit                     address_moved = 1'b0;  // direction or address
+    bit                     data_moved = 1'b0;
+    realtime                bus_move_time;
+    logic                   start_psel;
+    logic                   start_penable;
+    logic [42:0]            start_bus;
+    logic [42:0]            start_held;
+    int                     start_current;
+    realtime                last_fall = -1.0;
+    int                     edges_checked = 0;
+    int                     setup_edges = 0;
+    int                     rise_edges = 0;    // edges at which the request may rise
+    int                     mixing_edges = 0;  // edges that may leave the held words mixed
+    int                     window_faults = 0;
+    int                     setup_faults = 0;
+    int                     mixed_faults = 0;
+
+    function automatic span_t net_span(int index);
+        if (window_changed[index]) return '{can_0: 1'b1, can_1: 1'b1};
+        return span(start_nets[index], decode_nets[index]);
+    endfunction
+
+    always @(decode_nets) begin
+        if (window_armed && $realtime > edge_time - WINDOW) begin
+            for (int bit_index = 0; bit_index < DECODE_NETS; bit_index++) begin
+                if (decode_nets[bit_index] !== nets_last[bit_index] && !window_changed[bit_index]) begin
+                    window_changed[bit_index] = 1'b1;
+                    change_time[bit_index] = $realtime;
+                end
             end
-            if (current >= 0 && held_write !== pwrite)
-                effect = {effect, "; the direction may also be the bus's"};
-            if (current >= 0 && held_word !== paddr[11:2])
-                effect = {effect, $sformatf("; address bits 0x%03h may also be the bus's", {held_word ^ paddr[11:2], 2'b00})};
-            if (current >= 0 && (held_write || pwrite) && held_data !== pwdata)
-                effect = {effect, $sformatf("; data bits 0x%08h may also be the bus's", held_data ^ pwdata)};
         end
-        if (finish_span.can_0 && finish_span.can_1)
-            effect = {effect, effect == "" ? "" : "; ", "finish may split, so request, active and pready may disagree after the edge"};
-        if (leftover_span.can_0 && leftover_span.can_1)
-            effect = {effect, effect == "" ? "" : "; ", "leftover may split, so request may stay raised or fall"};
-        if (effect == "")
-            effect = "start, finish and leftover keep one value in every mix of old and new inputs";
-        return effect;
+        nets_last = decode_nets;
+    end
+
+    always @(bus_words) begin
+        if (window_armed && $realtime > edge_time - WINDOW) begin
+            if (!address_moved && !data_moved) bus_move_time = $realtime;
+            if (bus_words[42:32] !== bus_last[42:32]) address_moved = 1'b1;
+            if (bus_words[31:0] !== bus_last[31:0]) data_moved = 1'b1;
+        end
+        bus_last = bus_words;
+    end
+
+    always @(negedge presetn) last_fall = $realtime;
+
+    always @(posedge pclk) begin
+        #(PCLK_PERIOD - WINDOW);
+        start_nets = decode_nets;
+        start_psel = psel;
+        start_penable = penable;
+        start_bus = bus_words;
+        start_held = {dut.held_write, dut.held_addr, dut.held_wdata};
+        start_current = current;
+    end
+
+    // HELD WORDS
+
+    // The accesses that the held words may be a bit mix of, after the last edge
+    typedef struct {
+        logic [42:0] words;
+        string       source;
+    } held_source_t;
+
+    held_source_t held_sources [$];
+    bit           held_mixed = 1'b0;
+    string        mixed_reason = "";
+
+    // A read's data bits are not part of its access.
+    function automatic bit same_words(logic [42:0] a, logic [42:0] b);
+        return a[42:32] === b[42:32] && (a[42] === 1'b0 || a[31:0] === b[31:0]);
     endfunction
+
+    function automatic void add_source(logic [42:0] words, string source);
+        foreach (held_sources[index])
+            if (same_words(held_sources[index].words, words)) return;
+        held_sources.push_back('{words: words, source: source});
+    endfunction
+
+    function automatic string words_text(logic [42:0] words);
+        return access_text(words[42], words[41:32], words[31:0]);
+    endfunction
+
+    function automatic string transfer_text(int id);
+        if (id < 0) return "no transfer";
+        return $sformatf("transfer %0d (%s)", id, access_text(issued[id].write, issued[id].word, issued[id].data));
+    endfunction
+
+    // What the core does with these words if the request rises for them
+    function automatic string words_outcome(logic [42:0] words);
+        int match = -1;
+        string text;
+        if (current >= 0 && same_access(issued[current], words[42], words[41:32], words[31:0])) begin
+            if (issued[current].performed > 0)
+                return $sformatf("the master's transfer %0d, which the core already performed: performed a second time", current);
+            return $sformatf("the master's own transfer %0d", current);
+        end
+        foreach (issued[id])
+            if (issued[id].performed > 0 && same_access(issued[id], words[42], words[41:32], words[31:0])) match = id;
+        text = $sformatf("not issued by the master (the bus holds %s)", current >= 0 ? transfer_text(current) : "no transfer");
+        if (match >= 0) text = {text, $sformatf("; the core already performed these words for transfer %0d", match)};
+        return text;
+    endfunction
+
+    // A mix is shown by the bits that may differ and by one mixed access, field by field where
+    // that gives a new access, else with one bit of the last source.
+    function automatic string held_text();
+        logic [42:0] first;
+        logic [42:0] last;
+        logic [42:0] differ = '0;
+        logic [42:0] example;
+        bit    any_write = 1'b0;
+        string text = "";
+        string bits = "";
+
+        if (held_sources.size() == 0) return "not loaded since the check began";
+        first = held_sources[0].words;
+        last = held_sources[held_sources.size() - 1].words;
+        if (held_sources.size() == 1) return {words_text(first), ", ", words_outcome(first)};
+        foreach (held_sources[index]) begin
+            text = {text, index == 0 ? "" : (index == held_sources.size() - 1 ? " and " : ", "),
+                    words_text(held_sources[index].words), " (", held_sources[index].source, ")"};
+            differ |= held_sources[index].words ^ first;
+            if (held_sources[index].words[42] !== 1'b0) any_write = 1'b1;
+        end
+        if (!any_write) differ[31:0] = '0;
+        if (differ[42]) bits = "the direction";
+        if (differ[41:32] != 0) bits = {bits, bits == "" ? "" : ", ", $sformatf("address bits 0x%03h", {differ[41:32], 2'b00})};
+        if (differ[31:0] != 0) bits = {bits, bits == "" ? "" : ", ", $sformatf("data bits 0x%08h", differ[31:0])};
+        example = {first[42], last[41:32], first[31:0]};
+        if (same_words(example, first) || same_words(example, last)) example = {last[42], first[41:32], last[31:0]};
+        if (same_words(example, first) || same_words(example, last)) begin
+            example = last;
+            for (int bit_index = 0; bit_index < 43; bit_index++)
+                if (differ[bit_index] && first[bit_index] !== last[bit_index]) begin
+                    example = first;
+                    example[bit_index] = last[bit_index];
+                    break;
+                end
+        end
+        return $sformatf("that may be any bit mix of %s (%s may differ), for example a %s, %s",
+                         text, bits, words_text(example), words_outcome(example));
+    endfunction
+
+    // EDGE JUDGEMENT
 
     // The transfer logic may run on for two edges after presetn falls, so a transfer can still
     // be taken at an edge that sees presetn low. The master drops psel at the first such edge,
     // so only that edge is reached. This is counted, not judged.
     int starts_in_reset = 0;
 
-    always @(posedge pclk) begin
-        if (window_armed) begin
-            edges_checked++;
-            if (presetn === 1'b0 && dut.start === 1'b1) starts_in_reset++;
-            if (window_changed != 0) begin
-                string moved;
-                moved = "";
-                for (int bit_index = 10; bit_index >= 0; bit_index--) begin
-                    if (window_changed[bit_index])
-                        moved = {moved, moved == "" ? "" : ", ",
-                                 $sformatf("%s %b->%b at %0.3f ns", watched_names[bit_index], start_watched[bit_index],
-                                           watched[bit_index], change_time[bit_index])};
-                end
-                window_faults++;
-                fail($sformatf("%0.3f ns: within %0.1f ns before this pclk edge %s. Derived, not simulated: %s",
-                               $realtime, WINDOW, moved, split_effect()));
+    function automatic string moved_text();
+        string moved = "";
+        for (int bit_index = DECODE_NETS - 1; bit_index >= 0; bit_index--) begin
+            if (window_changed[bit_index])
+                moved = {moved, moved == "" ? "" : ", ",
+                         $sformatf("%s %b->%b at %0.3f ns", decode_names[bit_index], start_nets[bit_index],
+                                   decode_nets[bit_index], change_time[bit_index])};
+        end
+        if (address_moved || data_moved)
+            moved = {moved, moved == "" ? "" : ", ", $sformatf("bus %s from %0.3f ns",
+                     address_moved ? (data_moved ? "address, direction and data" : "address and direction") : "data", bus_move_time)};
+        if (moved == "") return $sformatf("Nothing moved within %0.1f ns before this edge", WINDOW);
+        return $sformatf("Within %0.1f ns before this edge: %s", WINDOW, moved);
+    endfunction
+
+    function automatic string fall_text();
+        if (last_fall < 0.0 || $realtime - last_fall >= PCLK_PERIOD) return "";
+        return $sformatf(", presetn having fallen %0.3f ns before it%s", $realtime - last_fall,
+                         master_cleared_at_once ? " with the master cleared at once" : "");
+    endfunction
+
+    function automatic void judge_edge();
+        span_t request_span = net_span(REQUEST_NET);
+        span_t set_span = request_set_span();
+        span_t clear_span = request_clear_span();
+        span_t load_span = held_load_span();
+        bit    setup_edge = start_psel === 1'b1 && start_penable === 1'b0;
+        bit    rise = request_span.can_0 && set_span.can_1;
+        bit    bus_moved = address_moved || (data_moved && (start_bus[42] !== 1'b0 || bus_words[42] !== 1'b0));
+        string unsteady = "";
+        string rules = "";
+        string place;
+        string effect = "";
+
+        edges_checked++;
+        if (presetn === 1'b0 && dut.start === 1'b1) starts_in_reset++;
+        if (setup_edge) setup_edges++;
+        if (rise) rise_edges++;
+
+        // held words after this edge
+        if (splits(load_span)) begin
+            held_sources.delete();
+            add_source(start_held, "held before the edge");
+            add_source(start_bus, $sformatf("on the bus %0.1f ns before the edge", WINDOW));
+            add_source(bus_words, "on the bus at the edge");
+            held_mixed = 1'b1;
+            mixed_reason = $sformatf("%s may split, so some bits may load and others not", held_load_text);
+            mixing_edges++;
+        end else if (load_span.can_1) begin
+            held_sources.delete();
+            add_source(start_bus, $sformatf("on the bus %0.1f ns before the edge", WINDOW));
+            add_source(bus_words, "on the bus at the edge");
+            held_mixed = bus_moved;
+            mixed_reason = "they load while the bus words move";
+            if (bus_moved) mixing_edges++;
+        end
+
+        if (setup_edge) begin
+            if (splits(set_span)) unsteady = request_set_text;
+            if (splits(clear_span)) unsteady = {unsteady, unsteady == "" ? "" : ", ", request_clear_text};
+            if (splits(load_span) && held_load_text != request_set_text)
+                unsteady = {unsteady, unsteady == "" ? "" : ", ", held_load_text};
+            if (unsteady != "") begin
+                setup_faults++;
+                rules = $sformatf("%s may split there", unsteady);
             end
         end
+        if (rise && held_mixed) begin
+            mixed_faults++;
+            rules = {rules, rules == "" ? "" : "; ",
+                     $sformatf("the request may rise (%s %s) while the held words may be mixed (%s)",
+                               request_set_text, splits(set_span) ? "may split" : "is 1", mixed_reason)};
+        end
+        if (rules == "") return;
+        place = setup_edge ? $sformatf("at the edge that ends the setup phase of %s", transfer_text(start_current)) : "at this pclk edge";
+
+        if (rise) effect = {"the request may rise with held words ", held_text()};
+        else if (held_mixed) effect = {"the request cannot rise at this edge, and it leaves held words ", held_text()};
+        if (splits(clear_span))
+            effect = {effect, effect == "" ? "" : "; ", request_clear_text,
+                      " may split, so request, active and pready may disagree after the edge"};
+        if (effect == "") effect = "the request is already raised, so it cannot rise at this edge";
+        window_faults++;
+        fail($sformatf("%0.3f ns: %s%s: %s. %s. Derived, not simulated: %s", $realtime, place, fall_text(), rules, moved_text(), effect));
+    endfunction
+
+    always @(posedge pclk) begin
+        if (window_armed) judge_edge();
         window_changed = '0;
+        address_moved = 1'b0;
+        data_moved = 1'b0;
     end
 
     // RESETS
@@ -634,6 +834,75 @@ module apb_reset_tb;
         end_case();
     endtask
 
+    // MASTER CLEARED AT ONCE
+
+    // A write to CARRIER[3] leaves its words on the bus and in the held registers. Then a read
+    // of PROFILE_B[7] or a write of other data to CARRIER[30] starts on an idle bridge, and
+    // presetn falls before the edge that ends its setup phase, clearing the master's outputs
+    // within the window or just after the edge.
+    task automatic cleared_setup_case(string name, logic write, realtime offset, int order, logic [31:0] data);
+        logic [11:0] address = write ? 12'h178 : 12'h23C;
+        int result;
+        realtime target;
+
+        begin_case(name);
+        served(1'b1, 12'h10C, data);
+        idle_cycles(6);
+        master_cleared_at_once = 1'b1;
+        clear_order = order;
+        target = edge_time;
+        fork
+            transfer(write, address, ~data, result);
+            begin
+                #(target - WINDOW - 0.05 - $realtime);
+                if (presetn !== 1'b1 || psel !== 1'b1 || penable !== 1'b0 || dut.start !== 1'b1 ||
+                    dut.held_write !== 1'b1 || dut.held_addr !== 10'h043 || dut.held_wdata !== data)
+                    fail($sformatf("%0.3f ns: case %s: psel %b, penable %b, start %b, held words %s before the setup edge, so the case tests nothing",
+                                   $realtime, name, psel, penable, dut.start, access_text(dut.held_write, dut.held_addr, dut.held_wdata)));
+                drop_reset(target, offset);
+                release_reset(target + PCLK_PERIOD + 10.0);
+            end
+        join
+        if (result != ABANDONED) fail($sformatf("%0.3f ns: case %s: the transfer was not dropped by the reset", $realtime, name));
+        served(1'b0, 12'h10C, 32'd0);
+        served(1'b0, address, 32'd0);
+        idle_cycles(6);
+        master_cleared_at_once = 1'b0;
+        clear_order = ANY_ORDER;
+        end_case();
+    endtask
+
+    // presetn falls before the edge that follows the setup phase, at which the request may
+    // rise, and clears the master's outputs in the window.
+    task automatic cleared_access_case(string name, logic write, realtime offset, logic [31:0] data);
+        logic [11:0] address = write ? 12'h20C : 12'h008;
+        int result;
+        realtime target;
+
+        begin_case(name);
+        served(1'b1, 12'h110, data);
+        idle_cycles(6);
+        master_cleared_at_once = 1'b1;
+        target = edge_time + PCLK_PERIOD;
+        fork
+            transfer(write, address, ~data, result);
+            begin
+                #(target - WINDOW - 0.05 - $realtime);
+                if (presetn !== 1'b1 || psel !== 1'b1 || penable !== 1'b1 || (request_set !== 1'b1 && dut.request !== 1'b1))
+                    fail($sformatf("%0.3f ns: case %s: psel %b, penable %b, %s %b, request %b before the edge, so the case tests nothing",
+                                   $realtime, name, psel, penable, request_set_text, request_set, dut.request));
+                drop_reset(target, offset);
+                release_reset(target + PCLK_PERIOD + 10.0);
+            end
+        join
+        if (result != ABANDONED) fail($sformatf("%0.3f ns: case %s: the transfer was not dropped by the reset", $realtime, name));
+        served(1'b0, 12'h110, 32'd0);
+        served(1'b0, address, 32'd0);
+        idle_cycles(6);
+        master_cleared_at_once = 1'b0;
+        end_case();
+    endtask
+
     // RANDOM PART
 
     bit random_running = 1'b0;
@@ -684,10 +953,11 @@ module apb_reset_tb;
         injector_done = 1'b1;
     endtask
 
-    task automatic random_part(int count, int seed);
+    task automatic random_part(string name, int count, int seed, bit cleared);
         int result;
 
-        begin_case("random");
+        begin_case(name);
+        master_cleared_at_once = cleared;
         completed = 0;
         refused = 0;
         abandoned = 0;
@@ -699,6 +969,7 @@ module apb_reset_tb;
         resets_on_start = 0;
         resets_on_pready = 0;
         random_running = 1'b1;
+        injector_done = 1'b0;
         fork
             reset_injector(seed);
         join_none
@@ -711,10 +982,11 @@ module apb_reset_tb;
         drive_idle();
         wait (injector_done);
         idle_cycles(1);
-        $display("apb_reset: random part, %0d transfers: %0d completed, %0d with pslverr, %0d dropped by presetn, %0d started in the first cycle after presetn",
-                 count, completed, refused, abandoned, first_cycle_accesses);
-        $display("apb_reset: random part, %0d presetn falls: %0d at an edge, %0d within %0.1f ns before one, %0d earlier in the cycle; %0d with start high, %0d with pready high",
-                 resets, resets_at_edge, resets_in_window, WINDOW, resets_in_cycle, resets_on_start, resets_on_pready);
+        master_cleared_at_once = 1'b0;
+        $display("apb_reset: %s, %0d transfers: %0d completed, %0d with pslverr, %0d dropped by presetn, %0d started in the first cycle after presetn",
+                 name, count, completed, refused, abandoned, first_cycle_accesses);
+        $display("apb_reset: %s, %0d presetn falls: %0d at an edge, %0d within %0.1f ns before one, %0d earlier in the cycle; %0d with start high, %0d with pready high",
+                 name, resets, resets_at_edge, resets_in_window, WINDOW, resets_in_cycle, resets_on_start, resets_on_pready);
         served(1'b1, 12'h208, 32'h600D_0001);
         served(1'b0, 12'h208, 32'd0);
         idle_cycles(6);
@@ -839,10 +1111,39 @@ module apb_reset_tb;
         idle_cycles(6);
         end_case();
 
-        random_part(count, seed);
+        // the master cleared at once by presetn
+        begin
+            realtime offsets [5];
+            int orders [5];
+            string kind;
 
-        $display("apb_reset: %0d pclk edges checked, %0d window faults, %0d transfers issued, %0d core accesses, %0d starts at an edge with presetn low",
-                 edges_checked, window_faults, issued.size(), core_accesses, starts_in_reset);
+            offsets = '{0.95, 0.6, 0.3, 0.3, 0.1};
+            orders = '{ANY_ORDER, ANY_ORDER, ANY_ORDER, CONTROL_LAST, ANY_ORDER};
+            for (int direction = 0; direction <= 1; direction++) begin
+                kind = direction ? "write" : "read";
+                foreach (offsets[index])
+                    cleared_setup_case($sformatf("f: master cleared at once, %s, presetn %0.2f ns before the setup edge%s",
+                                                 kind, offsets[index], orders[index] == CONTROL_LAST ? ", psel last" : ""),
+                                       1'(direction), offsets[index], orders[index], 32'hF000_0000 + 32'(direction * 16 + index));
+                cleared_access_case($sformatf("g: master cleared at once, %s, presetn 0.60 ns before the edge after the setup edge", kind),
+                                    1'(direction), 0.6, 32'h6000_0000 + 32'(direction));
+                cleared_access_case($sformatf("g: master cleared at once, %s, presetn 0.30 ns before the edge after the setup edge", kind),
+                                    1'(direction), 0.3, 32'h6000_0010 + 32'(direction));
+            end
+            master_cleared_at_once = 1'b1;
+            answer_cycle_case("h: master cleared at once, presetn 0.8 ns before the end of the pready cycle", 0.8, 32'hC1EA_0001);
+            answer_cycle_case("h: master cleared at once, presetn 0.3 ns before the end of the pready cycle", 0.3, 32'hC1EA_0002);
+            answer_cycle_case("h: master cleared at once, presetn at the end of the pready cycle", 0.0, 32'hC1EA_0003);
+            master_cleared_at_once = 1'b0;
+        end
+
+        random_part("random", count, seed, 1'b0);
+        random_part("random, master cleared at once", count, seed + 100, 1'b1);
+
+        $display("apb_reset: %0d pclk edges checked, %0d ending a setup phase, %0d at which the request may rise, %0d that may leave the held words mixed",
+                 edges_checked, setup_edges, rise_edges, mixing_edges);
+        $display("apb_reset: %0d window faults, %0d at setup edges, %0d with the request and mixed held words; %0d transfers issued, %0d core accesses, %0d starts at an edge with presetn low",
+                 window_faults, setup_faults, mixed_faults, issued.size(), core_accesses, starts_in_reset);
         if (faults == 0 && cases_failed == 0) $display("apb_reset: pass");
         else $display("apb_reset: FAIL, %0d faults in %0d cases", faults, cases_failed);
         $finish;
