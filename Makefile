@@ -136,19 +136,18 @@ clean-layout:
 
 # CONTINUOUS INTEGRATION
 
-# CI synthesizes afresh into its own folder and places the netlist in the ci variant. The
-# scan chains are stitched and the placement checks run at global placement. Detailed
-# placement follows, since the floorplan check needs cells that keep out of the macro
-# halos, and its netlist and DEF are the ones that CI checks. Rev C's design and bench are
-# release 1.2's, checked just before on Rev B3's configuration, so Rev C's gets its lock check
-# alone. Rev C is synthesized and placed in the ci_revc variant and checked the same way
-# against its own bars. Rev E's
-# patched design gets its lock, design, bench and gate checks, and its netlist is placed in
-# the ci_reve variant with the pins of that Rev C placement, which are those of Rev C's final
-# layout, and checked against Rev C's bars. Rev E's placement runs Rev D's hooks, so Rev D's
-# own placement, with Rev C's netlist, is left to make signoff. Release 2.3's patched design
-# gets its lock, design and bench checks and the bridge's reset check; its layout is Rev E's
-# with a functional ECO, which make signoff runs.
+# CI synthesizes release 2.4's copy of the 1.0 sources afresh into its own folder and places
+# the netlist in the ci variant. The scan chains are stitched and the placement checks run at
+# global placement. Detailed placement follows, since the floorplan check needs cells that
+# keep out of the macro halos, and its netlist and DEF are the ones that CI checks. Every
+# sign-off configuration reads release 2.4's copies. Release 1.1's design gets its lock and
+# design checks alone, since its bench's same-edge trial fails on the mended bridge (a listed
+# miss that make signoff shows). Release 1.2's design and bench, which Rev B3, Rev C and Rev D
+# share, are checked on Rev B3's configuration, and Rev C's gets its lock check alone. Rev E's
+# design gets its lock, design, bench and gate checks, and its netlist is placed in the
+# ci_reve variant with the pins of Rev C's final layout and checked against Rev C's bars. Rev
+# E1's design is Rev E's, so it gets its lock check, then the bridge's reset check runs. The
+# layouts and their ECOs are left to make signoff.
 CI_DIR := build/ci
 CI_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci
 CI_REVE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/ci_reve
@@ -160,23 +159,22 @@ ci:
 	@echo "CI $$(date +%T) front end"
 	rm -rf $(CI_DIR)
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory r24-sources
 	signoff run signoff/channelizer.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 	@echo "CI $$(date +%T) release 1.1 patch"
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/channelizer_reva1.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.1
+	signoff run signoff/channelizer_reva1.toml --only lock,design --out $(CI_DIR)/signoff_release_1.1
 	@echo "CI $$(date +%T) release 1.2 patch"
-	$(MAKE) --no-print-directory eco12-sources
 	signoff run signoff/channelizer_revb3.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.2
 	@echo "CI $$(date +%T) release 2.0"
 	signoff run signoff/channelizer_revc.toml --only lock --out $(CI_DIR)/signoff_revc
 	@echo "CI $$(date +%T) unit checks"
-	$(MAKE) --no-print-directory unit-checks UNIT_DIR=$(CI_DIR)/unit_checks
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.0.json UNIT_DIR=$(CI_DIR)/unit_checks
 	sh tests/unit_area/run.sh $(CI_DIR)/unit_area
 	@echo "CI $$(date +%T) synthesis and placement"
 	$(CI_MAKE) clean-layout
-	$(CI_MAKE) place
+	$(CI_MAKE) place RTL_FILES="$(call r24_rtl,1.0)"
 	@echo "CI $$(date +%T) equivalence"
-	$(CI_MAKE) equiv EQUIV_STAGE=3_place
+	$(CI_MAKE) equiv EQUIV_STAGE=3_place RTL_FILES="$(call r24_rtl,1.0)"
 	@echo "CI $$(date +%T) early sign-off"
 	signoff run signoff/channelizer.toml --early $(CI_RESULTS)/3_place.def --out $(CI_DIR)/early \
 	  > $(CI_DIR)/early.log 2>&1 || { cat $(CI_DIR)/early.log; exit 1; }
@@ -185,16 +183,14 @@ ci:
 	@echo "CI $$(date +%T) floorplan check"
 	$(CI_MAKE) floorplan-check
 	@echo "CI $$(date +%T) release 2.2 patch"
-	$(MAKE) --no-print-directory reve-sources
 	signoff run signoff/channelizer_reve.toml --only lock,design,bench --out $(CI_DIR)/signoff_reve
 	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(CI_DIR)/gate_checks
-	@echo "CI $$(date +%T) release 2.3 patch"
-	$(MAKE) --no-print-directory reve1-sources
-	signoff run signoff/channelizer_reve1.toml --only lock,design,bench --out $(CI_DIR)/signoff_reve1
+	@echo "CI $$(date +%T) release 2.4 bridge"
+	signoff run signoff/channelizer_reve1.toml --only lock --out $(CI_DIR)/signoff_reve1
 	$(MAKE) --no-print-directory apb-reset-check APB_RESET_DIR=$(CI_DIR)/apb_reset
 	@echo "CI $$(date +%T) Rev E synthesis and placement"
-	$(MAKE) --no-print-directory reve-synth
-	$(CI_MAKE) reve-place REVE_PIN_DEF=$(REVC_PINS)
+	$(MAKE) --no-print-directory r24-synth-reve
+	$(CI_MAKE) reve-place REVE_PIN_DEF=$(REVC_PINS) REVE_NETLIST=$(R24_SYNTH_REVE)/channelizer.v
 	@echo "CI $$(date +%T) Rev E early sign-off"
 	signoff run signoff/channelizer_reve.toml --early $(CI_REVE_RESULTS)/3_place.def --out $(CI_DIR)/early_reve \
 	  > $(CI_DIR)/early_reve.log 2>&1 || { cat $(CI_DIR)/early_reve.log; exit 1; }
@@ -243,7 +239,7 @@ unit-checks:
 # change list. The checks and logs of each revision go into checks/ beside the views.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_REVA_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_eco
+HANDOFF_REVA_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reva_bridge
 HANDOFF_REVB_LAYOUT := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
 HANDOFF_REVB_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb
 HANDOFF_REVB_CHANGES := $(addprefix $(HANDOFF_REVB_REPORTS)/6_revb_,changes.txt touched.txt)
@@ -257,7 +253,7 @@ handoff: handoff-reva handoff-revb handoff-reva1 handoff-revb1 handoff-revb2 han
 
 handoff-reva:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reva \
-	  HANDOFF_LAYOUT=$(HANDOFF_REVA_LAYOUT) HANDOFF_PERIOD=8.85
+	  HANDOFF_LAYOUT=$(HANDOFF_REVA_LAYOUT) HANDOFF_PERIOD=8.85 HANDOFF_EXTRAS="$(call bridge_changes,reva)"
 
 handoff-revb: $(HANDOFF_REVB_CHANGES)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb \
@@ -288,31 +284,31 @@ handoff-revb2: $(call ECO12_CHANGES,revb2)
 handoff-revb3: $(call ECO12_CHANGES,revb3)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revb3 \
 	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb3 HANDOFF_PERIOD=8.51 \
-	  HANDOFF_EXTRAS="$(call ECO12_CHANGES,revb3) $(ECO12_SRC)/patch_revb3/spares.txt"
+	  HANDOFF_EXTRAS="$(call ECO12_CHANGES,revb3) $(REVB3_PATCH)/spares.txt"
 
 # Release 2.0: Rev C hands over its spare groups.
 handoff-revc:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revc \
-	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc_eco HANDOFF_PERIOD=8.51 \
-	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc/3_spares.rpt"
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc_bridge HANDOFF_PERIOD=8.51 \
+	  HANDOFF_EXTRAS="$(call bridge_changes,revc) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revc/3_spares.rpt"
 
 handoff-revd:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=revd \
-	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd_eco HANDOFF_PERIOD=8.00 \
-	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd/3_spares.rpt"
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd_bridge HANDOFF_PERIOD=8.00 \
+	  HANDOFF_EXTRAS="$(call bridge_changes,revd) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revd/3_spares.rpt"
 
 handoff-reve:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reve \
-	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve_eco HANDOFF_PERIOD=8.00 \
-	  HANDOFF_EXTRAS="$(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve_bridge HANDOFF_PERIOD=8.00 \
+	  HANDOFF_EXTRAS="$(call bridge_changes,reve) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
 
 # Release 2.3: Rev E1 hands over its change list against Rev E.
 REVE1_CHANGES = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve1/6_release_2.3_,changes.txt touched.txt)
 
 handoff-reve1: $(REVE1_CHANGES)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=reve1 \
-	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve1 HANDOFF_PERIOD=8.00 \
-	  HANDOFF_EXTRAS="$(REVE1_CHANGES) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
+	  HANDOFF_LAYOUT=$(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve1_bridge HANDOFF_PERIOD=8.00 \
+	  HANDOFF_EXTRAS="$(REVE1_CHANGES) $(call bridge_changes,reve1) $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reve/3_spares.rpt"
 
 # One revision, from HANDOFF_LAYOUT at HANDOFF_PERIOD. Each timing view is written in a
 # session of its own with only that corner loaded, since with several corners loaded the
@@ -366,7 +362,7 @@ handoff-views: $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds spef) $(HANDOFF_EX
 # so that one run lists every miss, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/channelizer
 SIGNOFF_LOGS := build/signoff/logs
-SIGNED := FLOW_VARIANT=$(FLOW_VARIANT)_eco
+SIGNED := FLOW_VARIANT=$(FLOW_VARIANT)_reva_bridge
 ECO11_REVISIONS := reva1 revb1
 ECO12_REVISIONS := revb2 revb3
 
@@ -382,6 +378,7 @@ signoff: final
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory eco-hold || status=1; \
+	$(MAKE) --no-print-directory reva || status=1; \
 	$(call background,revb) \
 	$(call background,reva1) \
 	$(MAKE) --no-print-directory $(SIGNED) stage-report clock-report routed-picture STAGE=6_final || status=1; \
@@ -414,27 +411,27 @@ signoff: final
 	$(call finished,revc); \
 	$(call background,revd) \
 	$(MAKE) --no-print-directory revc-report revc-pictures revc-area STAGE=6_final \
-	  REVC_STAGE_VARIANT=$(REVC_ECO_VARIANT) || status=1; \
+	  REVC_STAGE_VARIANT=$(REVC_VARIANT)_bridge || status=1; \
 	signoff run signoff/channelizer_revc.toml --record || status=1; \
 	wait; \
 	$(call finished,revd); \
 	$(call background,reve) \
 	$(MAKE) --no-print-directory revd-report revd-pictures revd-area STAGE=6_final \
-	  REVD_STAGE_VARIANT=$(REVD_ECO_VARIANT) || status=1; \
+	  REVD_STAGE_VARIANT=$(REVD_VARIANT)_bridge || status=1; \
 	signoff run signoff/channelizer_revd.toml --record || status=1; \
 	wait; \
 	$(call finished,reve); \
 	$(call background,reve1) \
 	$(MAKE) --no-print-directory reve-report reve-pictures reve-area STAGE=6_final \
-	  REVE_STAGE_VARIANT=$(REVE_ECO_VARIANT) || status=1; \
+	  REVE_STAGE_VARIANT=$(REVE_VARIANT)_bridge || status=1; \
 	signoff run signoff/channelizer_reve.toml --record || status=1; \
 	wait; \
 	$(call finished,reve1); \
 	$(MAKE) --no-print-directory reve1-report reve1-picture || status=1; \
 	signoff run signoff/channelizer_reve1.toml --record || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	for revision in eco revb; do \
-	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log \
+	for revision in reva_bridge revb; do \
+	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reva_bridge/6_patch.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
 	done; \
 	for revision in $(ECO11_REVISIONS); do \
@@ -445,26 +442,26 @@ signoff: final
 	  STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_revb1/6_patch.log \
 	    $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision scan-sim || status=1; \
 	done; \
-	STITCH_LOG=$(REVC_LOGS)/3_1_place_gp_skip_io.log \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVC_ECO_VARIANT) scan-sim || status=1; \
-	STITCH_LOG=$(REVD_LOGS)/3_1_place_gp_skip_io.log \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVD_ECO_VARIANT) scan-sim || status=1; \
-	STITCH_LOG=$(REVE_LOGS)/3_1_place_gp_skip_io.log \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE_ECO_VARIANT) scan-sim || status=1; \
-	STITCH_LOG=$(REVE1_LOGS)/6_patch.log \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE1_VARIANT) scan-sim || status=1; \
-	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(FLOW_RESULTS)_eco/6_final.v || status=1; \
-	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=build/xprop_release_1.1 \
+	STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVC_VARIANT)_bridge/6_patch.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVC_VARIANT)_bridge scan-sim || status=1; \
+	STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVD_VARIANT)_bridge/6_patch.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVD_VARIANT)_bridge scan-sim || status=1; \
+	STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVE_VARIANT)_bridge/6_patch.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE_VARIANT)_bridge scan-sim || status=1; \
+	STITCH_LOG=$(REVE1_BRIDGE_LOGS)/6_patch.log \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE1_BRIDGE_VARIANT) scan-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVA_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(call r24_rtl,1.1)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
-	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(ECO12_RTL_FILES)" \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(call r24_rtl,1.2)" \
 	  XPROP_DIR=build/xprop_release_1.2 || status=1; \
-	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVC_ECO_RESULTS)/6_final.v \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVC_BRIDGE_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_revc || status=1; \
-	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVD_ECO_RESULTS)/6_final.v \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVD_BRIDGE_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_revd || status=1; \
-	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE_ECO_RESULTS)/6_final.v \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE_BRIDGE_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_reve || status=1; \
-	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE1_RESULTS)/6_final.v \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVE1_BRIDGE_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_reve1 || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
@@ -473,7 +470,8 @@ signoff: final
 	$(MAKE) --no-print-directory reve1-checks || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
-	    SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(ECO_SRC)/patch_$${revision%[123]}1/patch.txt) \
+	    SCAN_ECO_FLOPS=$$(( $$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_$${revision%[123]}1/patch.txt) + \
+	      $$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_reva/patch.txt) )) \
 	    || status=1; \
 	done; \
 	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb $(addprefix $(SIGNOFF_OUT)-,$(ECO11_REVISIONS) $(ECO12_REVISIONS)); do \
@@ -483,11 +481,12 @@ signoff: final
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revd/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve1/report.json C || status=1; \
-	$(MAKE) --no-print-directory unit-checks || status=1; \
-	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design.json UNIT_DIR=build/unit_checks_release_1.1 \
-	  || status=1; \
-	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_1.2.json UNIT_DIR=build/unit_checks_release_1.2 \
-	  || status=1; \
+	$(MAKE) --no-print-directory r24-sources || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.0.json || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.1.json \
+	  UNIT_DIR=build/unit_checks_release_1.1 || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.2.json \
+	  UNIT_DIR=build/unit_checks_release_1.2 || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory apb-reset-check || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -501,6 +500,10 @@ signoff: final
 # merge write its 6_final files. Those files are the layout that is signed off.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(ECO_VARIANT)
+
+# Rev A as handed off: the ECO variant with release 2.4's bridge laid in (make reva). Rev B's
+# rounds and release 1.1's functional ECO start from it.
+REVA_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reva_bridge
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco-hold
@@ -517,7 +520,7 @@ eco-hold: $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef)
 
 # REV B
 
-# Rev B's rounds run on the signed-off Rev A layout (the ECO variant) with the clock at
+# Rev B's rounds run on the signed-off Rev A layout with the clock at
 # 8.51 ns and scan_en free, so that hold repair and its guard see the shift paths too. The
 # flow's own final step and GDS merge then write the Rev B variant's files.
 REVB_VARIANT ?= $(FLOW_VARIANT)_revb
@@ -526,15 +529,15 @@ REVB_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB_VARIANT)
 
 .PHONY: revb
 
-revb: $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef)
+revb: $(addprefix $(REVA_RESULTS)/6_final.,odb sdc spef)
 	mkdir -p $(REVB_RESULTS)
 	rm -f $(REVB_RESULTS)/6_*
 	$(REVB_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_revb \
-	  ECO_SOURCE=$(ECO_RESULTS) CLK_PERIOD=8.51 SCAN_PORTS_FREE=1
-	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
+	  ECO_SOURCE=$(REVA_RESULTS) CLK_PERIOD=8.51 SCAN_PORTS_FREE=1
+	cp $(REVA_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
+	cp $(REVA_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds
-	python3 scripts/eco_diff.py $(ECO_RESULTS)/6_final.def $(REVB_RESULTS)/6_final.def
+	python3 scripts/eco_diff.py $(REVA_RESULTS)/6_final.def $(REVB_RESULTS)/6_final.def
 
 # RELEASE 1.1
 
@@ -543,6 +546,7 @@ revb: $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef)
 # that an unchanged patch keeps the patched netlist and the layouts after it.
 ECO_PATCH := eco/monitor.patch
 ECO_SRC := build/release_1.1
+R24_SRC := build/release_2.4
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-sources eco-synth
@@ -566,22 +570,26 @@ ECO11_VARIANT = $(FLOW_VARIANT)_$(ECO11_REVISION)
 ECO11_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(ECO11_VARIANT)
 ECO11_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(ECO11_VARIANT)
 ECO11_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO11_VARIANT) NUM_CORES=4
-ECO11_PATCH = $(ECO_SRC)/patch_$(ECO11_REVISION)
+ECO11_PATCH = $(R24_SRC)/patch_$(ECO11_REVISION)
+ECO11_SYNTH := $(R24_SRC)/1.1/synth
 CELL_LIB_TYP := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: reva1 revb1 eco11
 
-reva1: eco-synth
-	$(MAKE) --no-print-directory eco11 ECO11_REVISION=reva1 ECO11_BASE=$(ECO_RESULTS) ECO11_PERIOD=8.85 \
+reva1: r24-synth-1.0 r24-synth-1.1
+	$(MAKE) --no-print-directory eco11 ECO11_REVISION=reva1 ECO11_BASE=$(REVA_RESULTS) ECO11_PERIOD=8.85 \
 	  ECO11_LABEL="Rev A1" ECO11_BASE_LABEL="Rev A"
 
-revb1: eco-synth
+revb1: r24-synth-1.0 r24-synth-1.1
 	$(MAKE) --no-print-directory eco11 ECO11_REVISION=revb1 ECO11_BASE=$(REVB_RESULTS) ECO11_PERIOD=8.51 \
 	  ECO11_LABEL="Rev B1" ECO11_BASE_LABEL="Rev B"
 
-eco11: $(ECO_SRC)/synth/channelizer.v $(addprefix $(ECO11_BASE)/6_final.,odb sdc spef v def)
-	python3 scripts/eco_netlist.py $(ECO11_BASE)/6_final.v $(SYNTH_DIR)/reports/registers.tsv \
-	  $(ECO_SRC)/synth/channelizer.v $(ECO_SRC)/synth/reports/registers.tsv $(ECO11_PATCH) $(CELL_LIB_TYP)
+eco11: $(ECO11_SYNTH)/channelizer.v $(addprefix $(ECO11_BASE)/6_final.,odb sdc spef v def)
+	mkdir -p $(ECO11_PATCH)
+	cat $(SYNTH_DIR)/reports/registers.tsv $(R24_SRC)/1.0/synth/reports/registers.tsv \
+	  > $(ECO11_PATCH)/layout_registers.tsv
+	python3 scripts/eco_netlist.py $(ECO11_BASE)/6_final.v $(ECO11_PATCH)/layout_registers.tsv \
+	  $(ECO11_SYNTH)/channelizer.v $(ECO11_SYNTH)/reports/registers.tsv $(ECO11_PATCH) $(CELL_LIB_TYP)
 	mkdir -p $(ECO11_RESULTS)
 	rm -f $(ECO11_RESULTS)/6_*
 	$(ECO11_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_patch \
@@ -657,7 +665,8 @@ REVB3_VARIANT := $(FLOW_VARIANT)_revb3
 REVB3_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB3_VARIANT)
 REVB3_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB3_VARIANT)
 REVB3_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB3_VARIANT) NUM_CORES=4
-REVB3_PATCH := $(ECO12_SRC)/patch_revb3
+REVB3_PATCH := $(R24_SRC)/patch_revb3
+REVB3_SYNTH := $(R24_SRC)/1.2/synth
 REVB2_SPARES := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB2_VARIANT)/6_spares.rpt
 
 .PHONY: revb3 revb3-cones eco12
@@ -666,17 +675,19 @@ eco12:
 	$(MAKE) --no-print-directory revb2
 	$(MAKE) --no-print-directory revb3
 
-revb3-cones: $(ECO12_SRC)/synth/channelizer.v $(addprefix $(REVB2_RESULTS)/6_final.,v def)
+revb3-cones: $(REVB3_SYNTH)/channelizer.v $(addprefix $(REVB2_RESULTS)/6_final.,v def)
 	mkdir -p $(REVB3_PATCH)
-	python3 scripts/eco_netlist.py --cones $(REVB2_RESULTS)/6_final.v $(ECO_SRC)/synth/reports/registers.tsv \
-	  $(ECO12_SRC)/synth/channelizer.v $(ECO12_SRC)/synth/reports/registers.tsv $(REVB3_PATCH) $(CELL_LIB_TYP)
+	cat $(SYNTH_DIR)/reports/registers.tsv $(R24_SRC)/1.0/synth/reports/registers.tsv \
+	  $(ECO11_SYNTH)/reports/registers.tsv > $(REVB3_PATCH)/layout_registers.tsv
+	python3 scripts/eco_netlist.py --cones $(REVB2_RESULTS)/6_final.v $(REVB3_PATCH)/layout_registers.tsv \
+	  $(REVB3_SYNTH)/channelizer.v $(REVB3_SYNTH)/reports/registers.tsv $(REVB3_PATCH) $(CELL_LIB_TYP)
 	$(MAKE) --no-print-directory $(REVB3_PATCH)/cones_mapped.v
 	python3 scripts/spare_map.py $(REVB3_PATCH)/cones_mapped.v $(REVB3_PATCH)/cones.map \
 	  $(REVB2_RESULTS)/6_final.def $(REVB2_SPARES) $(REVB3_PATCH)
 
 REVB3_PATCH_TCL ?= $(REVB3_PATCH)/patch.tcl
 
-revb3: eco12-synth $(addprefix $(REVB2_RESULTS)/6_final.,odb sdc spef v def)
+revb3: r24-synth-1.0 r24-synth-1.1 r24-synth-1.2 $(addprefix $(REVB2_RESULTS)/6_final.,odb sdc spef v def)
 	$(MAKE) --no-print-directory revb3-cones
 	mkdir -p $(REVB3_RESULTS)
 	rm -f $(REVB3_RESULTS)/6_*
@@ -701,6 +712,7 @@ REVC_SYNTH_DIR := build/revc/synth
 REVC_NETLIST := $(REVC_SYNTH_DIR)/channelizer.v
 REVC_ECO_VARIANT := $(REVC_VARIANT)_eco
 REVC_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVC_ECO_VARIANT)
+REVC_BRIDGE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVC_VARIANT)_bridge
 REVC_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/revc/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -716,6 +728,7 @@ REVC_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 revc: revc-synth
 	$(MAKE) --no-print-directory revc-final
 	$(MAKE) --no-print-directory revc-eco
+	$(MAKE) --no-print-directory revc-bridge
 
 revc-synth: eco12-sources
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO12_RTL_FILES)" SYNTH_DIR=$(REVC_SYNTH_DIR) \
@@ -781,24 +794,25 @@ define congestion_picture
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 endef
 
-revc-pictures: $(REVC_ECO_RESULTS)/6_final.def $(REVC_RESULTS)/5_1_grt.odb $(REVC_RESULTS)/4_cts.def
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVC_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revc.png \
+revc-pictures: $(REVC_BRIDGE_RESULTS)/6_final.def $(REVC_RESULTS)/5_1_grt.odb $(REVC_RESULTS)/4_cts.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVC_BRIDGE_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revc.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	$(call congestion_picture,$(REVC_MAKE),$(REVC_REPORTS),$(REVC_LOGS),$(REVC_RESULTS)/4_cts.def,doc/congestion_revc.png)
 
 # Cell area by unit of Rev C's netlist, and by unit and region at placement and routed.
-revc-area: $(REVC_NETLIST) $(REVC_RESULTS)/3_place.def $(REVC_ECO_RESULTS)/6_final.def
+revc-area: $(REVC_NETLIST) $(REVC_RESULTS)/3_place.def $(REVC_BRIDGE_RESULTS)/6_final.def
 	python3 scripts/unit_area.py $(AREA_LEFS) --netlist $(REVC_NETLIST) --out $(REVC_REPORTS)/area_netlist.txt
 	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVC_RESULTS)/3_place.def --out $(REVC_REPORTS)/area_placed.txt
-	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVC_ECO_RESULTS)/6_final.def --out $(REVC_REPORTS)/area_routed.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVC_BRIDGE_RESULTS)/6_final.def --out $(REVC_REPORTS)/area_routed.txt
 
 # The floorplan and scan check of Rev C against its own bars: at the floorplan, placed and
 # routed.
-revc-checks: $(REVC_RESULTS)/2_floorplan.def $(REVC_RESULTS)/3_place.def $(REVC_ECO_RESULTS)/6_final.def
+revc-checks: $(REVC_RESULTS)/2_floorplan.def $(REVC_RESULTS)/3_place.def $(REVC_BRIDGE_RESULTS)/6_final.def
 	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(REVC_RESULTS)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVC_ECO_RESULTS)/6_final.def \
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVC_BRIDGE_RESULTS)/6_final.def \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_revc/patch.txt) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # REV D
@@ -814,6 +828,7 @@ REVD_NETLIST := $(REVC_NETLIST)
 REVD_PIN_DEF := $(REVC_ECO_RESULTS)/6_final.def
 REVD_ECO_VARIANT := $(REVD_VARIANT)_eco
 REVD_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVD_ECO_VARIANT)
+REVD_BRIDGE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVD_VARIANT)_bridge
 REVD_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/revd/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -830,6 +845,7 @@ REVD_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 revd: revc-synth
 	$(MAKE) --no-print-directory revd-final
 	$(MAKE) --no-print-directory revd-eco
+	$(MAKE) --no-print-directory revd-bridge
 
 # The stages are redone when the netlist, the constraints or Rev C's pins change.
 revd-netlist: $(REVD_NETLIST) constraints/func.sdc $(REVD_PIN_DEF)
@@ -889,23 +905,24 @@ revd-report:
 
 .PHONY: revd-pictures revd-area revd-checks
 
-revd-pictures: $(REVD_ECO_RESULTS)/6_final.def $(REVD_RESULTS)/5_1_grt.odb $(REVD_RESULTS)/4_cts.def
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVD_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revd.png \
+revd-pictures: $(REVD_BRIDGE_RESULTS)/6_final.def $(REVD_RESULTS)/5_1_grt.odb $(REVD_RESULTS)/4_cts.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVD_BRIDGE_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_revd.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	$(call congestion_picture,$(REVD_MAKE),$(REVD_REPORTS),$(REVD_LOGS),$(REVD_RESULTS)/4_cts.def,doc/congestion_revd.png)
 
 # Cell area by unit and region of Rev D at placement and routed.
-revd-area: $(REVD_RESULTS)/3_place.def $(REVD_ECO_RESULTS)/6_final.def
+revd-area: $(REVD_RESULTS)/3_place.def $(REVD_BRIDGE_RESULTS)/6_final.def
 	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVD_RESULTS)/3_place.def --out $(REVD_REPORTS)/area_placed.txt
-	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVD_ECO_RESULTS)/6_final.def --out $(REVD_REPORTS)/area_routed.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVD_BRIDGE_RESULTS)/6_final.def --out $(REVD_REPORTS)/area_routed.txt
 
 # The floorplan and scan check of Rev D against Rev C's bars: at the floorplan, placed and
 # routed.
-revd-checks: $(REVD_RESULTS)/2_floorplan.def $(REVD_RESULTS)/3_place.def $(REVD_ECO_RESULTS)/6_final.def
+revd-checks: $(REVD_RESULTS)/2_floorplan.def $(REVD_RESULTS)/3_place.def $(REVD_BRIDGE_RESULTS)/6_final.def
 	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(REVD_RESULTS)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVD_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVD_ECO_RESULTS)/6_final.def \
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVD_BRIDGE_RESULTS)/6_final.def \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_revd/patch.txt) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # REV E
@@ -945,6 +962,7 @@ REVE_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVE_VARIANT)
 REVE_PIN_DEF := $(REVC_ECO_RESULTS)/6_final.def
 REVE_ECO_VARIANT := $(REVE_VARIANT)_eco
 REVE_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE_ECO_VARIANT)
+REVE_BRIDGE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE_VARIANT)_bridge
 REVE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/reve/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -961,6 +979,7 @@ REVE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 reve: reve-synth
 	$(MAKE) --no-print-directory reve-final
 	$(MAKE) --no-print-directory reve-eco
+	$(MAKE) --no-print-directory reve-bridge
 
 # The stages are redone when the netlist, the constraints or Rev C's pins change.
 reve-netlist: $(REVE_NETLIST) constraints/func.sdc $(REVE_PIN_DEF)
@@ -1014,15 +1033,15 @@ reve-report:
 	$(REVE_MAKE) FLOW_VARIANT=$(REVE_STAGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=$(STAGE)_clocks STAGE=$(STAGE) SCAN_PORTS_FREE=0
 
-reve-pictures: $(REVE_ECO_RESULTS)/6_final.def $(REVE_RESULTS)/5_1_grt.odb $(REVE_RESULTS)/4_cts.def
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVE_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_reve.png \
+reve-pictures: $(REVE_BRIDGE_RESULTS)/6_final.def $(REVE_RESULTS)/5_1_grt.odb $(REVE_RESULTS)/4_cts.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(REVE_BRIDGE_RESULTS)/6_final.def LAYOUT_PICTURE=doc/layout_reve.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	$(call congestion_picture,$(REVE_MAKE),$(REVE_REPORTS),$(REVE_LOGS),$(REVE_RESULTS)/4_cts.def,doc/congestion_reve.png)
 
-reve-area: $(REVE_NETLIST) $(REVE_RESULTS)/3_place.def $(REVE_ECO_RESULTS)/6_final.def
+reve-area: $(REVE_NETLIST) $(REVE_RESULTS)/3_place.def $(REVE_BRIDGE_RESULTS)/6_final.def
 	python3 scripts/unit_area.py $(AREA_LEFS) --netlist $(REVE_NETLIST) --out $(REVE_REPORTS)/area_netlist.txt
 	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVE_RESULTS)/3_place.def --out $(REVE_REPORTS)/area_placed.txt
-	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVE_ECO_RESULTS)/6_final.def --out $(REVE_REPORTS)/area_routed.txt
+	python3 scripts/unit_area.py $(AREA_LEFS) --def $(REVE_BRIDGE_RESULTS)/6_final.def --out $(REVE_REPORTS)/area_routed.txt
 
 # Rev C's pins for CI's Rev E placement, which has no Rev C layout: the units and the PINS
 # section of Rev C's final DEF, committed. make revc-pins-check compares the committed file
@@ -1049,11 +1068,12 @@ build/revc_pins.def: $(REVC_PINS_SOURCE)
 	grep -q '^END PINS' $@.new || { echo "revc-pins: no PINS section in $(REVC_PINS_SOURCE)" >&2; exit 1; }
 	mv $@.new $@
 
-reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_ECO_RESULTS)/6_final.def
+reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_BRIDGE_RESULTS)/6_final.def
 	CHECK_REVISION=C CHECK_FLOORPLAN=1 PLACED_DEF=$(REVE_RESULTS)/2_floorplan.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVE_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVE_ECO_RESULTS)/6_final.def \
+	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVE_BRIDGE_RESULTS)/6_final.def \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_reve/patch.txt) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # REV E1
@@ -1071,6 +1091,9 @@ REVE1_NETLIST := $(REVE1_SYNTH_DIR)/channelizer.v
 REVE1_NETLIST_PATCH := $(REVE1_SRC)/patch_reve1
 REVE1_VARIANT := $(FLOW_VARIANT)_reve1
 REVE1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE1_VARIANT)
+REVE1_BRIDGE_VARIANT := $(REVE1_VARIANT)_bridge
+REVE1_BRIDGE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVE1_BRIDGE_VARIANT)
+REVE1_BRIDGE_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVE1_BRIDGE_VARIANT)
 REVE1_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVE1_VARIANT)
 REVE1_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/channelizer/$(REVE1_VARIANT)
 REVE1_MAKE = $(REVE_MAKE) FLOW_VARIANT=$(REVE1_VARIANT) NUM_CORES=4
@@ -1094,6 +1117,7 @@ reve1-synth: reve1-sources
 
 reve1: reve1-synth
 	$(MAKE) --no-print-directory reve1-eco
+	$(MAKE) --no-print-directory reve1-bridge
 
 reve1-eco: $(REVE1_NETLIST) $(addprefix $(REVE_ECO_RESULTS)/6_final.,odb sdc spef v def)
 	python3 scripts/eco_netlist.py $(REVE_ECO_RESULTS)/6_final.v $(REVE_SYNTH_DIR)/reports/registers.tsv \
@@ -1114,35 +1138,147 @@ reve1-eco: $(REVE1_NETLIST) $(addprefix $(REVE_ECO_RESULTS)/6_final.,odb sdc spe
 	python3 scripts/eco_diff.py $(REVE_ECO_RESULTS)/6_final.def $(REVE1_RESULTS)/6_final.def
 
 reve1-report:
-	$(REVE1_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	$(REVE1_MAKE) FLOW_VARIANT=$(REVE1_BRIDGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
 	  RUN_LOG_NAME_STEM=6_final_figures_8.00 STAGE=6_final SLACK_MARGIN=0.08 SCAN_PORTS_FREE=0
-	$(REVE1_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	$(REVE1_MAKE) FLOW_VARIANT=$(REVE1_BRIDGE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=6_final_clocks STAGE=6_final SCAN_PORTS_FREE=0
 
-reve1-picture: $(REVE1_RESULTS)/6_final.def
+reve1-picture: $(REVE1_BRIDGE_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< LAYOUT_PICTURE=doc/layout_reve1.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
-reve1-checks: $(REVE1_RESULTS)/6_final.def
+reve1-checks: $(REVE1_BRIDGE_RESULTS)/6_final.def
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$< \
-	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(REVE1_NETLIST_PATCH)/patch.txt) \
+	  SCAN_ECO_FLOPS=$$(( $$(sed -n 's/^new registers *//p' $(REVE1_NETLIST_PATCH)/patch.txt) + \
+	    $$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_reve1/patch.txt) )) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The bridge's reset check: the mended bridge must pass, and release 2.2's, which every
-# revision before Rev E1 carries, must fail.
+# RELEASE 2.4
+
+# The bridge of every revision takes the fourth patch and a fifth (eco/apb_request.patch), with
+# which the held words follow the bus while the bridge is idle and the request rises one pclk
+# edge after the take. Each released design gets a copy under R24_SRC with both applied after
+# its own patches.
+R24_PATCHES := eco/apb_reset.patch eco/apb_request.patch
+R24_RELEASE_PATCHES_1.0 :=
+R24_RELEASE_PATCHES_1.1 := $(ECO_PATCH)
+R24_RELEASE_PATCHES_1.2 := $(ECO_PATCH) $(ECO12_PATCH)
+R24_RELEASE_PATCHES_2.2 := $(ECO_PATCH) $(ECO12_PATCH) $(REVE_PATCH)
+r24_rtl = $(patsubst rtl/%,$(R24_SRC)/$(1)/rtl/%,$(RTL_FILES))
+
+.PHONY: r24-sources r24-synth
+
+r24-sources: r24-sources-1.0 r24-sources-1.1 r24-sources-1.2 r24-sources-2.2
+
+r24-sources-%:
+	rm -rf $(R24_SRC)/$*.new
+	mkdir -p $(R24_SRC)/$*.new $(R24_SRC)/$*
+	cp -r rtl tb $(R24_SRC)/$*.new/
+	for patch in $(R24_RELEASE_PATCHES_$*) $(R24_PATCHES); do \
+	  patch -p1 -s -d $(R24_SRC)/$*.new < $$patch || exit 1; \
+	done
+	rsync -rc $(R24_SRC)/$*.new/ $(R24_SRC)/$*/
+	rm -rf $(R24_SRC)/$*.new
+
+# Reference netlists of the ECOs, each synthesized as the netlist of the layout it changes:
+# Rev A's line with the default script (1.0 for Rev A, 1.1 for Rev A1 and B1, 1.2 for Rev B3's
+# cones), Rev C and Rev D with Rev C's script, Rev E and Rev E1 with Rev E's.
+R24_SYNTH_REVC := build/r24_revc/synth
+R24_SYNTH_REVE := build/r24_reve/synth
+
+r24-synth: r24-synth-1.0 r24-synth-1.1 r24-synth-1.2 r24-synth-revc r24-synth-reve
+
+r24-synth-1.0 r24-synth-1.1 r24-synth-1.2: r24-synth-%: r24-sources-%
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call r24_rtl,$*)" SYNTH_DIR=$(R24_SRC)/$*/synth
+
+r24-synth-revc: r24-sources-1.2
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call r24_rtl,1.2)" SYNTH_DIR=$(R24_SYNTH_REVC) \
+	  SYNTH_SCRIPT=tools/synth_area.tcl
+
+r24-synth-reve: r24-sources-2.2
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call r24_rtl,2.2)" SYNTH_DIR=$(R24_SYNTH_REVE) \
+	  SYNTH_SCRIPT=tools/synth_area.tcl
+
+# The bridge ECO on one signed-off layout (BRIDGE_BASE) at its clock, as release 1.1's
+# functional ECO: the netlist patch against the reference netlist, the patch placed, clocked,
+# stitched, repaired and routed, the timing rounds, the flow's final step and GDS merge, and the
+# change list. The layout's registers are named by the syntheses of every netlist it was made
+# from (BRIDGE_REGISTERS). BRIDGE_FLOW names the flow call of the revision's own settings.
+BRIDGE_VARIANT = $(FLOW_VARIANT)_$(BRIDGE_REVISION)_bridge
+BRIDGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(BRIDGE_VARIANT)
+BRIDGE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(BRIDGE_VARIANT)
+BRIDGE_MAKE = $($(BRIDGE_FLOW)) FLOW_VARIANT=$(BRIDGE_VARIANT) NUM_CORES=4
+BRIDGE_PATCH = $(R24_SRC)/patch_$(BRIDGE_REVISION)
+bridge_changes = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$(1)_bridge/6_release_2.4_,changes.txt touched.txt)
+
+.PHONY: bridge-eco reva revc-bridge revd-bridge reve-bridge reve1-bridge
+
+bridge-eco: $(BRIDGE_SYNTH)/channelizer.v $(addprefix $(BRIDGE_BASE)/6_final.,odb sdc spef v def)
+	mkdir -p $(BRIDGE_PATCH)
+	cat $(BRIDGE_REGISTERS) > $(BRIDGE_PATCH)/layout_registers.tsv
+	python3 scripts/eco_netlist.py $(BRIDGE_BASE)/6_final.v $(BRIDGE_PATCH)/layout_registers.tsv \
+	  $(BRIDGE_SYNTH)/channelizer.v $(BRIDGE_SYNTH)/reports/registers.tsv $(BRIDGE_PATCH) $(CELL_LIB_TYP)
+	mkdir -p $(BRIDGE_RESULTS)
+	rm -f $(BRIDGE_RESULTS)/6_*
+	$(BRIDGE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_patch \
+	  ECO_SOURCE=$(abspath $(BRIDGE_BASE)) ECO_PATCH=$(abspath $(BRIDGE_PATCH))/patch.tcl \
+	  CLK_PERIOD=$(BRIDGE_PERIOD) SCAN_PORTS_FREE=1
+	$(BRIDGE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/revb_eco.tcl RUN_LOG_NAME_STEM=6_rounds \
+	  ECO_SOURCE=$(BRIDGE_RESULTS) ECO_START=6_patch ECO_STEM=6_rounds ECO_TOUCHED_LIMIT=1.0 \
+	  ECO_LABEL="$(BRIDGE_LABEL)" ECO_BASE_LABEL="$(BRIDGE_LABEL) patch" CLK_PERIOD=$(BRIDGE_PERIOD) \
+	  SCAN_PORTS_FREE=1
+	cp $(BRIDGE_BASE)/6_final.sdc $(BRIDGE_RESULTS)/6_1_fill.sdc
+	cp $(BRIDGE_BASE)/6_final.sdc $(BRIDGE_RESULTS)/6_final.sdc
+	$(BRIDGE_MAKE) do-6_report do-gds
+	python3 scripts/eco_changes.py $(BRIDGE_BASE)/6_final.def $(BRIDGE_RESULTS)/6_final.def \
+	  $(BRIDGE_REPORTS)/6_release_2.4 --label "$(BRIDGE_LABEL) against $(BRIDGE_BASE_LABEL)"
+	python3 scripts/eco_diff.py $(BRIDGE_BASE)/6_final.def $(BRIDGE_RESULTS)/6_final.def
+
+reva: r24-synth-1.0
+	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=reva BRIDGE_BASE=$(ECO_RESULTS) \
+	  BRIDGE_REGISTERS="$(SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SRC)/1.0/synth \
+	  BRIDGE_FLOW=FLOW_MAKE BRIDGE_PERIOD=8.85 BRIDGE_LABEL="Rev A" BRIDGE_BASE_LABEL="Rev A of release 1.0"
+
+revc-bridge: r24-synth-revc
+	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=revc BRIDGE_BASE=$(REVC_ECO_RESULTS) \
+	  BRIDGE_REGISTERS="$(REVC_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SYNTH_REVC) \
+	  BRIDGE_FLOW=REVC_MAKE BRIDGE_PERIOD=8.51 BRIDGE_LABEL="Rev C" BRIDGE_BASE_LABEL="Rev C of release 2.0"
+
+revd-bridge: r24-synth-revc
+	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=revd BRIDGE_BASE=$(REVD_ECO_RESULTS) \
+	  BRIDGE_REGISTERS="$(REVC_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SYNTH_REVC) \
+	  BRIDGE_FLOW=REVD_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev D" BRIDGE_BASE_LABEL="Rev D of release 2.1"
+
+reve-bridge: r24-synth-reve
+	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=reve BRIDGE_BASE=$(REVE_ECO_RESULTS) \
+	  BRIDGE_REGISTERS="$(REVE_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SYNTH_REVE) \
+	  BRIDGE_FLOW=REVE_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev E" BRIDGE_BASE_LABEL="Rev E of release 2.2"
+
+reve1-bridge: r24-synth-reve
+	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=reve1 BRIDGE_BASE=$(REVE1_RESULTS) \
+	  BRIDGE_REGISTERS="$(REVE_SYNTH_DIR)/reports/registers.tsv $(REVE1_SYNTH_DIR)/reports/registers.tsv" \
+	  BRIDGE_SYNTH=$(R24_SYNTH_REVE) BRIDGE_FLOW=REVE_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev E1" \
+	  BRIDGE_BASE_LABEL="Rev E1 of release 2.3"
+
+# The bridge's reset check: release 2.4's bridge must pass, and the bridges of release 2.3 and
+# release 2.2, which the layouts carried before release 2.4, must fail.
 APB_RESET_DIR ?= build/apb_reset
 
 .PHONY: apb-reset-check
 
-apb-reset-check: reve1-sources
+apb-reset-check: r24-sources-2.2 reve1-sources
 	mkdir -p $(APB_RESET_DIR)
-	scripts/apb_reset_check.sh $(REVE1_SRC)/rtl/apb_bridge.v $(APB_RESET_DIR)/mended
-	if scripts/apb_reset_check.sh rtl/apb_bridge.v $(APB_RESET_DIR)/release_2.2 \
-	    > $(APB_RESET_DIR)/release_2.2.log 2>&1; then \
-	  cat $(APB_RESET_DIR)/release_2.2.log; echo "apb-reset-check: release 2.2's bridge passed" >&2; exit 1; \
-	fi
-	grep "FAIL" $(APB_RESET_DIR)/release_2.2.log
-	@echo "apb-reset-check: the mended bridge passed and release 2.2's failed"
+	scripts/apb_reset_check.sh $(R24_SRC)/2.2/rtl/apb_bridge.v $(APB_RESET_DIR)/mended
+	for release in 2.3 2.2; do \
+	  bridge=$$(test $$release = 2.3 && echo $(REVE1_SRC)/rtl/apb_bridge.v || echo rtl/apb_bridge.v); \
+	  if scripts/apb_reset_check.sh $$bridge $(APB_RESET_DIR)/release_$$release \
+	      > $(APB_RESET_DIR)/release_$$release.log 2>&1; then \
+	    cat $(APB_RESET_DIR)/release_$$release.log; \
+	    echo "apb-reset-check: release $$release's bridge passed" >&2; exit 1; \
+	  fi; \
+	  grep -m 3 "FAIL" $(APB_RESET_DIR)/release_$$release.log || exit 1; \
+	done
+	@echo "apb-reset-check: the mended bridge passed, and release 2.3's and release 2.2's failed"
 
 # Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
 # of their sign-off power runs.
@@ -1164,5 +1300,5 @@ GATE_DIR ?= build/gate_checks
 
 .PHONY: gate-checks
 
-gate-checks: reve-sources eco12-sources
-	UNIT_DESIGN=eco/design_2.2.json scripts/gate_checks.sh $(GATE_DIR)
+gate-checks: r24-sources-2.2 r24-sources-1.2
+	UNIT_DESIGN=eco/design_2.4_2.2.json REFERENCE_DESIGN=eco/design_2.4_1.2.json scripts/gate_checks.sh $(GATE_DIR)

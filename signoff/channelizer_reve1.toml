@@ -1,11 +1,11 @@
 include = "signoff/channelizer_reve.limits.toml"
 name = "channelizer-reve1"
-design = "eco/design_2.3.json"
+design = "eco/design_2.4_2.2.json"
 
 [files]
-synth = "build/reve1/synth/channelizer.v"
-def = "build/flow/results/ihp-sg13g2/channelizer/base_reve1/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/channelizer/base_reve1/6_final.gds"
+synth = "build/r24_reve/synth/channelizer.v"
+def = "build/flow/results/ihp-sg13g2/channelizer/base_reve1_bridge/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/channelizer/base_reve1_bridge/6_final.gds"
 
 # EXTRA BENCH
 
@@ -94,25 +94,25 @@ reason = "levels of the four-phase APB handshake, each into a two-flip-flop sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
-reason = "address, data and direction load together with the request, on a decode that the APB reset changes only at a pclk edge, are held while the request is high and are read by the core only after the synchronized request"
+reason = "address, data and direction load at every pclk edge while the bridge is idle, on a condition of its own flip-flops, hold from the take until the handshake ends, and are read by the core only after the synchronized request, which rises one pclk edge after the take and only while the master presents the access phase"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.rdata_core", "u_apb_bridge.error_core"]
 reason = "read data and error load only with an access, have no reset, and are read on pclk only after the synchronized acknowledge"
 
-# RELEASE 2.3
+# RELEASE 2.3 AND 2.4
 
-# Rev E1 is Rev E's signed-off layout with the fourth patch laid in by a functional ECO. Ports,
-# pins, pin order, outline and the TopMetal1 grid stay as they are, and the clock tree keeps
-# its cells, places and sinks but for the bridge's three new flip-flops on pclk. The included
-# limits are Rev E's.
+# Rev E1 is release 2.2's Rev E layout with the fourth patch laid in by a functional ECO, and
+# the fifth by a second one. Ports, pins, pin order, outline and the TopMetal1 grid stay as they
+# are, and the clock tree keeps its cells, places and sinks but for the bridge's four new
+# flip-flops on pclk. The included limits are Rev E's.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/channelizer/base_reve_eco/6_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
-except = ["u_apb_bridge.u_transfer_reset*", "u_apb_bridge.done*", "clkbuf_leaf_eco_*"]
-reason = "the bridge's new transfer reset synchronizer and its copy of pready join the pclk tree, on new leaf buffers beside the existing ones where no leaf nearby has room under the fanout limit of 8"
+except = ["u_apb_bridge.u_transfer_reset*", "u_apb_bridge.done*", "u_apb_bridge.taken*", "clkbuf_leaf_eco_*"]
+reason = "the bridge's new transfer reset synchronizer, its copy of pready and the flip-flop that marks a taken transfer join the pclk tree, on new leaf buffers beside the existing ones where no leaf nearby has room under the fanout limit of 8"
 
 [[goal]]
 figure = "eco_touched_pct"
