@@ -1216,7 +1216,7 @@ bridge_changes = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_
 bridge-eco: $(BRIDGE_SYNTH)/channelizer.v $(addprefix $(BRIDGE_BASE)/6_final.,odb sdc spef v def)
 	mkdir -p $(BRIDGE_PATCH)
 	cat $(BRIDGE_REGISTERS) > $(BRIDGE_PATCH)/layout_registers.tsv
-	python3 scripts/eco_netlist.py $(BRIDGE_BASE)/6_final.v $(BRIDGE_PATCH)/layout_registers.tsv \
+	python3 scripts/eco_netlist.py --prefix bridge_ $(BRIDGE_BASE)/6_final.v $(BRIDGE_PATCH)/layout_registers.tsv \
 	  $(BRIDGE_SYNTH)/channelizer.v $(BRIDGE_SYNTH)/reports/registers.tsv $(BRIDGE_PATCH) $(CELL_LIB_TYP)
 	mkdir -p $(BRIDGE_RESULTS)
 	rm -f $(BRIDGE_RESULTS)/6_*

@@ -76,6 +76,14 @@ proc find_net {name} {
     return $net
 }
 
+# An earlier ECO on the layout may have taken a name, so a new one takes the next free number.
+proc free_number {prefix number} {
+    while {[[ord::get_db_block] findInst "$prefix$number"] ne "NULL"} {
+        incr number
+    }
+    return $number
+}
+
 proc eco_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
 }
@@ -267,7 +275,8 @@ proc attach {iterm names reach fanout} {
         return
     }
     set block [ord::get_db_block]
-    set number [incr ::splits]
+    set number [free_number eco_split_ [incr ::splits]]
+    set ::splits $number
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "eco_split_$number"]
     set output [odb::dbNet_create $block "eco_split_net_$number"]
     [$buffer findITerm A] connect $nearest
@@ -421,7 +430,8 @@ dict for {clock waiting} $waiting_by_clock {
         }
         set tag [eco_leaf_tag $clock]
         dict incr leaf_count $clock
-        set number [dict get $leaf_count $clock]
+        set number [free_number clkbuf_leaf_eco_$tag [dict get $leaf_count $clock]]
+        dict set leaf_count $clock $number
         set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_eco_$tag$number"]
         set leaf [odb::dbNet_create $block "clknet_leaf_eco_$tag$number"]
         $leaf setSigType CLOCK

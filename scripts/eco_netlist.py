@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional ECO patch between a routed netlist and a resynthesized netlist.
 
-usage: eco_netlist.py LAYOUT.v LAYOUT_REGISTERS.tsv NEW.v NEW_REGISTERS.tsv OUT_DIR LIB...
+usage: eco_netlist.py [--cones] [--prefix NAME] LAYOUT.v LAYOUT_REGISTERS.tsv NEW.v NEW_REGISTERS.tsv OUT_DIR LIB...
 
 Registers are matched by their RTL names (the registers.tsv of each synthesis), macros and
 clock gates by instance name, ports by name. Both netlists are simulated from the same
@@ -11,6 +11,9 @@ fan-in cone copied from the new netlist, and the copy stops at every net whose s
 function the layout already carries (or its inverse, through one inverter). Cells of the
 layout that are left without load are removed. OUT_DIR gets patch.tcl for the layout
 script and patch.txt, the record of what was found and done.
+
+New cells and nets are named from NAME (eco_ unless --prefix names another), so that a second
+ECO on a layout keeps clear of the first one's names.
 
 With --cones, for a change in metal only, nothing is copied or removed: the cones go to
 OUT_DIR/cones.v as one module of plain logic whose inputs are the layout nets where the cut
@@ -396,8 +399,15 @@ def signature(values):
 
 
 def main():
-    arguments = [word for word in sys.argv[1:] if word != '--cones']
-    cones_only = len(arguments) < len(sys.argv) - 1
+    arguments = sys.argv[1:]
+    cones_only = '--cones' in arguments
+    if cones_only:
+        arguments.remove('--cones')
+    prefix = 'eco_'
+    if '--prefix' in arguments:
+        index = arguments.index('--prefix')
+        prefix = arguments[index + 1]
+        del arguments[index:index + 2]
     layout_path, layout_registers, new_path, new_registers, out_dir, *libraries = arguments
     os.makedirs(out_dir, exist_ok=True)
     library = read_liberty(libraries)
@@ -548,7 +558,7 @@ def main():
 
     def new_net():
         counts['net'] += 1
-        name = f'eco_net_{counts["net"]}'
+        name = f'{prefix}net_{counts["net"]}'
         lines.append(f'eco_net {name}')
         return name
 
@@ -575,7 +585,7 @@ def main():
             counts['inverted'] += 1
             output = new_net()
             counts['cell'] += 1
-            name = f'eco_cell_{counts["cell"]}'
+            name = f'{prefix}cell_{counts["cell"]}'
             lines.append(f'eco_cell {name} sg13g2_inv_1')
             lines.append(f'eco_connect {name} A {tcl(found)}')
             lines.append(f'eco_connect {name} Y {tcl([output])}')
@@ -599,7 +609,7 @@ def main():
             return
         cell = new.cells[instance]
         counts['cell'] += 1
-        name = f'eco_cell_{counts["cell"]}'
+        name = f'{prefix}cell_{counts["cell"]}'
         copied_from[instance] = name
         lines.append(f'eco_cell {name} {cell}')
         new_cells.append((name, cell, instance))
