@@ -194,7 +194,7 @@ Each crossing of the handshake costs one ``pclk`` edge where three ``clk`` perio
 - A transfer to an address outside the table above completes with ``pslverr`` = 1, writes nothing and reads 0.
 - A write to ID or BLOCK_COUNT is ignored and completes without error.
 - A transfer that finds the core in reset waits up to five ``pclk`` edges for it to leave reset. It is then served normally, or else it completes with ``pslverr`` = 1, writes nothing and reads 0.
-- The bridge takes a transfer at the edge that ends its setup phase, or later when it directly follows the previous transfer or comes in the first cycles after either reset ends: from the fifth or sixth ``pclk`` edge after E2 of a core reset (the fourth or fifth at 8.00 ns), and from the fifth ``pclk`` edge at which ``presetn`` is high (the seventh on Rev E1), three or four edges later if a transfer cut by ``presetn`` left its request behind (see "Resets" for E2). The bridge sees a core reset at the first ``pclk`` edge after ``rst_n`` falls. A core reset that it sees before it takes the transfer counts as found in reset.
+- The bridge takes a transfer at the edge that ends its setup phase, or later while the previous transfer's acknowledge is still falling (directly after it, after one idle cycle at 8.51 and 8.85 ns, after more when ``clk`` is slower) or when it comes in the first cycles after either reset ends: from the fifth or sixth ``pclk`` edge after E2 of a core reset (the fourth or fifth at 8.00 ns), and from the fifth ``pclk`` edge at which ``presetn`` is high (the seventh on Rev E1), three or four edges later if a transfer cut by ``presetn`` left its request behind (see "Resets" for E2). The bridge sees a core reset at the first ``pclk`` edge after ``rst_n`` falls. A core reset that it sees before it takes the transfer counts as found in reset.
 - A core reset after that, of any length and at any phase, ends the transfer with ``pslverr`` = 1, unless the core's acknowledge has already reached the APB side, in which case the transfer completes with the core's own result (the value read, or the write done). The core may have performed the access although the transfer ends with ``pslverr``. A read never returns data that the core did not read.
 - While ``presetn`` is low, ``pready`` and ``pslverr`` are low. On Rev A to Rev E no transfer is taken once ``presetn`` has fallen. On Rev E1 a transfer whose setup phase ends at one of the first two ``pclk`` edges after ``presetn`` falls (three if the reset's synchronizer resolves late) is still taken and performed whole, with the master's own address, data and direction, although ``pready`` stays low. None is taken after those edges. A transfer that the master still presents when the reset ends is then answered, and performed once.
 
