@@ -181,22 +181,23 @@ The slave follows APB3. In the access phase ``pready`` is low until the transfer
 =============================================  ======================  ============
 transfer                                       ``clk`` 8.51, 8.85 ns   ``clk`` 8.00 ns
 =============================================  ======================  ============
-after at least one idle cycle                  5 to 6                  5
+after at least one idle cycle                  6 to 7                  6
 directly after the previous transfer           6 to 7                  6
 found with the core in reset, refused          7                       7
-first after a core reset ends                  up to 12                up to 11
-first after ``presetn`` ends, Rev A to Rev E   up to 13                up to 12
-first after ``presetn`` ends, Rev E1           up to 15                up to 14
+first after a core reset ends                  up to 14 (13 at 8.51)   up to 12
+first after ``presetn`` ends                   up to 13                up to 12
+first after ``presetn`` ends, with a request   up to 15                up to 14
+left behind by a transfer that it cut
 =============================================  ======================  ============
 
-Each crossing of the handshake costs one ``pclk`` edge where three ``clk`` periods fit in one ``pclk`` period (8.00 ns) and one or two otherwise, and the next request waits until the previous acknowledge has fallen.
+The request rises one ``pclk`` edge after the take, and each crossing of the handshake costs one ``pclk`` edge where three ``clk`` periods fit in one ``pclk`` period (8.00 ns) and one or two otherwise. A request also waits until the previous acknowledge has fallen.
 
 - A transfer to an address outside the table above completes with ``pslverr`` = 1, writes nothing and reads 0.
 - A write to ID or BLOCK_COUNT is ignored and completes without error.
 - A transfer that finds the core in reset waits up to five ``pclk`` edges for it to leave reset. It is then served normally, or else it completes with ``pslverr`` = 1, writes nothing and reads 0.
-- The bridge takes a transfer at the edge that ends its setup phase, or later while the previous transfer's acknowledge is still falling (directly after it, after one idle cycle at 8.51 and 8.85 ns, after more when ``clk`` is slower) or when it comes in the first cycles after either reset ends: from the fifth or sixth ``pclk`` edge after E2 of a core reset (the fourth or fifth at 8.00 ns), and from the fifth ``pclk`` edge at which ``presetn`` is high (the seventh on Rev E1), three or four edges later if a transfer cut by ``presetn`` left its request behind (see "Resets" for E2). The bridge sees a core reset at the first ``pclk`` edge after ``rst_n`` falls. A core reset that it sees before it takes the transfer counts as found in reset.
+- The bridge takes a transfer at the edge that ends its setup phase, or later when it comes in the first cycles after either reset ends: from the fifth or sixth ``pclk`` edge after E2 of a core reset (the fourth or fifth at 8.00 ns), and from the seventh ``pclk`` edge at which ``presetn`` is high, the eighth if a transfer cut by ``presetn`` left its request behind (see "Resets" for E2). Its request rises at the next edge, or later while the previous transfer's acknowledge is still falling (directly after it at 8.51 and 8.85 ns, and after one idle cycle too when ``clk`` is slower), and two or three edges later after a request left behind. The bridge sees a core reset at the first ``pclk`` edge after ``rst_n`` falls. A core reset that it sees before it takes the transfer counts as found in reset.
 - A core reset after that, of any length and at any phase, ends the transfer with ``pslverr`` = 1, unless the core's acknowledge has already reached the APB side, in which case the transfer completes with the core's own result (the value read, or the write done). The core may have performed the access although the transfer ends with ``pslverr``. A read never returns data that the core did not read.
-- While ``presetn`` is low, ``pready`` and ``pslverr`` are low. On Rev A to Rev E no transfer is taken once ``presetn`` has fallen. On Rev E1 a transfer whose setup phase ends at one of the first two ``pclk`` edges after ``presetn`` falls (three if the reset's synchronizer resolves late) is still taken and performed whole, with the master's own address, data and direction, although ``pready`` stays low. None is taken after those edges. A transfer that the master still presents when the reset ends is then answered, and performed once.
+- While ``presetn`` is low, ``pready`` and ``pslverr`` are low. A master reset by ``presetn`` leaves its transfer: one taken in the cycle before the fall is performed whole with the master's own address, data and direction (or not at all if the fall comes just before the edge that would raise its request), and one taken later is dropped and not performed. A master that ``presetn`` does not reset may go on presenting its transfer. One whose setup phase ends at one of the first two ``pclk`` edges after the fall (three if the reset's synchronizer resolves late) is still taken, and it is performed once and answered once the reset ends. If ``presetn`` falls in the last three ``pclk`` cycles before the edge at which the master would see ``pready`` (four if the synchronizer resolves late), the core may already have performed the transfer, which the bridge then takes and performs again before it answers it.
 
 Where requests meet
 -------------------
@@ -229,7 +230,7 @@ stall (from release 1.1 on)
 Resets
 ------
 
-``rst_n`` resets the whole core domain, the registers included. It is asserted asynchronously and released through a two-flip-flop synchronizer. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core leaves reset after the edge E2 that follows E1, and the first sample can be accepted at the edge after E2. ``presetn`` resets only the APB side of the register bridge, in the same way on ``pclk``. On Rev E1 the bridge's transfer logic takes the APB reset through two more ``pclk`` flip-flops and a synchronous reset, so it is reset at the third edge after ``presetn`` falls (the fourth if that synchronizer resolves late) and leaves reset two edges after ``pready``, ``pslverr`` and ``prdata`` are released.
+``rst_n`` resets the whole core domain, the registers included. It is asserted asynchronously and released through a two-flip-flop synchronizer. Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core leaves reset after the edge E2 that follows E1, and the first sample can be accepted at the edge after E2. ``presetn`` resets only the APB side of the register bridge, in the same way on ``pclk``. ``pready``, ``pslverr`` and ``prdata`` are cleared at once. The bridge's transfer logic takes the APB reset through two more ``pclk`` flip-flops and a synchronous reset, so it is reset at the third edge after ``presetn`` falls (the fourth if that synchronizer resolves late) and leaves reset two edges after ``pready``, ``pslverr`` and ``prdata`` are released.
 
 ====================================  ==========================================================
 event                                 effect
@@ -243,11 +244,8 @@ event                                 effect
                                       ``pclk`` edge after E2.
 ``presetn`` low                       The core keeps running with its registers. ``pready``
                                       is low. A write whose request had reached the core is
-                                      performed whole, otherwise not at all. This holds
-                                      only if ``presetn`` does not fall in the last
-                                      nanosecond before a rising ``pclk`` edge on Rev A to
-                                      Rev E, and if the APB inputs keep their budget at
-                                      every edge on Rev E1.
+                                      performed whole, otherwise not at all, and the core
+                                      performs no access that the master did not issue.
 ``presetn`` released                  The next transfer is served normally.
 ====================================  ==========================================================
 

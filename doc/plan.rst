@@ -175,19 +175,20 @@ With ``scan_en`` low, a gated clock runs in a cycle when it passes the rising ed
 - The inverse engine's clock runs in every cycle in which the scheduler requests a carrier start, a started carrier has not yet been read out (from its start grant to the cycle of its last read), or the output formatter has reads of the engine's memories in flight. It is stopped in every other cycle.
 - Each mask lane's clock runs in the cycle in which the crossbar presents a bin to the lane and in the two cycles after it, the last of which loads the lane's output. It is stopped in every other cycle.
 
-``pclk`` clocks only the APB half of ``apb_bridge``. An access reaches the ``clk`` domain by a four-phase request and acknowledge, each passing through a ``sync_2ff`` on the receiving side. ``pready`` stays low until the acknowledge comes back. The address, write data and direction are held while the request is high and are sampled only after the request has passed its synchronizer, so they cross as qualified data without synchronizers of their own.
+``pclk`` clocks only the APB half of ``apb_bridge``. An access reaches the ``clk`` domain by a four-phase request and acknowledge, each passing through a ``sync_2ff`` on the receiving side. ``pready`` stays low until the acknowledge comes back. The address, write data and direction are held from the take of a transfer until its handshake ends and are sampled only after the request has passed its synchronizer, so they cross as qualified data without synchronizers of their own.
 
-The handshake must survive either reset alone. We use three rules:
+The handshake must survive either reset alone, and an APB reset that also clears the master at once. We use these rules:
 
-- The address, data and direction registers are loaded with each request and are not cleared by ``presetn``. Whatever request the core catches carries the transfer that the master actually started.
-- The APB side raises a request only while its synchronized acknowledge is low.
+- The address, data and direction registers (the held words) are not cleared by ``presetn``. They follow the bus at every ``pclk`` edge while the bridge is idle, a condition of the bridge's own flip-flops, and hold from the edge that takes a transfer.
+- The request rises one ``pclk`` edge after the take at the earliest, only while the master presents the access phase (``psel`` and ``penable`` high) and only once the previous acknowledge has fallen. A master that ``presetn`` clears at once can change ``psel``, ``paddr``, ``pwdata`` and ``pwrite`` under the edge that takes its transfer, which can leave the held words mixed, but then no request follows them. Under the next edge its ``psel`` decides a single flip-flop, whose words were loaded an edge earlier. This costs one ``pclk`` cycle per transfer.
+- The transfer logic is reset synchronously from ``transfer_rst_n``, a copy of the APB reset taken through two more ``pclk`` flip-flops (``u_transfer_reset``), so every path from the reset into the decode is timed as data. It decides nothing while that copy is low, and it keeps a taken or active transfer while the master presents it, which is answered once when the reset ends. The acknowledge synchronizer has no reset, and the decode reads ``done``, its own copy of ``pready``. Only ``pready``, ``pslverr`` and ``prdata`` are cleared at once by ``presetn``.
 - After its own reset ends, the core side ignores the request until it has seen it low once.
 
 The APB side learns the core's state through two more ``sync_2ff`` on ``pclk`` that the synchronized core reset clears: one says that the core is out of reset, the other carries the core's "request seen low" flag. Because the clear can come at any time, the two outputs are sampled once more by ``pclk`` flip-flops before the transfer logic reads them, so that every flip-flop of that logic sees a core reset at the same edge. A transfer that finds the core in reset ends with ``pslverr`` after five edges, which lets a transfer that starts just as the core leaves reset wait for the synchronizers instead. A new request is raised only once the core has seen the old one low, and the request itself is held clear from the core reset until then.
 
 The core's read data and error flag have no reset and load only with a new access. A core reset that comes after the acknowledge has left the core therefore cannot change them while ``pclk`` takes them: the transfer ends either with the value that the core read or, once the sampled core state shows the reset, with ``pslverr``.
 
-With these rules a write that is in flight when ``presetn`` is asserted is performed whole or not at all, as doc/interface.rst states. A request left over from before a core reset, whose master was already answered with ``pslverr``, is never acted on.
+With these rules ``presetn`` may fall at any time, with or without the master, and the core performs only accesses that the master issued, each whole and once, or none, as doc/interface.rst states. Neither kind of fault would show in a zero-delay simulation, the constraints time only the reset's path into its synchronizer, and the sign-off does not judge reset-domain crossings, so the bridge's reset check (tests/apb_reset) derives them from the nets that change in the last nanosecond before each ``pclk`` edge. A request left over from before a core reset, whose master was already answered with ``pslverr``, is never acted on.
 
 ``rst_n`` resets the whole core domain, the registers included. ``presetn`` resets only the APB side. Each enters through a ``reset_sync`` wrapper on its own clock, with asynchronous assertion and release on the second edge. In test mode (``scan_mode`` = 1) the wrapper passes the reset pin straight to the flip-flops, so the tester holds both resets inactive from the pins during shift and capture.
 
@@ -823,24 +824,16 @@ Layout and sign-off
 
 Rev E's sign-off configuration, ``channelizer-reve``, includes the locked Rev E limits (``period_ns`` at most 8.00, ``die_area_um2`` at most 2,700,000, ``power_mw`` at most 101.9), with the patched design, the Rev E netlist, ``CLK_PERIOD`` 8.00, the workload at 8.00 ns and a ``[frozen]`` table of ports, pins, pin order, outline and TopMetal1 against Rev C's final DEF. The breakdown is made again from Rev E's sign-off beside Rev D's and Rev C's, with each means' measured saving. If 101.9 mW, 8.00 ns or a bar is missed after three well-founded attempts, each on a different cause, the miss stays in ``signoff/pending`` with its best figure and what limits it, and Rev E is handed off from its best routed database as not signed off.
 
-Release 2.3: Rev E1, the register bridge's reset
-------------------------------------------------
+Releases 2.3 and 2.4: the register bridge under an APB reset
+------------------------------------------------------------
 
-The request and the held address, data and direction in ``apb_bridge`` are not cleared by ``presetn``, so that a request the core may already have seen runs its whole handshake. They load on one decode (``start``), a net with 45 loads. Up to release 2.2 the APB reset synchronizer's output clears the transfer logic that feeds this decode (``settle``, ``active``, ``core_alive``, ``core_ready``, the acknowledge synchronizer, and ``pready``, which the decode also reads) as soon as ``presetn`` falls. A fall in the last fraction of a nanosecond before a rising ``pclk`` edge therefore reaches the 45 loads untimed, and the edge can load the request from one value of ``start`` and some held bits from the other: the core then performs an access that the master never issued, for example the previous write's data to the address of a read that was only in its setup phase. A fall in the cycle in which ``pready`` is high can pulse ``start`` and repeat the finished write. Neither shows in a zero-delay simulation, the constraints time only the reset's path into its synchronizer, and the sign-off does not judge reset-domain crossings.
+Release 2.3 reset the bridge's transfer logic from the synchronized copy of ``presetn`` (``eco/apb_reset.patch``, the fourth RTL patch), and release 2.4 loads the held words while the bridge is idle and raises the request an edge after the take (``eco/apb_request.patch``, the fifth), as described under "Clocks" above. Every revision carries both. A release-2.4 copy of each released design has the two patches applied after its own (``make r24-sources``), and each revision's layout takes the change by release 1.1's functional ECO, so that ports, pins, outline, grid, macros and the clock tree but for the new flip-flops stay as they were:
 
-Release 2.3 mends the bridge with a fourth RTL patch (``eco/apb_reset.patch``, applied after the other three):
+- Rev A, Rev C, Rev D and Rev E: the bridge ECO on the layout of their release (``make reva``, ``revc-bridge``, ``revd-bridge``, ``reve-bridge``), with the reference netlist synthesized as that layout's netlist was, then the revision's rounds at its own clock.
+- Rev B: Rev B's rounds on the mended Rev A. Rev A1 and Rev B1: release 1.1's ECO on the mended Rev A and Rev B. Rev B2 and Rev B3: the spare groups and the metal-only change on those, so the Rev B line keeps its rules.
+- Rev E1: the bridge ECO on release 2.3's Rev E1, which is release 2.2's Rev E with the fourth patch laid in. Its function is now Rev E's, and only its layout differs.
 
-- The transfer logic (``settle``, ``active``, ``refuse_wait``, ``core_alive``, ``core_ready``) is reset synchronously from ``transfer_rst_n``, a copy of the APB reset taken through two more ``pclk`` flip-flops (``u_transfer_reset``, a ``sync_2ff``), so every path from the reset to the decode is timed as data. The copy follows the APB reset synchronizer's output, so it is released after it. In test mode it is the reset pin, as for the other synchronizers.
-- The decode reads ``done``, its own copy of ``pready`` under the transfer reset, and decides nothing while ``transfer_rst_n`` is low.
-- A transfer stays active while the master presents it (``psel`` and ``penable`` high at every edge after the take), and the transfer reset keeps such a transfer. It is dropped at the first edge at which the master has left it, as a master does when ``presetn`` resets it.
-- The acknowledge synchronizer has no reset. It always holds real samples of the core's acknowledge.
-- Only ``pready``, ``pslverr`` and ``prdata`` keep the raw asynchronous clear, so they still fall as soon as ``presetn`` falls.
-
-The request, the held words and the transfer logic then load only from registers that change at ``pclk`` edges and from the APB inputs. The request's own clear, from the core-status synchronizer that the core reset clears, is the one asynchronous input left to the decode: it can only hold the request low, and the held words are loaded again by the next transfer that is taken. When ``presetn`` falls, the transfer logic runs on for two edges (three if the first synchronizer stage resolves late) and is reset at the next. A transfer in flight finishes its handshake, and one whose setup phase ends at one of those two edges is taken whole, with the master's own words, although ``pready`` stays low. The master, reset too, leaves it, and the request runs out as a leftover after the release. A transfer that the master still presents when the reset ends (the master was not reset, or it was released first and set up a new transfer at once) is answered once the reset ends, and is never taken a second time. Had the transfer reset dropped every transfer, a ``presetn`` pulse across a single edge would let the bridge take a transfer set up at the first edge after it, lose it to the delayed reset and take it again after the release. The first transfer after ``presetn`` ends waits two more edges than before.
-
-The mend does not cover a master whose outputs ``presetn`` clears at once. Its ``psel`` then falls untimed into the same decode, and the edge can again load the request apart from the held words. The bridge cannot tell such a fall from the end of a transfer without raising the request one edge later, which adds a ``pclk`` cycle to every transfer and fails the locked testbench's back-pressure run, whose ``STALL_MAX`` write is timed to the APB latency. The APB inputs must therefore meet their budget at every edge, and a chip whose master is reset by ``presetn`` must assert it from a ``pclk`` flip-flop, on every revision.
-
-Rev E1 is the only revision that carries the mend. It is Rev E's signed-off layout with the patch laid in by release 1.1's functional ECO (``make reve1``): the four patches applied to a copy and synthesized as Rev E's netlist is, the patched netlist's changed cones copied into the layout, the three new flip-flops clocked from the nearest ``pclk`` leaves with room and stitched into chain 7 after their nearest ``pclk`` neighbour, electrical repair on the new nets, incremental routing, then Rev E's rounds at 8.00 ns. Ports, pins, pin order, outline, the TopMetal1 grid and the clock tree but for the new flip-flops stay as Rev E has them, and at most 1% of the cells may change. ``channelizer-reve1`` signs it off with Rev E's limits. ``ID`` stays 0x43484E02, since ``ID`` marks the register map, so software cannot tell Rev E1 from Rev E. Rev A to Rev E keep the earlier bridge, and the integration notes say how the chip must drive ``presetn`` for them.
+Four flip-flops join ``pclk`` in each revision (two transfer-reset stages, ``done`` and ``taken``; only ``taken`` on Rev E1) and are stitched into chain 7. ``ID`` stays as it is in every revision, since ``ID`` marks the register map.
 
 Verification
 ------------
