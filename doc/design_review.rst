@@ -360,8 +360,8 @@ The plan for Rev E1 (the register bridge's reset mend, laid into Rev E by a func
    * - K3
      - A master that ``presetn`` clears at once drops ``psel`` untimed into the same decode. In 300 falls of ``presetn`` 0.1 ns before an edge, ``start`` changed within 0.5 ns of the edge 52 times on the first patched bridge. The notes told the chip that Rev E1 needs no care with ``presetn``.
      - high
-     - None in the bridge: raising the request one edge after the setup phase rides it out, but adds a ``pclk`` cycle to every transfer, and the locked testbench's back-pressure run then failed (its ``STALL_MAX`` write is timed to the APB latency). The integration notes ask for ``presetn`` from a ``pclk`` flip-flop on every revision whose master it resets.
-     - integration notes, "Clocks and resets" (the chip's reset, which no block test can drive)
+     - Release 2.4 (L1): the held words load while the bridge is idle and the request rises one edge after the take.
+     - ``make apb-reset-check`` (a master cleared at once by ``presetn``) and every revision's sign-off
    * - K4
      - With the copy of the reset on the asynchronous clears, its path to the request and the held words runs through clear-to-output arcs, which OpenSTA does not time by default: a hold report from ``u_transfer_reset`` to ``held_addr[2]`` found no path.
      - low
@@ -382,3 +382,48 @@ The plan for Rev E1 (the register bridge's reset mend, laid into Rev E by a func
      - high
      - A transfer stays active while the master presents it, the transfer reset keeps it, and every decision of the decode waits for the reset to end, so the write is answered once after the release. A transfer is dropped at the first edge at which the master has left it.
      - ``make apb-reset-check`` (a pulse across one edge with a transfer set up at once after it) and the same sweep on release 2.3's bridge (no access performed twice)
+
+Release 2.4 review
+------------------
+
+The fifth patch and the bridge ECO of every revision were reviewed against the bridge's RTL before and after the patch, the locked testbenches of each release, the interface and integration notes, and two benches of the bridge alone written for the review by authors of no RTL: the extended reset check, whose master ``presetn`` clears at once, and a sweep of transfer lengths and resets at 8.85, 8.51, 8.00 and 23.6 ns with masters that ``presetn`` resets and that it does not. L1 is the fault that started the release. L2 is open, L3 to L5 are weaknesses that stay, and L6 was mended in the ECO scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A master that ``presetn`` clears at once changes ``psel``, ``paddr``, ``pwdata`` and ``pwrite`` in the last nanosecond before the edge that ends a setup phase. On release 2.3's bridge the request and the 44 held bits load on ``start`` at that edge, so the core can perform an access that the master never issued (the extended check: 31 faults in 9 cases, the first a write of the held ``CARRIER[3]`` data to ``ID`` while the bus held a read of ``PROFILE_B[7]``). Release 2.2's bridge fails the same way and at every edge near a fall of ``presetn``.
+     - high
+     - The held words load at every edge while the bridge is idle, a condition of its own flip-flops, and the request rises one edge after the take (``taken``), once the previous acknowledge has fallen and only while the master presents the access phase. Every revision takes the change by functional ECO.
+     - ``make apb-reset-check`` (release 2.4's bridge passes, 2.3's and 2.2's fail) and every revision's sign-off
+   * - L2
+     - Release 1.1's locked testbench runs its same-edge trial with the second phase-locked write the calibration write's length plus one cycle after the first. With the request an edge later the calibration write takes seven ``pclk`` cycles at 8.85 ns, the trial leaves 15 ``clk`` cycles with ``m_ready`` high before the counted stalls, the output FIFO runs dry in 8 of them, and two planned stalls are not counted: "STALL_MAX write not on the 17th stall of the count". Release 1.2's and 2.2's testbenches, with the same trial, pass on the same bridge.
+     - high
+     - None in the design, which meets the specification there: the same monitor RTL passes release 1.2's testbench. Rev A1, Rev B1 and Rev B2 fail their sign-off on that run alone (signoff/pending).
+     - the sign-offs of Rev A1, Rev B1 and Rev B2 (failing), and of Rev B3, Rev C and Rev D (same monitor, passing)
+   * - L3
+     - A master that ``presetn`` does not reset goes on presenting a transfer whose ``pready`` the reset cleared in the last three ``pclk`` cycles before the master would have seen it. The core may already have performed it, and the bridge takes and performs it again after the release (768 of 2,400 such trials on release 2.3's bridge and on the mended one). The interface note said "performed once".
+     - medium
+     - The interface note now says when a transfer is performed a second time. The bridge cannot know whether the master saw a ``pready`` that ``presetn`` cleared at once.
+     - the review's sweep (not kept in the tree)
+   * - L4
+     - ``taken`` has no reset, like ``active``: held under the transfer reset only while the master presents an access phase, it stays unknown in a four-state run whose master holds ``psel`` and ``penable`` high through the power-up reset.
+     - low
+     - None. Every revision's four-state reset check, whose master is idle during reset, passes.
+     - ``make xprop-sim`` on every routed netlist and on the RTL of releases 1.1 and 1.2
+   * - L5
+     - The extended check derives splits from the RTL expressions of the decode over a fixed 1.0 ns window, reads only single-line assignments, and lets ``held_addr`` stand for all three held words.
+     - low
+     - None. A copy of the mended bridge with the held words on ``start`` fails it, and one with the request on ``start`` fails it.
+     - ``make apb-reset-check``
+   * - L6
+     - The first Rev A1 ECO on the mended Rev A stopped at the patch's fourth cell, whose name (``eco_cell_4``) the bridge ECO had already taken.
+     - medium
+     - The netlist patch names cells and nets from a prefix (the bridge ECO takes ``bridge_``), and the layout script gives split and leaf buffers the next free number.
+     - ``make signoff`` (Rev A1, Rev B1 and the bridge ECO on Rev E1, each a second ECO)
