@@ -147,6 +147,7 @@ module apb_reset_tb;
 
     logic [31:0] model_regs [0:1023];
     int core_accesses = 0;
+    int repeat_allowed = -1;  // transfer that the core may perform once more before its answer
 
     assign acc_rdata = model_regs[acc_addr];
     assign acc_error = register_name(acc_addr) == "";
@@ -167,6 +168,10 @@ module apb_reset_tb;
                 if (issued[id].performed > 0 && repeated < 0) repeated = id;
                 if (issued[id].performed == 0 && refused_id < 0) refused_id = id;
             end
+        end
+        if (repeated >= 0 && repeated == repeat_allowed && issued[repeated].performed == 1 && !issued[repeated].answered) begin
+            issued[repeated].performed++;
+            return;
         end
         if (repeated >= 0) begin
             issued[repeated].performed++;
@@ -903,6 +908,98 @@ module apb_reset_tb;
         end_case();
     endtask
 
+    // MASTER NOT RESET BY PRESETN
+
+    int presented_cases = 0;
+    int acknowledged_in_reset = 0;
+    int performed_twice = 0;
+
+    // The master sets up a transfer two cycles after the call and presents it until pready,
+    // whatever presetn does. presetn falls mid-cycle at a given offset from the setup edge and
+    // rises one cycle later, so the core's acknowledge reaches the APB side before, during or
+    // after the transfer reset (from the third edge after the fall to the fifth). The transfer
+    // must be answered exactly once after the reset ends, without error and with the core's
+    // data. A second performance is accepted only when the core performed the transfer before the fall,
+    // because the bridge may then have finished it at an edge whose pready presetn cleared.
+    task automatic presented_case(string name, logic write, realtime fall_offset, logic [11:0] address, logic [31:0] data);
+        realtime setup_edge = edge_time + 2.0 * PCLK_PERIOD;
+        realtime fall_time = setup_edge + fall_offset;
+        int id = issued.size();
+        int answers_before = answers;
+        int ack_edge = 0;  // edge after the fall that first sees the acknowledge, 0 if it was high before
+        int waited = 0;
+        bit hung = 1'b0;
+
+        begin_case(name);
+        presented_cases++;
+        fork
+            begin
+                drop_reset(fall_time + PCLK_PERIOD / 2.0, PCLK_PERIOD / 2.0);
+                if (issued.size() > id && issued[id].performed > 0) repeat_allowed = id;
+                release_reset(fall_time + PCLK_PERIOD);
+            end
+            begin
+                wait (presetn === 1'b0);
+                if (dut.ack_apb !== 1'b1) begin
+                    for (int edge_number = 1; edge_number <= 12 && ack_edge == 0; edge_number++) begin
+                        @(posedge pclk);
+                        if (dut.ack_apb === 1'b1) ack_edge = edge_number;
+                    end
+                end
+            end
+            begin
+                repeat (2) @(posedge pclk);
+                #DRIVE_DELAY;
+                issued.push_back('{write: write, word: address[11:2], data: data, performed: 0, answered: 1'b0});
+                psel = 1'b1;
+                penable = 1'b0;
+                pwrite = write;
+                paddr = address;
+                pwdata = data;
+                current = id;
+                @(posedge pclk);
+                #DRIVE_DELAY;
+                penable = 1'b1;
+                forever begin
+                    @(posedge pclk);
+                    if (pready === 1'b1) break;
+                    if (++waited > TIMEOUT) begin
+                        hung = 1'b1;
+                        break;
+                    end
+                end
+                if (hung) begin
+                    fail($sformatf("%0.3f ns: case %s: transfer %0d (%s) got no pready in %0d cycles",
+                                   $realtime, name, id, access_text(write, address[11:2], data), TIMEOUT));
+                end else begin
+                    issued[id].answered = 1'b1;
+                    if (pslverr !== 1'b0)
+                        fail($sformatf("%0.3f ns: case %s: %s ended with pslverr %b", $realtime, name, access_text(write, address[11:2], data), pslverr));
+                    if (issued[id].performed == 0)
+                        fail($sformatf("%0.3f ns: case %s: transfer %0d (%s) was answered, but the core never performed it",
+                                       $realtime, name, id, access_text(write, address[11:2], data)));
+                    else if (issued[id].performed > (repeat_allowed == id ? 2 : 1))
+                        fail($sformatf("%0.3f ns: case %s: transfer %0d (%s) was answered, but the core performed it %0d times, %s before presetn fell",
+                                       $realtime, name, id, access_text(write, address[11:2], data), issued[id].performed,
+                                       repeat_allowed == id ? "once" : "never"));
+                    if (!write && prdata !== model_regs[address[11:2]])
+                        fail($sformatf("%0.3f ns: case %s: %s returned 0x%08h, the core holds 0x%08h",
+                                       $realtime, name, access_text(write, address[11:2], data), prdata, model_regs[address[11:2]]));
+                    if (issued[id].performed == 2) performed_twice++;
+                end
+                drive_idle();
+            end
+        join
+        if (ack_edge >= 3 && ack_edge <= 5) acknowledged_in_reset++;
+        idle_cycles(6);
+        if (answers - answers_before != 1)
+            fail($sformatf("%0.3f ns: case %s: pready was high at %0d edges for one transfer", $realtime, name, answers - answers_before));
+        repeat_allowed = -1;
+        served(1'b0, address, 32'd0);
+        idle_cycles(6);
+        end_case();
+    endtask
+
     // RANDOM PART
 
     bit random_running = 1'b0;
@@ -1139,6 +1236,26 @@ module apb_reset_tb;
 
         random_part("random", count, seed, 1'b0);
         random_part("random, master cleared at once", count, seed + 100, 1'b1);
+
+        // a master that presetn does not reset, with the pulse swept over the acknowledge
+        begin
+            realtime offset;
+            string kind;
+
+            for (int direction = 1; direction >= 0; direction--) begin
+                kind = direction ? "write" : "read";
+                for (int position = 0; position < 7; position++) begin
+                    offset = (position - 2) * PCLK_PERIOD + PCLK_PERIOD / 2.0;
+                    presented_case($sformatf("i: master not reset, %s, presetn low for one cycle from %0.1f ns %s the setup edge",
+                                             kind, offset < 0.0 ? -offset : offset, offset < 0.0 ? "before" : "after"),
+                                   1'(direction), offset, 12'h200 + 12'(position * 4), 32'h9000_0000 + 32'(direction * 16 + position));
+                end
+            end
+            $display("apb_reset: master not reset, %0d of %0d transfers acknowledged on the APB side in the transfer reset, %0d performed a second time",
+                     acknowledged_in_reset, presented_cases, performed_twice);
+            if (acknowledged_in_reset == 0)
+                fail("master not reset: no acknowledge reached the APB side in the transfer reset, so the cases test nothing");
+        end
 
         $display("apb_reset: %0d pclk edges checked, %0d ending a setup phase, %0d at which the request may rise, %0d that may leave the held words mixed",
                  edges_checked, setup_edges, rise_edges, mixing_edges);
