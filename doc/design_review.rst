@@ -405,7 +405,7 @@ The fifth patch and the bridge ECO of every revision were reviewed against the b
    * - L2
      - Release 1.1's locked testbench runs its same-edge trial with the second phase-locked write the calibration write's length plus one cycle after the first. With the request an edge later the calibration write takes seven ``pclk`` cycles at 8.85 ns, the trial leaves 15 ``clk`` cycles with ``m_ready`` high before the counted stalls, the output FIFO runs dry in 8 of them, and two planned stalls are not counted: "STALL_MAX write not on the 17th stall of the count". Release 1.2's and 2.2's testbenches, with the same trial, pass on the same bridge.
      - high
-     - None in the design, which meets the specification there: the same monitor RTL passes release 1.2's testbench. Rev A1, Rev B1 and Rev B2 fail their sign-off on that run alone (signoff/pending).
+     - None in the design, which meets the specification there: the same monitor RTL passes release 1.2's testbench. Rev A1, Rev B1 and Rev B2 fail their sign-off on that run alone, in the bench, the gate-level runs and the coverage and mutant checks that need it (signoff/pending).
      - the sign-offs of Rev A1, Rev B1 and Rev B2 (failing), and of Rev B3, Rev C and Rev D (same monitor, passing)
    * - L3
      - A master that ``presetn`` does not reset goes on presenting a transfer whose ``pready`` the reset cleared in the last three ``pclk`` cycles before the master would have seen it. The core may already have performed it, and the bridge takes and performs it again after the release (768 of 2,400 such trials on release 2.3's bridge and on the mended one). The interface note said "performed once".

@@ -51,13 +51,13 @@ Release 2.1 adds Rev D, a 125 MHz grade of Rev C for a front end whose converter
 
 - **Clock.** Rev D is signed off with ``clk`` at 8.00 ns. The port budgets keep their outside delays, so the block's inside share shrinks by 0.51 ns: 4.33 ns for the west inputs and 3.43 ns for the east outputs and ``m_ready``. The APB, reset and scan budgets are those of Rev C, scaled with the period where the constraints say so. The mean register arrival at slow, from which the budgets count, is 1.521 ns after ``clk``'s pin (registers from 1.468 to 1.648 ns), and the SRAM leads are 0.57 to 0.58 ns, 0.44 ns behind the inverse engine's clock gate.
 - **Views.** Rev D's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns. A chip timed with Rev C's views must be timed again with Rev D's, since every cell below the top metal is new and the clock arrivals at the registers differ.
-- **Power.** The workload at 8.00 ns draws 109.4 mW, against Rev C's 101.9 mW at 8.51 ns, and the sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.122% (1.47 mV). The chip's supply and its grid budget must allow for Rev D's figure.
+- **Power.** The workload at 8.00 ns draws 109.1 mW, against Rev C's 101.8 mW at 8.51 ns, and the sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.122% (1.46 mV). The chip's supply and its grid budget must allow for Rev D's figure.
 - **Spares.** Rev D carries 125 spare groups of Rev B2's make (2,375 cells), placed by its own flow, so their places differ from Rev C's. ``spares.rpt`` in its hand-off gives them.
 - **Scan.** The chains are Rev C's in length (1,377 flip-flops in chains 0 to 2, 1,376 in chains 3 to 6, 98 in chain 7 on ``pclk``), and they are stitched on Rev D's own first placement, with the bridge's four flip-flops of release 2.4 added to chain 7.
 
 Release 2.2 adds Rev E, the 125 MHz grade within the supply budget that the payload set with Rev C's workload power, 101.9 mW. Its ports, registers, clocks and ``ID`` (0x43484E02) are those of Rev C and Rev D, and every port shows what release 1.2 shows, cycle for cycle. Inside, 70 register banks that load rarely are clocked through gates and stage 4's delay line is an addressed line, so software can't tell Rev E from Rev C or Rev D. Its abstract is Rev C's, which the sign-off's frozen check confirms against Rev C's final layout, so a chip floorplan made for Rev C or Rev D takes Rev E unchanged, with the same feed points. What differs for the chip:
 
-- **Power.** The workload at 8.00 ns draws 91.6 mW, under the 101.9 mW of Rev C's figure on which the chip's supply was set, so that supply and its grid budget hold for Rev E with no change (Rev D draws 109.4 mW at the same clock). The sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.100% (1.20 mV).
+- **Power.** The workload at 8.00 ns draws 91.4 mW, under the 101.9 mW of Rev C's release 2.0 figure on which the chip's supply was set, so that supply and its grid budget hold for Rev E with no change (Rev D draws 109.1 mW at the same clock). The sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.099% (1.19 mV).
 - **Clock.** Rev E is signed off with ``clk`` at 8.00 ns, with Rev D's port budgets. The mean register arrival at slow is 1.570 ns after ``clk``'s pin (registers from 1.465 to 1.681 ns), and the SRAM leads are 0.57 to 0.60 ns, 0.42 ns behind the inverse engine's clock gate.
 - **Views.** Rev E's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns, and a chip timed with Rev C's or Rev D's views must be timed again with them.
 - **Spares.** 123 spare groups of Rev B2's make (2,337 cells), placed by Rev E's own flow. ``spares.rpt`` in its hand-off gives them.
@@ -168,7 +168,7 @@ The block has two supply nets, VDD (1.2 V) and VSS. Its supply pins are the TopM
 
 The chip feeds the block from TopMetal2 straps running east to west across it, with a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of the same net. The sign-off IR-drop figure takes those crossings as its feed points, for chip straps of each net every 150 um, the first VDD strap 50 um above the core's south edge and each VSS strap half a pitch above a VDD strap (``scripts/feed_points.py`` lists the points: 243 on VDD and 252 on VSS). A chip with sparser TopMetal2 straps must feed at least one point of each net every 150 um along each TopMetal1 strap, or repeat the check with its own points.
 
-The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% in Rev A (1.13 mV at 98.4 mW on the workload run) and 0.098% in Rev B (1.18 mV at 102.3 mW). Rev C, with the same straps on a smaller core and its own feed points, measured 0.108% (1.30 mV at 101.9 mW). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
+The block's own static drop from those points must stay under 3% per rail, and the sign-off measured 0.094% in Rev A (1.13 mV at 98.2 mW on the workload run) and 0.098% in Rev B (1.18 mV at 102.1 mW). Rev C, with the same straps on a smaller core and its own feed points, measured 0.108% (1.29 mV at 101.8 mW). The drop in the chip's grid up to the feed points adds to the block's, so the chip's budget must leave room for it.
 
 The block carries filler cells but no metal fill. The kit's density rules, which the sign-off leaves out at this size, were run on Rev E's GDS: active area (35.3%) and poly (16.6%) meet their minimums, and Metal1 to TopMetal2 (32.6% down to 0%) are under theirs (35% for Metal1 to Metal5, 25% for the top metals). The chip's metal fill must cover the block on every metal layer, outside its pins and straps.
 

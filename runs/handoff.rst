@@ -119,3 +119,26 @@ Rev E1      +0.1551 (flow 0.1545)  +0.0577 (flow 0.0578)  16.7558 (flow 16.7561)
 ==========  =====================  =====================  =====================
 
 Rev E1's timing views were at most 0.98 ps optimistic against flat timing of the layout (hold of ``s_data_q[0]`` at typical), and at most 6.72 ps pessimistic (hold of ``pwdata[7]`` at slow). The nine hand-offs of releases 1.0 to 2.2 passed again in the same run.
+
+Release 2.4
+-----------
+
+``make handoff`` writes the ten folders from the layouts of release 2.4 (R22): Rev A from ``base_reva_bridge``, Rev C, Rev D, Rev E and Rev E1 from their ``_bridge`` variants, and the others from the variants that follow the mended Rev A. Each folder of a bridge ECO also carries ``release_2.4_changes.txt`` and ``release_2.4_touched.txt`` against the revision's earlier layout. The run took 70 minutes beside the sign-offs, and every check passed: the plain SDC against the flow (functional mode within 1.1 ps, shift mode within 6.0 ps), and the timing views against flat timing of the layout at the three corners.
+
+==========  =======================  =======================  =======================  ========  ========
+revision    setup, slow              hold, fast               shift setup, slow        opt. ps   pess. ps
+==========  =======================  =======================  =======================  ========  ========
+Rev A       +0.4217 (flow 0.4214)    +0.0787 (flow 0.0788)    15.7163 (flow 15.7214)   0.78      6.48
+Rev B       +0.1187 (flow 0.1182)    +0.0787 (flow 0.0788)    15.7163 (flow 15.7214)   0.78      6.48
+Rev A1      +0.4217 (flow 0.4214)    +0.0787 (flow 0.0788)    15.4031 (flow 15.4077)   0.78      6.59
+Rev B1      +0.1187 (flow 0.1182)    +0.0787 (flow 0.0788)    15.3963 (flow 15.4010)   0.78      6.68
+Rev B2      +0.1145 (flow 0.1140)    +0.0787 (flow 0.0788)    15.3955 (flow 15.4002)   0.78      6.68
+Rev B3      +0.1145 (flow 0.1140)    +0.0787 (flow 0.0788)    15.3953 (flow 15.4000)   0.78      7.69
+Rev C       +0.3425 (flow 0.3422)    +0.0369 (flow 0.0369)    14.5789 (flow 14.5847)   0.78      15.96
+Rev D       +0.5305 (flow 0.5294)    +0.0709 (flow 0.0710)    16.5198 (flow 16.5258)   0.92      7.02
+Rev E       +0.1551 (flow 0.1545)    +0.0577 (flow 0.0578)    16.7588 (flow 16.7596)   0.98      5.98
+Rev E1      +0.1551 (flow 0.1545)    +0.0577 (flow 0.0578)    16.7558 (flow 16.7561)   0.98      6.13
+==========  =======================  =======================  =======================  ========  ========
+
+The setup and hold figures are the plain SDC's in OpenSTA against the flow's timer. The last two columns are the worst optimistic and pessimistic difference of a view against flat timing, at any corner and arc (limits 5 and 50 ps). Rev C's 15.96 ps is the hold of ``m_ready`` at slow, as in release 2.0.
+

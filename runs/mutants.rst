@@ -455,3 +455,22 @@ no.   mutant                                          finding
 ====  ==============================================  ===============================================
 
 The release run on Rev E1's clean-checkout layout counted the same: 26 of 30 and 19 of 20 by the locked testbench alone, and passed. Mutant 91 was written into a copy of the release 2.3 bridge (``leftover`` reduced to ``ack_apb``) and run through ``scripts/apb_reset_check.sh``, which failed the pulse cases with a transfer that got no ``pready`` in 64 cycles.
+
+Release 2.4
+-----------
+
+The sign-off draws again over each release 2.4 design, whose bridge differs from the earlier designs' and whose other lines are unchanged. Every whole sign-off of release 2.4 that drew mutants counted 27 of 30 over all modules and 19 of 20 in control, with the survivors below. The sign-offs of Rev A1, Rev B1 and Rev B2 drew none, since the release 1.1 testbench's back-pressure run fails with no mutant on (review finding L2).
+
+==========================  ==========================================  ==================================
+design (revisions)          survivors, all modules                      survivor, control
+==========================  ==========================================  ==================================
+1.0 (Rev A, Rev B)          17 (inverse engine's gate enable at 1),     91
+                            22 (``entry_valid`` never reset),
+                            28 (``entry_enable`` never reset)
+1.2 (Rev B3, Rev C, Rev D)  17, 22, 29 (``entry_enable``)               91
+2.2 (Rev E, Rev E1)         22, 24 (row 16 of stage 4's line never      91
+                            reset), 28 (``entry_enable``)
+==========================  ==========================================  ==================================
+
+Mutants 17, 22, 24 and the ``entry_enable`` mutant are the findings of the earlier draws: 17 is caught by the unit checks and by the extra bench's clock check, 24 by the gate checks, and the registers never reset are loaded again before any output uses them. Mutant 91, the bridge's ``leftover`` condition reduced to the acknowledge, had been caught by the bridge's reset check on release 2.3's bridge, but passed it on release 2.4's, where the request rises an edge later and the pulse case that caught it no longer puts the acknowledge inside the transfer reset. The check gained a master that ``presetn`` does not reset and that keeps presenting its transfer through a one-cycle pulse at seven positions around the acknowledge: the mutant's request is cleared while the transfer reset keeps its transfer, ``finish`` never fires, and 6 of the 14 transfers get no ``pready`` in 64 cycles. Copies that drop only one term of the condition still pass it (review finding L5).
+

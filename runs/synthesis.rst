@@ -98,3 +98,21 @@ release 2.3 (Rev E1's reference)        53,485  1,816,883
 ======================================  ======  ===================
 
 The sign-off counts 51,782 logic cells in this netlist (53,476 with buffers and ties). Rev E1's layout holds 64,787 placed cells, 50 more than Rev E's.
+
+Release 2.4
+-----------
+
+Each release 2.4 design is its release's RTL with the fourth and fifth patches, synthesized as the netlist of the layout that the bridge ECO changes (``make r24-synth``): the default script for Rev A's line, Rev C's script for Rev C and Rev D, and the same for Rev E and Rev E1. These netlists are the ECOs' references and the sign-off's ``synth`` files.
+
+==========================================  ======  ===================  ==========================
+netlist                                     cells   area (um\ :sup:`2`)  without the bridge patches
+==========================================  ======  ===================  ==========================
+1.0 design (Rev A, Rev B)                   57,548  1,845,416            57,541, 1,845,179
+1.1 design (Rev A1, Rev B1, Rev B2)         57,704  1,846,813
+1.2 design (Rev B3's cones)                 57,742  1,848,072
+Rev C's reference (Rev C, Rev D)            56,449  1,839,745            56,344, 1,838,576
+Rev E's reference (Rev E, Rev E1)           53,443  1,816,816            53,327, 1,815,627
+==========================================  ======  ===================  ==========================
+
+The bridge patches add 7 to 116 cells and at most 1,190 um\ :sup:`2` where both netlists were built. The sign-off counts 55,242 logic cells for Rev A, 55,533 for Rev B3, 54,096 for Rev C and 51,736 for Rev E.
+
