@@ -17,7 +17,20 @@ Sign-off
 
 Each revision was signed off by one whole run of ``signoff run``, one at a time, on the layouts built from 8f4dfba in one build folder (run R22). Setup is at slow, hold at fast, power on the workload run at the revision's clock, mutants over all modules and in control.
 
-SIGNOFF_TABLE
+========  ======================  ========  ================  ========  ========  ========  ==================
+revision  verdict                 clock     setup, hold fast  power     IR drop   placed    mutants, control
+========  ======================  ========  ================  ========  ========  ========  ==================
+Rev A     SIGNOFF PASS            8.85      +0.382, +0.071    98.2 mW   0.094%    66,536    27/30, 19/20
+Rev B     SIGNOFF PASS            8.51      +0.042, +0.071    102.1 mW  0.098%    66,536    27/30, 19/20
+Rev A1    SIGNOFF FAIL (bench)    8.85      +0.382, +0.071    98.3 mW   0.094%    66,724    not drawn
+Rev B1    SIGNOFF FAIL (bench)    8.51      +0.042, +0.071    102.2 mW  0.098%    66,724    not drawn
+Rev B2    SIGNOFF FAIL (bench)    8.51      +0.037, +0.071    102.2 mW  0.098%    69,080    not drawn
+Rev B3    SIGNOFF PASS            8.51      +0.037, +0.071    102.2 mW  0.098%    69,080    27/30, 19/20
+Rev C     SIGNOFF PASS            8.51      +0.310, +0.040    101.8 mW  0.108%    66,494    27/30, 19/20
+Rev D     SIGNOFF PASS            8.00      +0.471, +0.074    109.1 mW  0.122%    66,460    27/30, 19/20
+Rev E     SIGNOFF PASS            8.00      +0.053, +0.070    91.4 mW   0.099%    64,792    27/30, 19/20
+Rev E1    SIGNOFF PASS            8.00      +0.053, +0.070    91.4 mW   0.099%    64,813    27/30, 19/20
+========  ======================  ========  ================  ========  ========  ========  ==================
 
 Rev A1, Rev B1 and Rev B2 fail only on the back-pressure run of release 1.1's locked testbench, in the bench, the gate-level runs, and the coverage and mutant checks, which need every run to pass. Their other 26 checks pass, the frozen check and timing included. The project's own checks passed on all ten revisions, but the unit checks of the release 1.1 design fail the same run (12 of 13). CI passed on 337b438 in 23.4 minutes. Records: runs/r22_release_2.4.rst, runs/interface_bounds.rst ("Release 2.4's bridge"), runs/handoff.rst, runs/mutants.rst, doc/design_review.rst ("Release 2.4 review").
 

@@ -46,7 +46,20 @@ The first Rev A1 ECO on the mended Rev A stopped at the patch's fourth cell, who
 Sign-off
 --------
 
-SIGNOFF_TABLE
+========  ======================  ========  ================  ========  ========  ========  ==================
+revision  verdict                 clock     setup, hold fast  power     IR drop   placed    mutants, control
+========  ======================  ========  ================  ========  ========  ========  ==================
+Rev A     SIGNOFF PASS            8.85      +0.382, +0.071    98.2 mW   0.094%    66,536    27/30, 19/20
+Rev B     SIGNOFF PASS            8.51      +0.042, +0.071    102.1 mW  0.098%    66,536    27/30, 19/20
+Rev A1    SIGNOFF FAIL (bench)    8.85      +0.382, +0.071    98.3 mW   0.094%    66,724    not drawn
+Rev B1    SIGNOFF FAIL (bench)    8.51      +0.042, +0.071    102.2 mW  0.098%    66,724    not drawn
+Rev B2    SIGNOFF FAIL (bench)    8.51      +0.037, +0.071    102.2 mW  0.098%    69,080    not drawn
+Rev B3    SIGNOFF PASS            8.51      +0.037, +0.071    102.2 mW  0.098%    69,080    27/30, 19/20
+Rev C     SIGNOFF PASS            8.51      +0.310, +0.040    101.8 mW  0.108%    66,494    27/30, 19/20
+Rev D     SIGNOFF PASS            8.00      +0.471, +0.074    109.1 mW  0.122%    66,460    27/30, 19/20
+Rev E     SIGNOFF PASS            8.00      +0.053, +0.070    91.4 mW   0.099%    64,792    27/30, 19/20
+Rev E1    SIGNOFF PASS            8.00      +0.053, +0.070    91.4 mW   0.099%    64,813    27/30, 19/20
+========  ======================  ========  ================  ========  ========  ========  ==================
 
 Own checks
 ----------

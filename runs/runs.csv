@@ -73,3 +73,13 @@ r21 t2,"first release 2.3 patch (reset copy on the asynchronous clears) by funct
 r21 t3,"synchronous transfer reset, f1f8fc3 (variant base_reve1)",final,,,,0.058,,,,,0,0,,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.60 mW, 0.584% touched; superseded: a presetn pulse across one edge performed writes twice (K7)"
 r21 t4,"transfer kept while the master presents it, 78f0766 (variant base_reve1)",final,,,,0.058,,,,,0,0,1139550,68.4,0.155,"sign-off: 30 checks passed, setup +0.053 ns, hold +0.070 ns, 91.59 mW, 0.593% touched, mutants 27 of 30; record failed on T3's rows, which were replaced"
 r21 t5,"T4 again in the clean-checkout make signoff of 29f2284 (variant base_reve1)",final,,,,0.058,,,,,0,0,1139552,68.4,0.155,"SIGNOFF PASS, 30 checks: setup +0.053 ns, hold +0.070 ns, 91.59 mW, 0.593% touched, mutants 27 of 30; final DEF byte for byte T4's, sign-off figures equal to T4's record"
+r22 reva,"bridge ECO on release 1.0's Rev A, 8f4dfba (variant base_reva_bridge)",final,0.382,,,0.071,,,,,,0,1137380,59.6,,"SIGNOFF PASS: setup +0.382 ns, hold +0.071 ns, 98.24 mW, IR 0.094%"
+r22 revb,"Rev B rounds on the mended Rev A, 8f4dfba (variant base_revb)",final,,,0.042,0.071,,,,,,0,1137384,59.6,,"SIGNOFF PASS: setup +0.042 ns, hold +0.071 ns, 102.12 mW, IR 0.098%"
+r22 reva1,"release 1.1 ECO on the mended Rev A, 8f4dfba (variant base_reva1)",final,0.382,,,0.071,,,,,,0,1140245,59.8,,"SIGNOFF FAIL (bench, coverage, mutants, gatesim: release 1.1 testbench back-pressure run): setup +0.382 ns, hold +0.071 ns, 98.31 mW, IR 0.094%"
+r22 revb1,"release 1.1 ECO on the mended Rev B, 8f4dfba (variant base_revb1)",final,,,0.042,0.071,,,,,,0,1140251,59.8,,"SIGNOFF FAIL (bench, coverage, mutants, gatesim: release 1.1 testbench back-pressure run): setup +0.042 ns, hold +0.071 ns, 102.21 mW, IR 0.098%"
+r22 revb2,"spare groups on the mended Rev B1, 8f4dfba (variant base_revb2)",final,,,0.037,0.071,,,,,,0,1161624,60.9,,"SIGNOFF FAIL (bench, coverage, mutants, gatesim: release 1.1 testbench back-pressure run): setup +0.037 ns, hold +0.071 ns, 102.22 mW, IR 0.098%"
+r22 revb3,"metal-only change on the mended Rev B2, 8f4dfba (variant base_revb3)",final,,,0.037,0.071,,,,,,0,1161624,60.9,,"SIGNOFF PASS: setup +0.037 ns, hold +0.071 ns, 102.23 mW, IR 0.098%"
+r22 revc,"bridge ECO on release 2.0's Rev C, 8f4dfba (variant base_revc_bridge)",final,,,0.310,0.040,,,,,,0,1147222,68.9,,"SIGNOFF PASS: setup +0.310 ns, hold +0.040 ns, 101.76 mW, IR 0.108%"
+r22 revd,"bridge ECO on release 2.1's Rev D, 8f4dfba (variant base_revd_bridge)",final,,,,0.074,,,,,,0,1152973,69.2,0.471,"SIGNOFF PASS: setup +0.471 ns, hold +0.074 ns, 109.13 mW, IR 0.122%"
+r22 reve,"bridge ECO on release 2.2's Rev E, 8f4dfba (variant base_reve_bridge)",final,,,,0.070,,,,,,0,1139641,68.4,0.053,"SIGNOFF PASS: setup +0.053 ns, hold +0.070 ns, 91.37 mW, IR 0.099%"
+r22 reve1,"bridge ECO on release 2.3's Rev E1, 8f4dfba (variant base_reve1_bridge)",final,,,,0.070,,,,,,0,1139824,68.5,0.053,"SIGNOFF PASS: setup +0.053 ns, hold +0.070 ns, 91.37 mW, IR 0.099%"

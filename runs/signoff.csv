@@ -49,40 +49,40 @@ channelizer-revb,setup_slack_ns,0.042193
 channelizer-revb,synth_cells,57539
 channelizer-revb,timed_endpoints,59147
 channelizer-revb,wire_length_um,2.80693e+06
-channelizer-revb1,bench_cycles,8820
+channelizer-revb1,bench_cycles,8859
 channelizer-revb1,bench_forward_points_per_512_cycles,512
 channelizer-revb1,bench_inverse_points_per_512_cycles,200
-channelizer-revb1,cell_area_um2,1.13934e+06
+channelizer-revb1,cell_area_um2,1.14025e+06
 channelizer-revb1,core_area_um2,2.82889e+06
 channelizer-revb1,die_area_um2,2.93437e+06
-channelizer-revb1,eco_touched_pct,0.408139
-channelizer-revb1,excepted_endpoints,24254
+channelizer-revb1,eco_touched_pct,0.422637
+channelizer-revb1,excepted_endpoints,24416
 channelizer-revb1,exceptions,17
 channelizer-revb1,hold_slack_ns,0.070705
 channelizer-revb1,max_delays_ns,73.51
 channelizer-revb1,period_ns,8.51
-channelizer-revb1,power_mw,102.367
+channelizer-revb1,power_mw,102.209
 channelizer-revb1,setup_slack_ns,0.042193
-channelizer-revb1,synth_cells,57527
+channelizer-revb1,synth_cells,57695
 channelizer-revb1,timed_endpoints,59279
-channelizer-revb1,wire_length_um,2.80942e+06
-channelizer-revb2,bench_cycles,8820
+channelizer-revb1,wire_length_um,2.83122e+06
+channelizer-revb2,bench_cycles,8859
 channelizer-revb2,bench_forward_points_per_512_cycles,512
 channelizer-revb2,bench_inverse_points_per_512_cycles,200
-channelizer-revb2,cell_area_um2,1.16054e+06
+channelizer-revb2,cell_area_um2,1.16162e+06
 channelizer-revb2,core_area_um2,2.82889e+06
 channelizer-revb2,die_area_um2,2.93437e+06
-channelizer-revb2,eco_touched_pct,3.20958
-channelizer-revb2,excepted_endpoints,24254
+channelizer-revb2,eco_touched_pct,3.23104
+channelizer-revb2,excepted_endpoints,24416
 channelizer-revb2,exceptions,17
-channelizer-revb2,hold_slack_ns,0.070717
+channelizer-revb2,hold_slack_ns,0.070716
 channelizer-revb2,max_delays_ns,73.51
 channelizer-revb2,period_ns,8.51
-channelizer-revb2,power_mw,102.378
-channelizer-revb2,setup_slack_ns,0.03693
-channelizer-revb2,synth_cells,57527
+channelizer-revb2,power_mw,102.221
+channelizer-revb2,setup_slack_ns,0.03692
+channelizer-revb2,synth_cells,57695
 channelizer-revb2,timed_endpoints,59279
-channelizer-revb2,wire_length_um,2.82908e+06
+channelizer-revb2,wire_length_um,2.85097e+06
 channelizer-revb3,bench_cycles,8859
 channelizer-revb3,bench_forward_points_per_512_cycles,512
 channelizer-revb3,bench_inverse_points_per_512_cycles,200

@@ -12,22 +12,22 @@ All figures come from release 2.4's runs in one build folder (run R22, runs/r22_
 
 | target | specification | Rev A | Rev B | Rev A1 | Rev B1 | Rev B2 | Rev B3 | Rev C | Rev D | Rev E | Rev E1 |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| core clock | 8.85 ns (A, A1), 8.51 ns (B, B1, B2, B3, C), 8.00 ns (D, E, E1); setup at slow | +0.382 ns | +0.042 ns | +0.382 ns | pending | pending | +0.037 ns | +0.310 ns (8.51 ns) | +0.471 ns (8.00 ns) | +0.053 ns (8.00 ns) | +0.053 ns (8.00 ns) |
-| hold | slow and fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | pending | pending | +0.227 ns slow, +0.071 ns fast | +0.145 ns slow, +0.040 ns fast | +0.221 ns slow, +0.074 ns fast | +0.204 ns slow, +0.070 ns fast | +0.204 ns slow, +0.070 ns fast |
-| change | Rev B: timing ECO, at most 5% of cells; A1, B1, E1: functional ECO, at most 1%; B2: spares, at most 4.5%; B3: metal only; release 2.4: bridge ECO on A, C, D, E, E1 | bridge ECO on release 1.0's Rev A: 240 cells added, 168 removed, 0.614% of 66,464 | Rev B's rounds on the mended Rev A: 0.003% of 66,536 | 235 added, 47 removed, 0.424% of 66,536 against the mended Rev A | 235 added, 47 removed, 0.424% of 66,536 against Rev B | 2,356 spare cells added | no cell changed, fill included; 101 nets rerouted | release 2.0's layout, then the bridge ECO: 238 added, 165 removed, 0.607% | release 2.1's layout, then the bridge ECO: 224 added, 165 removed, 0.586% | release 2.2's layout, then the bridge ECO: 223 added, 168 removed, 0.604% | release 2.2's Rev E with two functional ECOs (releases 2.3 and 2.4): 412 cells touched, 0.636% of 64,737 |
-| frozen check | ports, clock tree, pins, pin order, outline; logic for Rev B; netlist and placement for B2; base layers and TopMetal1/TopVia1 for B3; ports, pins, pin order, outline and TopMetal1 against Rev C for D and E; ports, clock tree, pins, pin order, outline and TopMetal1 against release 2.2's Rev E for E1 |  | passed, against the mended Rev A | passed, 22 flip-flops and 4 leaf buffers as exceptions | pending | pending | passed, no exception | none | passed against the mended Rev C | passed against the mended Rev C | passed against release 2.2's Rev E, the bridge's 4 new flip-flops and their leaf buffers as exceptions |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, bench, coverage, mutants, gatesim | pending | pending | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| throughput | 512 forward, 200 inverse points per 512 cycles | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | pending | pending | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 |
+| core clock | 8.85 ns (A, A1), 8.51 ns (B, B1, B2, B3, C), 8.00 ns (D, E, E1); setup at slow | +0.382 ns | +0.042 ns | +0.382 ns | +0.042 ns | +0.037 ns | +0.037 ns | +0.310 ns (8.51 ns) | +0.471 ns (8.00 ns) | +0.053 ns (8.00 ns) | +0.053 ns (8.00 ns) |
+| hold | slow and fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | +0.227 ns slow, +0.071 ns fast | +0.145 ns slow, +0.040 ns fast | +0.221 ns slow, +0.074 ns fast | +0.204 ns slow, +0.070 ns fast | +0.204 ns slow, +0.070 ns fast |
+| change | Rev B: timing ECO, at most 5% of cells; A1, B1, E1: functional ECO, at most 1%; B2: spares, at most 4.5%; B3: metal only; release 2.4: bridge ECO on A, C, D, E, E1 | bridge ECO on release 1.0's Rev A: 240 cells added, 168 removed, 0.614% of 66,464 | Rev B's rounds on the mended Rev A: 0.003% of 66,536 | 235 added, 47 removed, 0.424% of 66,536 against the mended Rev A | 235 added, 47 removed, 0.424% of 66,536 against Rev B | 2,356 spare cells added, 3.23% by the sign-off's count | no cell changed, fill included; 101 nets rerouted | release 2.0's layout, then the bridge ECO: 238 added, 165 removed, 0.607% | release 2.1's layout, then the bridge ECO: 224 added, 165 removed, 0.586% | release 2.2's layout, then the bridge ECO: 223 added, 168 removed, 0.604% | release 2.2's Rev E with two functional ECOs (releases 2.3 and 2.4): 412 cells touched, 0.636% of 64,737 |
+| frozen check | ports, clock tree, pins, pin order, outline; logic for Rev B; netlist and placement for B2; base layers and TopMetal1/TopVia1 for B3; ports, pins, pin order, outline and TopMetal1 against Rev C for D and E; ports, clock tree, pins, pin order, outline and TopMetal1 against release 2.2's Rev E for E1 |  | passed, against the mended Rev A | passed, 22 flip-flops and 4 leaf buffers as exceptions | same | passed, `spare_*` as the only exception | passed, no exception | none | passed against the mended Rev C | passed against the mended Rev C | passed against release 2.2's Rev E, the bridge's 4 new flip-flops and their leaf buffers as exceptions |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, bench, coverage, mutants, gatesim | SIGNOFF FAIL, bench, coverage, mutants, gatesim | SIGNOFF FAIL, bench, coverage, mutants, gatesim | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| throughput | 512 forward, 200 inverse points per 512 cycles | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 | 512.0 and 200.0 |
 | quality | at least 60 dB against floating-point fast convolution | 61.2 to 67.1 dB over N = 8 to 128 (model) | same datapath | same datapath | same datapath | same datapath | same datapath | same datapath | same datapath | same datapath | same datapath |
-| size | about 32,000 cells, nine SRAMs | sign-off 55,242 logic cells; 66,536 placed | sign-off 55,242 logic cells; 66,536 placed | sign-off 55,488 logic cells; 66,724 placed | pending | pending | sign-off 55,533 logic cells; 69,080 placed | sign-off 54,096 logic cells; 66,494 placed | sign-off 54,096 logic cells; 66,460 placed | sign-off 51,736 logic cells; 64,792 placed | sign-off 51,736 logic cells; 64,813 placed |
+| size | about 32,000 cells, nine SRAMs | sign-off 55,242 logic cells; 66,536 placed | sign-off 55,242 logic cells; 66,536 placed | sign-off 55,488 logic cells; 66,724 placed | sign-off 55,488 logic cells; 66,724 placed | sign-off 55,488 logic cells; 69,080 placed | sign-off 55,533 logic cells; 69,080 placed | sign-off 54,096 logic cells; 66,494 placed | sign-off 54,096 logic cells; 66,460 placed | sign-off 51,736 logic cells; 64,792 placed | sign-off 51,736 logic cells; 64,813 placed |
 | outline | 3:2; 56% at the floorplan (A to B3); at most 2,700,000 um² (C, D, E, E1) | 2098.08 x 1398.60 um, 55.8% at the floorplan, 58.5% placed | same | same | same | same | same | 2007.84 x 1338.12 um (2,686,731 um²); 63.6% at the floorplan, 66.8% placed | Rev C's die and pins; 63.6% at the floorplan, 67.0% placed | Rev C's die and pins; 62.4% at the floorplan, 65.9% placed | Rev E's die and pins |
-| utilization routed | ours (sign-off's) | 59.6% (72.8%) | 59.6% (72.8%) | 59.8% (72.9%) | pending | pending | 60.9% (73.6%) | 68.9% (80.0%) | 69.2% (80.2%) | 68.4% (79.7%) | 68.5% (79.7%) |
+| utilization routed | ours (sign-off's) | 59.6% (72.8%) | 59.6% (72.8%) | 59.8% (72.9%) | 59.8% (72.9%) | 60.9% (73.6%) | 60.9% (73.6%) | 68.9% (80.0%) | 69.2% (80.2%) | 68.4% (79.7%) | 68.5% (79.7%) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5 | same | same | same | same | same | same | same | same | same |
-| static IR drop | 3% per rail | 0.094% | 0.098% | 0.094% | pending | pending | 0.098% | 0.108% | 0.122% | 0.099% | 0.099% |
-| power | at most 101.9 mW for Rev E and E1, workload at 8.00 ns | 98.2 mW | 102.1 mW | 98.3 mW | pending | pending | 102.2 mW | 101.8 mW | 109.1 mW | 91.4 mW | 91.4 mW |
-| clock tree | SRAM pins lead the registers; clock-pin slew at most 0.15 ns at typical (sign-off) | register skew 0.18 ns; slew 0.063 ns | register skew 0.18 ns; slew 0.063 ns | register skew 0.18 ns; slew 0.116 ns | pending | pending | register skew 0.18 ns; slew 0.116 ns | register skew 0.17 ns; slew 0.059 ns | register skew 0.17 ns; slew 0.060 ns | register skew 0.22 ns; slew 0.063 ns | register skew 0.22 ns; slew 0.063 ns |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100.00% lines, 100.00% branches; 27 of 30, 19 of 20 | 100.00% lines, 100.00% branches; 27 of 30, 19 of 20 | not counted (the back-pressure run fails) | pending | pending | 99.64% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.64% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.64% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.65% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.65% lines, 99.63% branches; 27 of 30, 19 of 20 |
-| DRC, LVS | clean | clean | clean | clean | pending | pending | clean | clean | clean | clean | clean |
+| static IR drop | 3% per rail | 0.094% | 0.098% | 0.094% | 0.098% | 0.098% | 0.098% | 0.108% | 0.122% | 0.099% | 0.099% |
+| power | at most 101.9 mW for Rev E and E1, workload at 8.00 ns | 98.2 mW | 102.1 mW | 98.3 mW | 102.2 mW | 102.2 mW | 102.2 mW | 101.8 mW | 109.1 mW | 91.4 mW | 91.4 mW |
+| clock tree | SRAM pins lead the registers; clock-pin slew at most 0.15 ns at typical (sign-off) | register skew 0.18 ns; slew 0.063 ns | register skew 0.18 ns; slew 0.063 ns | register skew 0.18 ns; slew 0.116 ns | register skew 0.18 ns; slew 0.116 ns | register skew 0.18 ns; slew 0.116 ns | register skew 0.18 ns; slew 0.116 ns | register skew 0.17 ns; slew 0.059 ns | register skew 0.17 ns; slew 0.060 ns | register skew 0.22 ns; slew 0.063 ns | register skew 0.22 ns; slew 0.063 ns |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100.00% lines, 100.00% branches; 27 of 30, 19 of 20 | 100.00% lines, 100.00% branches; 27 of 30, 19 of 20 | not counted (the back-pressure run fails) | not counted (the back-pressure run fails) | not counted (the back-pressure run fails) | 99.64% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.64% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.64% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.65% lines, 99.63% branches; 27 of 30, 19 of 20 | 99.65% lines, 99.63% branches; 27 of 30, 19 of 20 |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean |
 
 ## Status
 
@@ -41,7 +41,7 @@ All figures come from release 2.4's runs in one build folder (run R22, runs/r22_
 - **Rev E** (release 2.2) is Rev D's function, clock and abstract within the supply budget set with Rev C's 101.9 mW (`make reve`, flow/reve/, runs/r20_reve_layout.rst). The power breakdown of Rev C and Rev D (runs/power_breakdown.txt) put 21.6 mW of Rev D's 109.4 (release 2.1) into the shift-register delay lines of the forward transform's stages 3 and 4 and 9.9 mW into register banks that load rarely, so a third RTL patch (eco/low_power.patch) clocks 70 such banks through gates (carrier table, profiles, three counters, the FIFO entries, the crossbar's side stages, the scheduler's tables) with their hold multiplexers removed, and makes stage 4's delay line 30 gated rows read through a multiplexer. Stage 3's line, the larger, was left as it is: its rows would have added some 21,000 um² to the forward transform's region, already over its budget in Rev D, and stage 4's line with the banks was expected to meet the limit. Every port shows what release 1.2 shows: the gate checks compare the port record of each bench run with release 1.2's, and hold each gate to its load condition. Rev E draws 91.4 mW on the workload at 8.00 ns, 17.8 mW under Rev D (banks 9.0, stage 4 4.9, the clock tree below closed gates 3.6), with setup +0.053 ns at 8.00 ns, and takes 62.4% at the floorplan against Rev D's 63.6%.
 - **Rev E1** (release 2.3) is release 2.2's Rev E layout with the register bridge's transfer logic reset synchronously from a copy of `presetn` taken through two more `pclk` flip-flops (eco/apb_reset.patch), laid in by release 1.1's functional ECO, now able to clock and stitch registers on `pclk` (`make reve1`, runs/r21_reve1_eco.rst). Release 2.4 lays the fifth patch into it by a second ECO, so its function is now Rev E's and only its layout differs: 412 cells touched against release 2.2's Rev E (0.636%, goal 1%).
 - **Release 2.4** re-issues all ten revisions with the bridge of doc/plan.rst ("Clocks"). Up to release 2.3 the request and the held address, data and direction loaded at the same `pclk` edge, on a decode that a master cleared at once by `presetn` changes in the last nanosecond before that edge (and on Rev A to Rev E also a decode that `presetn` cleared at once), so the core could perform an access that the master never issued. The fifth patch (eco/apb_request.patch) lets the held words follow the bus while the bridge is idle and raises the request one edge after the take, only while the master presents the access phase, at one `pclk` cycle more per transfer after an idle cycle. Each released design gets a copy with the fourth and fifth patches, and each layout takes the change by the functional ECO with the reference netlist synthesized as its own was: Rev A, Rev C, Rev D and Rev E touch 0.59% to 0.61% of their cells, Rev E1 0.40% against release 2.3's, and Rev B, Rev A1, Rev B1, Rev B2 and Rev B3 are made again from the mended Rev A by their own steps (`make reva`, `revc`, `revd`, `reve`, `reve1`; runs/r22_release_2.4.rst). Ports, pins, outline, grid, macros, `ID` and the `clk` tree are unchanged, and four new flip-flops join chain 7. The bridge's reset check now also drives a master that `presetn` clears at once and one that it does not reset; the chip need no longer drive `presetn` in any particular way (doc/integration.rst).
-- **Open.** Rev A1, Rev B1 and Rev B2 are not signed off in release 2.4: release 1.1's locked testbench fails its back-pressure run on the mended bridge ("STALL_MAX write not on the 17th stall of the count"), since its same-edge trial, spaced by the slower calibration write, holds `m_ready` high for 15 cycles after the count restarts and the output FIFO runs dry before the counted stalls. The locked limits state that the testbench passes a bridge that raises the request one edge later, which holds for the testbenches of releases 1.0, 1.2 and 2.2 but not for 1.1's; the same monitor RTL passes release 1.2's (review finding L2, signoff/pending). A master that `presetn` does not reset, and that goes on presenting a transfer whose `pready` the reset cleared, has it performed a second time (L3, stated in the interface note). No release run and no clean-checkout `make signoff` were run for release 2.4. The cell count is 57,548 (1.0 design), 57,704 (1.1), 57,742 (1.2), 56,449 (Rev C and Rev D) and 53,443 (Rev E and Rev E1) in the synthesis report, with 55,242, 55,533, 54,096 and 51,736 logic cells by the sign-off's count for Rev A, Rev B3, Rev C and Rev E, against the planned 32,000 (inside the limit of 64,000; runs/synthesis.rst). Rev C's regions stand above the plan's budget density of 70%, which global routing showed routable, and three regions of Rev D end over the routed budgets of its plan (under FD1 at 84.1% against 83.1%, under IW1 at 81.0% against 80.5%, the west half of the band by 581 um²), routable with no gcell over capacity; Rev E's region under IW1 ends 686 um² over its routed budget, the others within. The kit's extra DRC decks and the density check are left out of the sign-off, as a release run leaves them out at this size; the block carries no metal fill, which the chip's fill must supply (doc/integration.rst). The testbench is locked, so its weaknesses stand: the sign-off's draws keep mutant 17 (caught by the unit checks and the extra bench's clock check), 24 on Rev E's design (caught by the gate checks), registers never reset and loaded again before use (22, 28 or 29), and the control draw's 91, which the bridge's reset check now catches (runs/mutants.rst); the draw with seed 3 still fails its first bar at 23 of 30 on the 1.0 logic. The monitor's checks in the bench carry the latency of a window start as a band of about 15 edges, since no port shows it. Rev B2 and Rev B3 keep 5 ps less setup than Rev B1 at 8.51 ns. signoff/pending lists the open items.
+- **Open.** Rev A1, Rev B1 and Rev B2 are not signed off in release 2.4: release 1.1's locked testbench fails its back-pressure run on the mended bridge ("STALL_MAX write not on the 17th stall of the count"), since its same-edge trial, spaced by the slower calibration write, holds `m_ready` high for 15 cycles after the count restarts and the output FIFO runs dry before the counted stalls. The locked limits state that the testbench passes a bridge that raises the request one edge later, which holds for the testbenches of releases 1.0, 1.2 and 2.2 but not for 1.1's; the same monitor RTL passes release 1.2's (review finding L2, signoff/pending). A master that `presetn` does not reset, and that goes on presenting a transfer whose `pready` the reset cleared, has it performed a second time (L3, stated in the interface note). No release run and no clean-checkout `make signoff` were run for release 2.4. The cell count is 57,548 (1.0 design), 57,704 (1.1), 57,742 (1.2), 56,449 (Rev C and Rev D) and 53,443 (Rev E and Rev E1) in the synthesis report, with 55,242, 55,488, 55,533, 54,096 and 51,736 logic cells by the sign-off's count for Rev A, Rev A1, Rev B3, Rev C and Rev E, against the planned 32,000 (inside the limit of 64,000; runs/synthesis.rst). Rev C's regions stand above the plan's budget density of 70%, which global routing showed routable, and three regions of Rev D end over the routed budgets of its plan (under FD1 at 84.1% against 83.1%, under IW1 at 81.0% against 80.5%, the west half of the band by 581 um²), routable with no gcell over capacity; Rev E's region under IW1 ends 686 um² over its routed budget, the others within. The kit's extra DRC decks and the density check are left out of the sign-off, as a release run leaves them out at this size; the block carries no metal fill, which the chip's fill must supply (doc/integration.rst). The testbench is locked, so its weaknesses stand: the sign-off's draws keep mutant 17 (caught by the unit checks and the extra bench's clock check), 24 on Rev E's design (caught by the gate checks), registers never reset and loaded again before use (22, 28 or 29), and the control draw's 91, which the bridge's reset check now catches (runs/mutants.rst); the draw with seed 3 still fails its first bar at 23 of 30 on the 1.0 logic. The monitor's checks in the bench carry the latency of a window start as a band of about 15 edges, since no port shows it. Rev B2 and Rev B3 keep 5 ps less setup than Rev B1 at 8.51 ns. signoff/pending lists the open items.
 
 ## Build and test
 
