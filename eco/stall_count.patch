@@ -432,15 +432,15 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b1, "after a second presetn");
          end
          monitor_require_exact = 1'b0;
-@@ -1962,6 +2109,7 @@
-         find_phase_anchor(cycle + 6, start_fresh + spacing, start_target, anchor_target);
-         fresh = anchor_fresh + offset;
-         target = anchor_target + offset;
+@@ -1995,6 +2142,7 @@
+             note($sformatf("same-edge trial: the target moved %0d times for output at the first counted stall", moves));
+         if (quiet_after)
+             plan_ready(target, target + 60, 1'b1);
 +        trial_anchor = anchor_target;
-         free_edges = (target - fresh - 1) - (counted - 1);
-         if (free_edges < 0) begin
-             fail("phase-locked writes too close for the trial");
-@@ -1982,6 +2130,43 @@
+ 
+         apb_transfer_locked(start_target, anchor_target, 1'b1, addr, data, started);
+         if (!started || !access_met_stall)
+@@ -2002,6 +2150,43 @@
          lined_up = (counted == STALL_LIMIT) ? access_met_budget : 1'b1;
      endtask
  
@@ -484,7 +484,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      // hold in a window with room
      task automatic hold_in_window(input longint needed, output bit found);
          int started_all;
-@@ -2020,10 +2205,12 @@
+@@ -2040,10 +2225,12 @@
              calibrate_phase(known);
          if (found && known) begin
              clear_budget_held();
@@ -499,7 +499,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b0, "STALL_MAX write on the 17th stall");
              @(negedge clk);
              cancel_plan(cycle + 2);
-@@ -2034,10 +2221,12 @@
+@@ -2054,10 +2241,12 @@
          hold_in_window(360, found);
          if (found && known) begin
              clear_budget_held();
@@ -513,7 +513,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
  
              // STATUS write on and after the 17th
              clear_budget_held();
-@@ -2069,13 +2258,21 @@
+@@ -2089,13 +2278,21 @@
              window_position(started_all, started_any, room);
              window = started_all;
              apb_write(ADDR_STALL_MAX, 32'd0);
@@ -536,7 +536,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              check_stall_budget(1'b1, "more than 1023 held stalls");
              apb_check(ADDR_BLOCKS, 32'(window), "BLOCK_COUNT in the stretched window");
              clear_budget_held();
-@@ -2088,9 +2285,12 @@
+@@ -2108,9 +2305,12 @@
              end else begin
                  repeat (STALL_LIMIT + 24) @(negedge clk);
                  window_position(started_all, started_any, room);
@@ -551,7 +551,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
  
                  // past the window start and its 17th stall
                  while (started_all == window && cycle < watchdog_end) begin
-@@ -2099,7 +2299,12 @@
+@@ -2119,7 +2319,12 @@
                  end
                  repeat (STALL_LIMIT + 4) @(negedge clk);
                  check_stall_budget(1'b1, "17 stalls held into the next window");
@@ -565,7 +565,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
              end
          end
          stall_hold = 1'b0;
-@@ -2116,12 +2321,126 @@
+@@ -2136,12 +2341,126 @@
              fail("no window with room for stalls before the core reset");
          end else begin
              stall_burst(20);
@@ -693,7 +693,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
      // RUN STEPS
  
      task automatic bring_up();
-@@ -2528,6 +2847,8 @@
+@@ -2548,6 +2867,8 @@
          stall_from = cycle + 4;
          stall_to = stall_from + 2000;
          note($sformatf("m_ready held low from cycle %0d to %0d", stall_from, stall_to));
@@ -702,7 +702,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
          while (cycle < stall_to)
              @(posedge clk);
  
-@@ -2834,7 +3155,8 @@
+@@ -2854,7 +3175,8 @@
          // for a clk edge. The core samples the request low at E3 and sees it through its
          // synchronizer at E4, samples it high at E5 at the earliest, sees it at E6 and sets the
          // acknowledge at E7, so pready cannot come before the seventh edge after the release.
@@ -712,7 +712,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
          if (apb_result == APB_DONE && release_edges < 7)
              fail($sformatf("first transfer after the core reset ended at clk edge %0d after the release",
                             release_edges));
-@@ -2912,7 +3234,7 @@
+@@ -2932,7 +3254,7 @@
          apb_check(ADDR_STATUS, 32'd0, "STATUS");
          apb_check(ADDR_OVERRUN, 32'd0, "OVERRUN_COUNT");
          apb_check(ADDR_BLOCKS, 32'd0, "BLOCK_COUNT");
@@ -721,7 +721,7 @@ diff -ruN a/tb/channelizer_tb.sv b/tb/channelizer_tb.sv
          for (int n = 0; n < 32; n++)
              apb_check(carrier_addr(n), 32'd0, "CARRIER reset value");
          for (int p = 0; p < 8; p++) begin
-@@ -2926,8 +3248,9 @@
+@@ -2946,8 +3268,9 @@
          apb_check(ADDR_ID, ID_VALUE, "ID after a write");
          apb_write(ADDR_BLOCKS, 32'h0000_0055);
          apb_check(ADDR_BLOCKS, 32'd0, "BLOCK_COUNT after a write");
