@@ -136,13 +136,12 @@ clean-layout:
 
 # CONTINUOUS INTEGRATION
 
-# CI synthesizes release 2.4's copy of the 1.0 sources afresh into its own folder and places
+# CI synthesizes release 2.5's copy of the 1.0 sources afresh into its own folder and places
 # the netlist in the ci variant. The scan chains are stitched and the placement checks run at
 # global placement. Detailed placement follows, since the floorplan check needs cells that
 # keep out of the macro halos, and its netlist and DEF are the ones that CI checks. Every
-# sign-off configuration reads release 2.4's copies. Release 1.1's design gets its lock and
-# design checks alone, since its bench's same-edge trial fails on the mended bridge (a listed
-# miss that make signoff shows). Release 1.2's design and bench, which Rev B3, Rev C and Rev D
+# sign-off configuration reads release 2.5's copies. Release 1.1's design and bench are checked
+# on Rev A1's configuration. Release 1.2's design and bench, which Rev B3, Rev C and Rev D
 # share, are checked on Rev B3's configuration, and Rev C's gets its lock check alone. Rev E's
 # design gets its lock, design, bench and gate checks, and its netlist is placed in the
 # ci_reve variant with the pins of Rev C's final layout and checked against Rev C's bars. Rev
@@ -159,22 +158,22 @@ ci:
 	@echo "CI $$(date +%T) front end"
 	rm -rf $(CI_DIR)
 	python3 model/test_model.py
-	$(MAKE) --no-print-directory r24-sources
+	$(MAKE) --no-print-directory r25-sources
 	signoff run signoff/channelizer.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 	@echo "CI $$(date +%T) release 1.1 patch"
-	signoff run signoff/channelizer_reva1.toml --only lock,design --out $(CI_DIR)/signoff_release_1.1
+	signoff run signoff/channelizer_reva1.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.1
 	@echo "CI $$(date +%T) release 1.2 patch"
 	signoff run signoff/channelizer_revb3.toml --only lock,design,bench --out $(CI_DIR)/signoff_release_1.2
 	@echo "CI $$(date +%T) release 2.0"
 	signoff run signoff/channelizer_revc.toml --only lock --out $(CI_DIR)/signoff_revc
 	@echo "CI $$(date +%T) unit checks"
-	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.0.json UNIT_DIR=$(CI_DIR)/unit_checks
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.5_1.0.json UNIT_DIR=$(CI_DIR)/unit_checks
 	sh tests/unit_area/run.sh $(CI_DIR)/unit_area
 	@echo "CI $$(date +%T) synthesis and placement"
 	$(CI_MAKE) clean-layout
-	$(CI_MAKE) place RTL_FILES="$(call r24_rtl,1.0)"
+	$(CI_MAKE) place RTL_FILES="$(call r25_rtl,1.0)"
 	@echo "CI $$(date +%T) equivalence"
-	$(CI_MAKE) equiv EQUIV_STAGE=3_place RTL_FILES="$(call r24_rtl,1.0)"
+	$(CI_MAKE) equiv EQUIV_STAGE=3_place RTL_FILES="$(call r25_rtl,1.0)"
 	@echo "CI $$(date +%T) early sign-off"
 	signoff run signoff/channelizer.toml --early $(CI_RESULTS)/3_place.def --out $(CI_DIR)/early \
 	  > $(CI_DIR)/early.log 2>&1 || { cat $(CI_DIR)/early.log; exit 1; }
@@ -185,12 +184,12 @@ ci:
 	@echo "CI $$(date +%T) release 2.2 patch"
 	signoff run signoff/channelizer_reve.toml --only lock,design,bench --out $(CI_DIR)/signoff_reve
 	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(CI_DIR)/gate_checks
-	@echo "CI $$(date +%T) release 2.4 bridge"
+	@echo "CI $$(date +%T) release 2.5 bridge"
 	signoff run signoff/channelizer_reve1.toml --only lock --out $(CI_DIR)/signoff_reve1
 	$(MAKE) --no-print-directory apb-reset-check APB_RESET_DIR=$(CI_DIR)/apb_reset
 	@echo "CI $$(date +%T) Rev E synthesis and placement"
-	$(MAKE) --no-print-directory r24-synth-reve
-	$(CI_MAKE) reve-place REVE_PIN_DEF=$(REVC_PINS) REVE_NETLIST=$(R24_SYNTH_REVE)/channelizer.v
+	$(MAKE) --no-print-directory r25-synth-reve
+	$(CI_MAKE) reve-place REVE_PIN_DEF=$(REVC_PINS) REVE_NETLIST=$(R25_SYNTH_REVE)/channelizer.v
 	@echo "CI $$(date +%T) Rev E early sign-off"
 	signoff run signoff/channelizer_reve.toml --early $(CI_REVE_RESULTS)/3_place.def --out $(CI_DIR)/early_reve \
 	  > $(CI_DIR)/early_reve.log 2>&1 || { cat $(CI_DIR)/early_reve.log; exit 1; }
@@ -451,9 +450,9 @@ signoff: final
 	STITCH_LOG=$(REVE1_BRIDGE_LOGS)/6_patch.log \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(REVE1_BRIDGE_VARIANT) scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVA_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(call r24_rtl,1.1)" XPROP_DIR=build/xprop_release_1.1 \
+	$(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(call r25_rtl,1.1)" XPROP_DIR=build/xprop_release_1.1 \
 	  || status=1; \
-	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(call r24_rtl,1.2)" \
+	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_RTL="$(call r25_rtl,1.2)" \
 	  XPROP_DIR=build/xprop_release_1.2 || status=1; \
 	XPROP_ID=43484e02 $(MAKE) --no-print-directory xprop-sim XPROP_NETLIST=$(REVC_BRIDGE_RESULTS)/6_final.v \
 	  XPROP_DIR=build/xprop_revc || status=1; \
@@ -470,8 +469,8 @@ signoff: final
 	$(MAKE) --no-print-directory reve1-checks || status=1; \
 	for revision in $(ECO11_REVISIONS) $(ECO12_REVISIONS); do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(FLOW_VARIANT)_$$revision routed-check \
-	    SCAN_ECO_FLOPS=$$(( $$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_$${revision%[123]}1/patch.txt) + \
-	      $$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_reva/patch.txt) )) \
+	    SCAN_ECO_FLOPS=$$(( $$(sed -n 's/^new registers *//p' $(R25_SRC)/patch_$${revision%[123]}1/patch.txt) + \
+	      $$(sed -n 's/^new registers *//p' $(R25_SRC)/patch_reva/patch.txt) )) \
 	    || status=1; \
 	done; \
 	for report in $(SIGNOFF_OUT) $(SIGNOFF_OUT)-revb $(addprefix $(SIGNOFF_OUT)-,$(ECO11_REVISIONS) $(ECO12_REVISIONS)); do \
@@ -481,11 +480,11 @@ signoff: final
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-revd/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve/report.json C || status=1; \
 	python3 scripts/utilization.py $(SIGNOFF_OUT)-reve1/report.json C || status=1; \
-	$(MAKE) --no-print-directory r24-sources || status=1; \
-	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.0.json || status=1; \
-	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.1.json \
+	$(MAKE) --no-print-directory r25-sources || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.5_1.0.json || status=1; \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.5_1.1.json \
 	  UNIT_DIR=build/unit_checks_release_1.1 || status=1; \
-	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.4_1.2.json \
+	$(MAKE) --no-print-directory unit-checks UNIT_DESIGN=eco/design_2.5_1.2.json \
 	  UNIT_DIR=build/unit_checks_release_1.2 || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory apb-reset-check || status=1; \
@@ -501,7 +500,7 @@ signoff: final
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(ECO_VARIANT)
 
-# Rev A as handed off: the ECO variant with release 2.4's bridge laid in (make reva). Rev B's
+# Rev A as handed off: the ECO variant with release 2.5's bridge laid in (make reva). Rev B's
 # rounds and release 1.1's functional ECO start from it.
 REVA_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_reva_bridge
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
@@ -546,7 +545,7 @@ revb: $(addprefix $(REVA_RESULTS)/6_final.,odb sdc spef)
 # that an unchanged patch keeps the patched netlist and the layouts after it.
 ECO_PATCH := eco/monitor.patch
 ECO_SRC := build/release_1.1
-R24_SRC := build/release_2.4
+R25_SRC := build/release_2.5
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-sources eco-synth
@@ -570,23 +569,23 @@ ECO11_VARIANT = $(FLOW_VARIANT)_$(ECO11_REVISION)
 ECO11_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(ECO11_VARIANT)
 ECO11_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(ECO11_VARIANT)
 ECO11_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO11_VARIANT) NUM_CORES=4
-ECO11_PATCH = $(R24_SRC)/patch_$(ECO11_REVISION)
-ECO11_SYNTH := $(R24_SRC)/1.1/synth
+ECO11_PATCH = $(R25_SRC)/patch_$(ECO11_REVISION)
+ECO11_SYNTH := $(R25_SRC)/1.1/synth
 CELL_LIB_TYP := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: reva1 revb1 eco11
 
-reva1: r24-synth-1.0 r24-synth-1.1
+reva1: r25-synth-1.0 r25-synth-1.1
 	$(MAKE) --no-print-directory eco11 ECO11_REVISION=reva1 ECO11_BASE=$(REVA_RESULTS) ECO11_PERIOD=8.85 \
 	  ECO11_LABEL="Rev A1" ECO11_BASE_LABEL="Rev A"
 
-revb1: r24-synth-1.0 r24-synth-1.1
+revb1: r25-synth-1.0 r25-synth-1.1
 	$(MAKE) --no-print-directory eco11 ECO11_REVISION=revb1 ECO11_BASE=$(REVB_RESULTS) ECO11_PERIOD=8.51 \
 	  ECO11_LABEL="Rev B1" ECO11_BASE_LABEL="Rev B"
 
 eco11: $(ECO11_SYNTH)/channelizer.v $(addprefix $(ECO11_BASE)/6_final.,odb sdc spef v def)
 	mkdir -p $(ECO11_PATCH)
-	cat $(SYNTH_DIR)/reports/registers.tsv $(R24_SRC)/1.0/synth/reports/registers.tsv \
+	cat $(SYNTH_DIR)/reports/registers.tsv $(R25_SRC)/1.0/synth/reports/registers.tsv \
 	  > $(ECO11_PATCH)/layout_registers.tsv
 	python3 scripts/eco_netlist.py $(ECO11_BASE)/6_final.v $(ECO11_PATCH)/layout_registers.tsv \
 	  $(ECO11_SYNTH)/channelizer.v $(ECO11_SYNTH)/reports/registers.tsv $(ECO11_PATCH) $(CELL_LIB_TYP)
@@ -665,8 +664,8 @@ REVB3_VARIANT := $(FLOW_VARIANT)_revb3
 REVB3_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(REVB3_VARIANT)
 REVB3_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB3_VARIANT)
 REVB3_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(REVB3_VARIANT) NUM_CORES=4
-REVB3_PATCH := $(R24_SRC)/patch_revb3
-REVB3_SYNTH := $(R24_SRC)/1.2/synth
+REVB3_PATCH := $(R25_SRC)/patch_revb3
+REVB3_SYNTH := $(R25_SRC)/1.2/synth
 REVB2_SPARES := $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(REVB2_VARIANT)/6_spares.rpt
 
 .PHONY: revb3 revb3-cones eco12
@@ -677,7 +676,7 @@ eco12:
 
 revb3-cones: $(REVB3_SYNTH)/channelizer.v $(addprefix $(REVB2_RESULTS)/6_final.,v def)
 	mkdir -p $(REVB3_PATCH)
-	cat $(SYNTH_DIR)/reports/registers.tsv $(R24_SRC)/1.0/synth/reports/registers.tsv \
+	cat $(SYNTH_DIR)/reports/registers.tsv $(R25_SRC)/1.0/synth/reports/registers.tsv \
 	  $(ECO11_SYNTH)/reports/registers.tsv > $(REVB3_PATCH)/layout_registers.tsv
 	python3 scripts/eco_netlist.py --cones $(REVB2_RESULTS)/6_final.v $(REVB3_PATCH)/layout_registers.tsv \
 	  $(REVB3_SYNTH)/channelizer.v $(REVB3_SYNTH)/reports/registers.tsv $(REVB3_PATCH) $(CELL_LIB_TYP)
@@ -687,7 +686,7 @@ revb3-cones: $(REVB3_SYNTH)/channelizer.v $(addprefix $(REVB2_RESULTS)/6_final.,
 
 REVB3_PATCH_TCL ?= $(REVB3_PATCH)/patch.tcl
 
-revb3: r24-synth-1.0 r24-synth-1.1 r24-synth-1.2 $(addprefix $(REVB2_RESULTS)/6_final.,odb sdc spef v def)
+revb3: r25-synth-1.0 r25-synth-1.1 r25-synth-1.2 $(addprefix $(REVB2_RESULTS)/6_final.,odb sdc spef v def)
 	$(MAKE) --no-print-directory revb3-cones
 	mkdir -p $(REVB3_RESULTS)
 	rm -f $(REVB3_RESULTS)/6_*
@@ -812,7 +811,7 @@ revc-checks: $(REVC_RESULTS)/2_floorplan.def $(REVC_RESULTS)/3_place.def $(REVC_
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVC_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVC_BRIDGE_RESULTS)/6_final.def \
-	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_revc/patch.txt) \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R25_SRC)/patch_revc/patch.txt) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # REV D
@@ -922,7 +921,7 @@ revd-checks: $(REVD_RESULTS)/2_floorplan.def $(REVD_RESULTS)/3_place.def $(REVD_
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVD_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVD_BRIDGE_RESULTS)/6_final.def \
-	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_revd/patch.txt) \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R25_SRC)/patch_revd/patch.txt) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # REV E
@@ -1073,7 +1072,7 @@ reve-checks: $(REVE_RESULTS)/2_floorplan.def $(REVE_RESULTS)/3_place.def $(REVE_
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C PLACED_DEF=$(REVE_RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$(REVE_BRIDGE_RESULTS)/6_final.def \
-	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_reve/patch.txt) \
+	  SCAN_ECO_FLOPS=$$(sed -n 's/^new registers *//p' $(R25_SRC)/patch_reve/patch.txt) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # REV E1
@@ -1150,53 +1149,56 @@ reve1-picture: $(REVE1_BRIDGE_RESULTS)/6_final.def
 reve1-checks: $(REVE1_BRIDGE_RESULTS)/6_final.def
 	CHECK_REVISION=C CHECK_ROUTED=1 PLACED_DEF=$< \
 	  SCAN_ECO_FLOPS=$$(( $$(sed -n 's/^new registers *//p' $(REVE1_NETLIST_PATCH)/patch.txt) + \
-	    $$(sed -n 's/^new registers *//p' $(R24_SRC)/patch_reve1/patch.txt) )) \
+	    $$(sed -n 's/^new registers *//p' $(R25_SRC)/patch_reve1/patch.txt) )) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# RELEASE 2.4
+# RELEASE 2.5
 
-# The bridge of every revision takes the fourth patch and a fifth (eco/apb_request.patch), with
-# which the held words follow the bus while the bridge is idle and the request rises one pclk
-# edge after the take. Each released design gets a copy under R24_SRC with both applied after
-# its own patches.
-R24_PATCHES := eco/apb_reset.patch eco/apb_request.patch
-R24_RELEASE_PATCHES_1.0 :=
-R24_RELEASE_PATCHES_1.1 := $(ECO_PATCH)
-R24_RELEASE_PATCHES_1.2 := $(ECO_PATCH) $(ECO12_PATCH)
-R24_RELEASE_PATCHES_2.2 := $(ECO_PATCH) $(ECO12_PATCH) $(REVE_PATCH)
-r24_rtl = $(patsubst rtl/%,$(R24_SRC)/$(1)/rtl/%,$(RTL_FILES))
+# The bridge of every revision takes three patches after the design's own: the transfer reset
+# (eco/apb_reset.patch), the held words that follow the bus while the bridge is idle with the
+# request one pclk edge after the take (eco/apb_request.patch), and the end with an error of a
+# transfer that meets a core reset after its take (eco/apb_core_reset.patch). Each released
+# design gets a copy under R25_SRC with them applied.
+BRIDGE_PATCHES_2.3 := eco/apb_reset.patch
+BRIDGE_PATCHES_2.4 := $(BRIDGE_PATCHES_2.3) eco/apb_request.patch
+R25_PATCHES := $(BRIDGE_PATCHES_2.4) eco/apb_core_reset.patch
+R25_RELEASE_PATCHES_1.0 :=
+R25_RELEASE_PATCHES_1.1 := $(ECO_PATCH)
+R25_RELEASE_PATCHES_1.2 := $(ECO_PATCH) $(ECO12_PATCH)
+R25_RELEASE_PATCHES_2.2 := $(ECO_PATCH) $(ECO12_PATCH) $(REVE_PATCH)
+r25_rtl = $(patsubst rtl/%,$(R25_SRC)/$(1)/rtl/%,$(RTL_FILES))
 
-.PHONY: r24-sources r24-synth
+.PHONY: r25-sources r25-synth
 
-r24-sources: r24-sources-1.0 r24-sources-1.1 r24-sources-1.2 r24-sources-2.2
+r25-sources: r25-sources-1.0 r25-sources-1.1 r25-sources-1.2 r25-sources-2.2
 
-r24-sources-%:
-	rm -rf $(R24_SRC)/$*.new
-	mkdir -p $(R24_SRC)/$*.new $(R24_SRC)/$*
-	cp -r rtl tb $(R24_SRC)/$*.new/
-	for patch in $(R24_RELEASE_PATCHES_$*) $(R24_PATCHES); do \
-	  patch -p1 -s -d $(R24_SRC)/$*.new < $$patch || exit 1; \
+r25-sources-%:
+	rm -rf $(R25_SRC)/$*.new
+	mkdir -p $(R25_SRC)/$*.new $(R25_SRC)/$*
+	cp -r rtl tb $(R25_SRC)/$*.new/
+	for patch in $(R25_RELEASE_PATCHES_$*) $(R25_PATCHES); do \
+	  patch -p1 -s -d $(R25_SRC)/$*.new < $$patch || exit 1; \
 	done
-	rsync -rc $(R24_SRC)/$*.new/ $(R24_SRC)/$*/
-	rm -rf $(R24_SRC)/$*.new
+	rsync -rc $(R25_SRC)/$*.new/ $(R25_SRC)/$*/
+	rm -rf $(R25_SRC)/$*.new
 
 # Reference netlists of the ECOs, each synthesized as the netlist of the layout it changes:
 # Rev A's line with the default script (1.0 for Rev A, 1.1 for Rev A1 and B1, 1.2 for Rev B3's
 # cones), Rev C and Rev D with Rev C's script, Rev E and Rev E1 with Rev E's.
-R24_SYNTH_REVC := build/r24_revc/synth
-R24_SYNTH_REVE := build/r24_reve/synth
+R25_SYNTH_REVC := build/r25_revc/synth
+R25_SYNTH_REVE := build/r25_reve/synth
 
-r24-synth: r24-synth-1.0 r24-synth-1.1 r24-synth-1.2 r24-synth-revc r24-synth-reve
+r25-synth: r25-synth-1.0 r25-synth-1.1 r25-synth-1.2 r25-synth-revc r25-synth-reve
 
-r24-synth-1.0 r24-synth-1.1 r24-synth-1.2: r24-synth-%: r24-sources-%
-	$(MAKE) --no-print-directory synth RTL_FILES="$(call r24_rtl,$*)" SYNTH_DIR=$(R24_SRC)/$*/synth
+r25-synth-1.0 r25-synth-1.1 r25-synth-1.2: r25-synth-%: r25-sources-%
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call r25_rtl,$*)" SYNTH_DIR=$(R25_SRC)/$*/synth
 
-r24-synth-revc: r24-sources-1.2
-	$(MAKE) --no-print-directory synth RTL_FILES="$(call r24_rtl,1.2)" SYNTH_DIR=$(R24_SYNTH_REVC) \
+r25-synth-revc: r25-sources-1.2
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call r25_rtl,1.2)" SYNTH_DIR=$(R25_SYNTH_REVC) \
 	  SYNTH_SCRIPT=tools/synth_area.tcl
 
-r24-synth-reve: r24-sources-2.2
-	$(MAKE) --no-print-directory synth RTL_FILES="$(call r24_rtl,2.2)" SYNTH_DIR=$(R24_SYNTH_REVE) \
+r25-synth-reve: r25-sources-2.2
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call r25_rtl,2.2)" SYNTH_DIR=$(R25_SYNTH_REVE) \
 	  SYNTH_SCRIPT=tools/synth_area.tcl
 
 # The bridge ECO on one signed-off layout (BRIDGE_BASE) at its clock, as release 1.1's
@@ -1208,8 +1210,8 @@ BRIDGE_VARIANT = $(FLOW_VARIANT)_$(BRIDGE_REVISION)_bridge
 BRIDGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channelizer/$(BRIDGE_VARIANT)
 BRIDGE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(BRIDGE_VARIANT)
 BRIDGE_MAKE = $($(BRIDGE_FLOW)) FLOW_VARIANT=$(BRIDGE_VARIANT) NUM_CORES=4
-BRIDGE_PATCH = $(R24_SRC)/patch_$(BRIDGE_REVISION)
-bridge_changes = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$(1)_bridge/6_release_2.4_,changes.txt touched.txt)
+BRIDGE_PATCH = $(R25_SRC)/patch_$(BRIDGE_REVISION)
+bridge_changes = $(addprefix $(FLOW_WORK)/reports/ihp-sg13g2/channelizer/$(FLOW_VARIANT)_$(1)_bridge/6_release_2.5_,changes.txt touched.txt)
 
 .PHONY: bridge-eco reva revc-bridge revd-bridge reve-bridge reve1-bridge
 
@@ -1231,46 +1233,56 @@ bridge-eco: $(BRIDGE_SYNTH)/channelizer.v $(addprefix $(BRIDGE_BASE)/6_final.,od
 	cp $(BRIDGE_BASE)/6_final.sdc $(BRIDGE_RESULTS)/6_final.sdc
 	$(BRIDGE_MAKE) do-6_report do-gds
 	python3 scripts/eco_changes.py $(BRIDGE_BASE)/6_final.def $(BRIDGE_RESULTS)/6_final.def \
-	  $(BRIDGE_REPORTS)/6_release_2.4 --label "$(BRIDGE_LABEL) against $(BRIDGE_BASE_LABEL)"
+	  $(BRIDGE_REPORTS)/6_release_2.5 --label "$(BRIDGE_LABEL) against $(BRIDGE_BASE_LABEL)"
 	python3 scripts/eco_diff.py $(BRIDGE_BASE)/6_final.def $(BRIDGE_RESULTS)/6_final.def
 
-reva: r24-synth-1.0
+reva: r25-synth-1.0
 	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=reva BRIDGE_BASE=$(ECO_RESULTS) \
-	  BRIDGE_REGISTERS="$(SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SRC)/1.0/synth \
+	  BRIDGE_REGISTERS="$(SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R25_SRC)/1.0/synth \
 	  BRIDGE_FLOW=FLOW_MAKE BRIDGE_PERIOD=8.85 BRIDGE_LABEL="Rev A" BRIDGE_BASE_LABEL="Rev A of release 1.0"
 
-revc-bridge: r24-synth-revc
+revc-bridge: r25-synth-revc
 	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=revc BRIDGE_BASE=$(REVC_ECO_RESULTS) \
-	  BRIDGE_REGISTERS="$(REVC_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SYNTH_REVC) \
+	  BRIDGE_REGISTERS="$(REVC_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R25_SYNTH_REVC) \
 	  BRIDGE_FLOW=REVC_MAKE BRIDGE_PERIOD=8.51 BRIDGE_LABEL="Rev C" BRIDGE_BASE_LABEL="Rev C of release 2.0"
 
-revd-bridge: r24-synth-revc
+revd-bridge: r25-synth-revc
 	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=revd BRIDGE_BASE=$(REVD_ECO_RESULTS) \
-	  BRIDGE_REGISTERS="$(REVC_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SYNTH_REVC) \
+	  BRIDGE_REGISTERS="$(REVC_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R25_SYNTH_REVC) \
 	  BRIDGE_FLOW=REVD_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev D" BRIDGE_BASE_LABEL="Rev D of release 2.1"
 
-reve-bridge: r24-synth-reve
+reve-bridge: r25-synth-reve
 	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=reve BRIDGE_BASE=$(REVE_ECO_RESULTS) \
-	  BRIDGE_REGISTERS="$(REVE_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R24_SYNTH_REVE) \
+	  BRIDGE_REGISTERS="$(REVE_SYNTH_DIR)/reports/registers.tsv" BRIDGE_SYNTH=$(R25_SYNTH_REVE) \
 	  BRIDGE_FLOW=REVE_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev E" BRIDGE_BASE_LABEL="Rev E of release 2.2"
 
-reve1-bridge: r24-synth-reve
+reve1-bridge: r25-synth-reve
 	$(MAKE) --no-print-directory bridge-eco BRIDGE_REVISION=reve1 BRIDGE_BASE=$(REVE1_RESULTS) \
 	  BRIDGE_REGISTERS="$(REVE_SYNTH_DIR)/reports/registers.tsv $(REVE1_SYNTH_DIR)/reports/registers.tsv" \
-	  BRIDGE_SYNTH=$(R24_SYNTH_REVE) BRIDGE_FLOW=REVE_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev E1" \
+	  BRIDGE_SYNTH=$(R25_SYNTH_REVE) BRIDGE_FLOW=REVE_MAKE BRIDGE_PERIOD=8.00 BRIDGE_LABEL="Rev E1" \
 	  BRIDGE_BASE_LABEL="Rev E1 of release 2.3"
 
-# The bridge's reset check: release 2.4's bridge must pass, and the bridges of release 2.3 and
-# release 2.2, which the layouts carried before release 2.4, must fail.
+# The bridge's reset check: release 2.5's bridge must pass, and the bridges of releases 2.4,
+# 2.3 and 2.2, which the layouts carried before it, must fail. The earlier bridges are made
+# from the bridge file and their patches.
 APB_RESET_DIR ?= build/apb_reset
 
 .PHONY: apb-reset-check
 
-apb-reset-check: r24-sources-2.2 reve1-sources
+apb-reset-check: r25-sources-2.2
 	mkdir -p $(APB_RESET_DIR)
-	scripts/apb_reset_check.sh $(R24_SRC)/2.2/rtl/apb_bridge.v $(APB_RESET_DIR)/mended
-	for release in 2.3 2.2; do \
-	  bridge=$$(test $$release = 2.3 && echo $(REVE1_SRC)/rtl/apb_bridge.v || echo rtl/apb_bridge.v); \
+	scripts/apb_reset_check.sh $(R25_SRC)/2.2/rtl/apb_bridge.v $(APB_RESET_DIR)/mended
+	for release in 2.4 2.3; do \
+	  rm -rf $(APB_RESET_DIR)/bridge_$$release; \
+	  mkdir -p $(APB_RESET_DIR)/bridge_$$release/rtl; \
+	  cp rtl/apb_bridge.v $(APB_RESET_DIR)/bridge_$$release/rtl/; \
+	  for patch in $(BRIDGE_PATCHES_2.4); do \
+	    test $$release = 2.3 -a $$patch != eco/apb_reset.patch && continue; \
+	    patch -p1 -s -d $(APB_RESET_DIR)/bridge_$$release < $$patch || exit 1; \
+	  done; \
+	done
+	for release in 2.4 2.3 2.2; do \
+	  bridge=$$(test $$release = 2.2 && echo rtl/apb_bridge.v || echo $(APB_RESET_DIR)/bridge_$$release/rtl/apb_bridge.v); \
 	  if scripts/apb_reset_check.sh $$bridge $(APB_RESET_DIR)/release_$$release \
 	      > $(APB_RESET_DIR)/release_$$release.log 2>&1; then \
 	    cat $(APB_RESET_DIR)/release_$$release.log; \
@@ -1278,7 +1290,7 @@ apb-reset-check: r24-sources-2.2 reve1-sources
 	  fi; \
 	  grep -m 3 "FAIL" $(APB_RESET_DIR)/release_$$release.log || exit 1; \
 	done
-	@echo "apb-reset-check: the mended bridge passed, and release 2.3's and release 2.2's failed"
+	@echo "apb-reset-check: the mended bridge passed, and the bridges of releases 2.4, 2.3 and 2.2 failed"
 
 # Workload power of Rev C, Rev D and Rev E by group, unit and bank, summed from the instances
 # of their sign-off power runs.
@@ -1300,5 +1312,5 @@ GATE_DIR ?= build/gate_checks
 
 .PHONY: gate-checks
 
-gate-checks: r24-sources-2.2 r24-sources-1.2
-	UNIT_DESIGN=eco/design_2.4_2.2.json REFERENCE_DESIGN=eco/design_2.4_1.2.json scripts/gate_checks.sh $(GATE_DIR)
+gate-checks: r25-sources-2.2 r25-sources-1.2
+	UNIT_DESIGN=eco/design_2.5_2.2.json REFERENCE_DESIGN=eco/design_2.5_1.2.json scripts/gate_checks.sh $(GATE_DIR)

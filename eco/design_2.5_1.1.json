@@ -1,29 +1,29 @@
 {
   "top": "channelizer",
   "files": [
-    "build/release_2.4/1.1/rtl/apb_bridge.v",
-    "build/release_2.4/1.1/rtl/bin_crossbar.v",
-    "build/release_2.4/1.1/rtl/bin_store.v",
-    "build/release_2.4/1.1/rtl/carrier_scheduler.v",
-    "build/release_2.4/1.1/rtl/channelizer.v",
-    "build/release_2.4/1.1/rtl/clock_gate.v",
-    "build/release_2.4/1.1/rtl/config_regs.v",
-    "build/release_2.4/1.1/rtl/fwd_fft.v",
-    "build/release_2.4/1.1/rtl/fwd_fft_stage.v",
-    "build/release_2.4/1.1/rtl/fwd_fft_twiddle.v",
-    "build/release_2.4/1.1/rtl/fwd_twiddle_rom.v",
-    "build/release_2.4/1.1/rtl/inv_twiddle_rom.v",
-    "build/release_2.4/1.1/rtl/inverse_engine.v",
-    "build/release_2.4/1.1/rtl/mask_lane.v",
-    "build/release_2.4/1.1/rtl/output_fifo.v",
-    "build/release_2.4/1.1/rtl/output_formatter.v",
-    "build/release_2.4/1.1/rtl/overlap_buffer.v",
-    "build/release_2.4/1.1/rtl/radix4_butterfly.v",
-    "build/release_2.4/1.1/rtl/reset_sync.v",
-    "build/release_2.4/1.1/rtl/sram_2p_256x32.v",
-    "build/release_2.4/1.1/rtl/sram_2p_512x32.v",
-    "build/release_2.4/1.1/rtl/sync_2ff.v",
-    "build/release_2.4/1.1/rtl/twiddle_multiplier.v"
+    "build/release_2.5/1.1/rtl/apb_bridge.v",
+    "build/release_2.5/1.1/rtl/bin_crossbar.v",
+    "build/release_2.5/1.1/rtl/bin_store.v",
+    "build/release_2.5/1.1/rtl/carrier_scheduler.v",
+    "build/release_2.5/1.1/rtl/channelizer.v",
+    "build/release_2.5/1.1/rtl/clock_gate.v",
+    "build/release_2.5/1.1/rtl/config_regs.v",
+    "build/release_2.5/1.1/rtl/fwd_fft.v",
+    "build/release_2.5/1.1/rtl/fwd_fft_stage.v",
+    "build/release_2.5/1.1/rtl/fwd_fft_twiddle.v",
+    "build/release_2.5/1.1/rtl/fwd_twiddle_rom.v",
+    "build/release_2.5/1.1/rtl/inv_twiddle_rom.v",
+    "build/release_2.5/1.1/rtl/inverse_engine.v",
+    "build/release_2.5/1.1/rtl/mask_lane.v",
+    "build/release_2.5/1.1/rtl/output_fifo.v",
+    "build/release_2.5/1.1/rtl/output_formatter.v",
+    "build/release_2.5/1.1/rtl/overlap_buffer.v",
+    "build/release_2.5/1.1/rtl/radix4_butterfly.v",
+    "build/release_2.5/1.1/rtl/reset_sync.v",
+    "build/release_2.5/1.1/rtl/sram_2p_256x32.v",
+    "build/release_2.5/1.1/rtl/sram_2p_512x32.v",
+    "build/release_2.5/1.1/rtl/sync_2ff.v",
+    "build/release_2.5/1.1/rtl/twiddle_multiplier.v"
   ],
   "inc": [],
   "clocks": [
@@ -53,7 +53,7 @@
   "bench": {
     "top": "channelizer_tb",
     "files": [
-      "build/release_2.4/1.1/tb/channelizer_tb.sv"
+      "build/release_2.5/1.1/tb/channelizer_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,9 +1,9 @@
 include = "signoff/channelizer_reve.limits.toml"
 name = "channelizer-reve1"
-design = "eco/design_2.4_2.2.json"
+design = "eco/design_2.5_2.2.json"
 
 [files]
-synth = "build/r24_reve/synth/channelizer.v"
+synth = "build/r25_reve/synth/channelizer.v"
 def = "build/flow/results/ihp-sg13g2/channelizer/base_reve1_bridge/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/channelizer/base_reve1_bridge/6_final.gds"
 
@@ -84,7 +84,7 @@ reason = "APB reset pin, asserted asynchronously and released through the APB re
 scheme = "reset"
 from = ["u_core_reset.second_stage"]
 modes = ["func"]
-reason = "the synchronized core reset also clears the two core-status synchronizers on pclk and the request, so that even a short core reset is seen on the APB side; the transfer logic reads the synchronizers through one more pclk flip-flop"
+reason = "the synchronized core reset also clears the two core-status synchronizers on pclk and the request, so that even a short core reset is seen on the APB side; the transfer logic reads the synchronizers through one more pclk flip-flop, and one more marks a core reset seen while a transfer is taken or active, so that such a transfer ends with pslverr however short the reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,18 +101,18 @@ scheme = "qualified"
 from = ["u_apb_bridge.rdata_core", "u_apb_bridge.error_core"]
 reason = "read data and error load only with an access, have no reset, and are read on pclk only after the synchronized acknowledge"
 
-# RELEASE 2.3 AND 2.4
+# RELEASES 2.3 TO 2.5
 
 # Rev E1 is release 2.2's Rev E layout with the fourth patch laid in by a functional ECO, and
-# the fifth by a second one. Ports, pins, pin order, outline and the TopMetal1 grid stay as they
-# are, and the clock tree keeps its cells, places and sinks but for the bridge's four new
-# flip-flops on pclk. The included limits are Rev E's.
+# the fifth and sixth by a second one. Ports, pins, pin order, outline and the TopMetal1 grid
+# stay as they are, and the clock tree keeps its cells, places and sinks but for the bridge's
+# five new flip-flops on pclk. The included limits are Rev E's.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/channelizer/base_reve_eco/6_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
-except = ["u_apb_bridge.u_transfer_reset*", "u_apb_bridge.done*", "u_apb_bridge.taken*", "clkbuf_leaf_eco_*"]
-reason = "the bridge's new transfer reset synchronizer, its copy of pready and the flip-flop that marks a taken transfer join the pclk tree, on new leaf buffers beside the existing ones where no leaf nearby has room under the fanout limit of 8"
+except = ["u_apb_bridge.u_transfer_reset*", "u_apb_bridge.done*", "u_apb_bridge.taken*", "u_apb_bridge.reset_seen*", "clkbuf_leaf_eco_*"]
+reason = "the bridge's new transfer reset synchronizer, its copy of pready, the flip-flop that marks a taken transfer and the one that marks a core reset seen during a transfer join the pclk tree, on new leaf buffers beside the existing ones where no leaf nearby has room under the fanout limit of 8"
 
 [[goal]]
 figure = "eco_touched_pct"

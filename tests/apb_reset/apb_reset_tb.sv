@@ -17,10 +17,17 @@ module apb_reset_tb;
     realtime reset_edge = -1.0;        // presetn falls at this edge, ahead of the pclk processes
     logic    presetn = 1'b0;
     logic    kick = 1'b0;
+    realtime clk_stretch = 0.0;        // added once to a low phase of clk, to move its edges against pclk
 
     initial begin
         void'($value$plusargs("clk_ns=%f", clk_period));
-        forever #(clk_period / 2.0) clk = ~clk;
+        forever begin
+            #(clk_period / 2.0) clk = ~clk;
+            if (!clk && clk_stretch > 0.0) begin
+                #(clk_stretch);
+                clk_stretch = 0.0;
+            end
+        end
     end
 
     // Each nonblocking round lets one level of the asynchronous clears settle.
@@ -148,6 +155,7 @@ module apb_reset_tb;
     logic [31:0] model_regs [0:1023];
     int core_accesses = 0;
     int repeat_allowed = -1;  // transfer that the core may perform once more before its answer
+    logic [31:0] read_values [int];  // what the core read for each transfer
 
     assign acc_rdata = model_regs[acc_addr];
     assign acc_error = register_name(acc_addr) == "";
@@ -163,6 +171,7 @@ module apb_reset_tb;
             if (same_access(issued[id], write, word, data)) begin
                 if (issued[id].performed == 0 && !issued[id].answered) begin
                     issued[id].performed = 1;
+                    if (write !== 1'b1) read_values[id] = model_regs[word];
                     return;
                 end
                 if (issued[id].performed > 0 && repeated < 0) repeated = id;
@@ -1000,6 +1009,235 @@ module apb_reset_tb;
         end_case();
     endtask
 
+    // CORE RESET BETWEEN BACK-TO-BACK TRANSFERS
+
+    int      back_cases = 0;
+    int      back_seen_before = 0;     // core reset seen before the edge that takes the second transfer
+    int      back_seen_at_take = 0;
+    int      back_e2_before_take = 0;  // of those, with E2 before that edge
+    int      back_started = 0;         // of those, with start high before that edge
+    int      back_ack_falling = 0;     // of those, with the first transfer's acknowledge still on the APB side at the next edge
+    int      back_seen_after = 0;
+    int      back_undecided = 0;       // rst_n fell within the window before an edge
+    int      back_completed = 0;
+    int      back_refused = 0;
+    int      back_hung = 0;
+    realtime clk_rise = 0.0;
+
+    always @(posedge clk) clk_rise = $realtime;
+
+    // rst_n is moved off the clk edges, where it would race the core model.
+    task automatic clear_of_clk();
+        if ($realtime - clk_rise < 0.05 || clk_rise + clk_period - $realtime < 0.05) #0.1;
+    endtask
+
+    // The master sets up the opposite access directly after the first transfer's pready edge
+    // P0, so the second transfer is taken at its setup edge P1. rst_n falls at an offset from
+    // P0 and is seen at the first pclk edge after the fall. Seen before P1, the core reset
+    // finds the transfer in reset, and it may be served or refused. Seen at P1 or later, it
+    // must end the transfer with pslverr, unless the transfer's own acknowledge reached the
+    // APB side at an earlier edge. A fall within the window before an edge may be seen at
+    // that edge or the next, so either outcome is accepted there.
+    //
+    // The register that is read is loaded first, so that a read shows whose value it
+    // returned. One clk low phase is stretched to set the clk phase against the start edge of
+    // the first transfer, because the outcome depends on it and each case must not depend on
+    // the cases before it.
+    task automatic core_reset_case(string name, logic first_write, logic [11:0] first_address,
+                                   logic [11:0] second_address, realtime clk_phase, realtime fall_offset,
+                                   realtime low_time, logic [31:0] data);
+        logic [11:0] read_address = first_write ? second_address : first_address;
+        int          id = -1;
+        int          result;
+        int          answers_before;
+        int          waited = 0;
+        bit          first_failed = 1'b0;
+        bit          hung = 1'b0;
+        bit          ended = 1'b0;
+        bit          started = 1'b0;
+        bit          ack_falling = 1'b0;
+        bit          undecided;
+        bit          allow_completed = 1'b0;
+        bit          allow_refused = 1'b0;
+        logic        end_pslverr;
+        logic [31:0] end_prdata;
+        realtime     first_edge = -1.0;
+        realtime     setup_edge;
+        realtime     fall_time;
+        realtime     rise_time;
+        realtime     e2_time = -1.0;
+        realtime     ack_time = -1.0;  // edge at which the second transfer's acknowledge reached the APB side
+        realtime     seen_first;
+        realtime     lag;
+        string       seen_text;
+
+        begin_case(name);
+        back_cases++;
+        served(1'b1, read_address, data);
+        lag = clk_rise - $realtime - 2.0 * PCLK_PERIOD;
+        lag = clk_phase - (lag - clk_period * $floor(lag / clk_period));
+        if (lag < 0.0) lag += clk_period;
+        if (lag > 0.001 && lag < clk_period - 0.001) clk_stretch = lag;
+        idle_cycles(2);
+        fork
+            begin
+                transfer(first_write, first_address, ~data, result);
+                if (result != COMPLETED || pslverr !== 1'b0) begin
+                    first_failed = 1'b1;
+                    fail($sformatf("%0.3f ns: case %s: the first transfer gave result %0d, pslverr %b, so the case tests nothing",
+                                   $realtime, name, result, pslverr));
+                end else begin
+                    #DRIVE_DELAY;
+                    answers_before = answers;
+                    id = issued.size();
+                    issued.push_back('{write: ~first_write, word: second_address[11:2], data: data ^ 32'h0000_FFFF,
+                                       performed: 0, answered: 1'b0});
+                    psel = 1'b1;
+                    penable = 1'b0;
+                    pwrite = ~first_write;
+                    paddr = second_address;
+                    pwdata = data ^ 32'h0000_FFFF;
+                    current = id;
+                    @(posedge pclk);
+                    #DRIVE_DELAY;
+                    penable = 1'b1;
+                    forever begin
+                        @(posedge pclk);
+                        if (pready === 1'b1) break;
+                        if (++waited > TIMEOUT) begin
+                            hung = 1'b1;
+                            break;
+                        end
+                    end
+                    if (!hung) issued[id].answered = 1'b1;
+                    end_pslverr = pslverr;
+                    end_prdata = prdata;
+                    drive_idle();
+                end
+                ended = 1'b1;
+            end
+            begin
+                wait (pready === 1'b1 || first_failed);
+                if (!first_failed) begin
+                    first_edge = edge_time;
+                    #(first_edge + fall_offset - $realtime);
+                    clear_of_clk();
+                    rst_n = 1'b0;
+                    fall_time = $realtime;
+                    #(low_time);
+                    clear_of_clk();
+                    rst_n = 1'b1;
+                    rise_time = $realtime;
+                    repeat (2) @(posedge clk);
+                    e2_time = $realtime;
+                end
+            end
+            begin
+                bit ack_low;
+
+                wait (pready === 1'b1 || first_failed);
+                if (!first_failed) begin
+                    #(edge_time + PCLK_PERIOD - 0.5 - $realtime);
+                    if (presetn !== 1'b1 || psel !== 1'b1 || penable !== 1'b0)
+                        fail($sformatf("%0.3f ns: case %s: presetn %b, psel %b, penable %b before the setup edge, so the case tests nothing",
+                                       $realtime, name, presetn, psel, penable));
+                    started = dut.start === 1'b1;
+                    ack_low = dut.ack_apb !== 1'b1;
+                    @(posedge pclk);
+                    #0.1;
+                    ack_falling = dut.ack_apb === 1'b1;
+                    while (!ended) begin
+                        if (dut.ack_apb !== 1'b1) ack_low = 1'b1;
+                        else if (ack_low && ack_time < 0.0) ack_time = $realtime - 0.1;
+                        @(posedge pclk);
+                        #0.1;
+                    end
+                end
+            end
+        join
+
+        if (!first_failed) begin
+            setup_edge = first_edge + PCLK_PERIOD;
+            seen_first = PCLK_PERIOD * ($floor(fall_time / PCLK_PERIOD) + 1.0);
+            undecided = seen_first - fall_time < WINDOW;
+            for (int later = 0; later <= int'(undecided); later++) begin
+                realtime seen = seen_first + later * PCLK_PERIOD;
+                if (seen < setup_edge - 0.5) begin
+                    allow_completed = 1'b1;
+                    allow_refused = 1'b1;
+                end else if (ack_time >= 0.0 && ack_time < seen - 0.5) begin
+                    allow_completed = 1'b1;
+                end else begin
+                    allow_refused = 1'b1;
+                end
+            end
+            if (undecided) begin
+                back_undecided++;
+            end else if (seen_first < setup_edge - 0.5) begin
+                back_seen_before++;
+            end else if (seen_first < setup_edge + 0.5) begin
+                back_seen_at_take++;
+                if (e2_time < setup_edge) back_e2_before_take++;
+                if (started) back_started++;
+                if (ack_falling) back_ack_falling++;
+            end else begin
+                back_seen_after++;
+            end
+            seen_text = $sformatf("rst_n low from %0.3f to %0.3f ns (E2 at %0.3f ns), seen at the edge at %0.3f ns%s, setup edge at %0.3f ns, %s",
+                                  fall_time, rise_time, e2_time, seen_first, undecided ? " or the next" : "", setup_edge,
+                                  ack_time < 0.0 ? "no acknowledge on the APB side" : $sformatf("acknowledge on the APB side from %0.3f ns", ack_time));
+
+            if (hung) begin
+                back_hung++;
+                fail($sformatf("%0.3f ns: case %s: %s got no pready in %0d cycles (%s)", $realtime, name, transfer_text(id), TIMEOUT, seen_text));
+            end else begin
+                if (end_pslverr === 1'b1) begin
+                    back_refused++;
+                    if (!allow_refused)
+                        fail($sformatf("%0.3f ns: case %s: %s ended with pslverr, but the acknowledge had reached the APB side (%s)",
+                                       $realtime, name, transfer_text(id), seen_text));
+                    if (end_prdata !== 32'd0)
+                        fail($sformatf("%0.3f ns: case %s: %s ended with pslverr and prdata 0x%08h", $realtime, name, transfer_text(id), end_prdata));
+                end else if (end_pslverr === 1'b0) begin
+                    back_completed++;
+                    if (!allow_completed)
+                        fail($sformatf("%0.3f ns: case %s: %s completed without error after the core reset was seen at or after the edge that ends its setup phase (%s)",
+                                       $realtime, name, transfer_text(id), seen_text));
+                    if (issued[id].performed != 1)
+                        fail($sformatf("%0.3f ns: case %s: %s completed without error, but the core performed it %0d times",
+                                       $realtime, name, transfer_text(id), issued[id].performed));
+                    else if (issued[id].write !== 1'b1 && end_prdata !== read_values[id])
+                        fail($sformatf("%0.3f ns: case %s: %s returned 0x%08h, the core read 0x%08h",
+                                       $realtime, name, transfer_text(id), end_prdata, read_values[id]));
+                end else begin
+                    fail($sformatf("%0.3f ns: case %s: pslverr is %b at pready", $realtime, name, end_pslverr));
+                end
+            end
+        end
+
+        idle_cycles(10);
+        if (!first_failed && !hung && answers - answers_before != 1)
+            fail($sformatf("%0.3f ns: case %s: pready was high at %0d edges for one transfer", $realtime, name, answers - answers_before));
+        served(1'b0, read_address, 32'd0);
+        idle_cycles(2);
+        end_case();
+    endtask
+
+    task automatic back_to_back_case(int direction, realtime fall_offset, realtime low_time,
+                                     logic [11:0] read_address, logic [11:0] write_address, int number);
+        logic        first_write = 1'(direction);
+        logic [11:0] first_address = first_write ? write_address : read_address;
+        logic [11:0] second_address = first_write ? read_address : write_address;
+        realtime     fraction = 0.381966 * number;
+        realtime     clk_phase = clk_period * (fraction - $floor(fraction));
+
+        core_reset_case($sformatf("j: clk %0.2f ns rising %0.2f ns after the start edge, %s %s then %s %s, rst_n low %0.1f ns from %0.1f ns %s the first pready edge",
+                                  clk_period, clk_phase, first_write ? "write to" : "read of", register_text(first_address[11:2]),
+                                  first_write ? "read of" : "write to", register_text(second_address[11:2]),
+                                  low_time, fall_offset < 0.0 ? -fall_offset : fall_offset, fall_offset < 0.0 ? "before" : "after"),
+                        first_write, first_address, second_address, clk_phase, fall_offset, low_time, 32'hB2B0_0000 + 32'(number));
+    endtask
+
     // RANDOM PART
 
     bit random_running = 1'b0;
@@ -1255,6 +1493,60 @@ module apb_reset_tb;
                      acknowledged_in_reset, presented_cases, performed_twice);
             if (acknowledged_in_reset == 0)
                 fail("master not reset: no acknowledge reached the APB side in the transfer reset, so the cases test nothing");
+        end
+
+        // core resets between back-to-back transfers, at both core clock periods
+        begin
+            realtime     run_period;
+            realtime     periods [2];
+            realtime     offsets [9];
+            realtime     lows [6];
+            realtime     late_offsets [6];
+            realtime     early_offsets [2];
+            logic [11:0] reads [2];
+            logic [11:0] writes [2];
+            int          number;
+
+            run_period = clk_period;
+            number = 0;
+            periods = '{8.85, 8.51};
+            offsets = '{0.3, 1.6, 2.9, 4.2, 6.0, 8.5, 12.0, 17.0, 24.3};
+            lows = '{0.3, 1.5, 2.7, 3.9, 5.1, 6.3};
+            late_offsets = '{28.0, 37.0, 53.0, 62.0, 87.0, 112.0};
+            early_offsets = '{-3.0, -0.5};
+            reads = '{12'h114, 12'h210};
+            writes = '{12'h134, 12'h150};
+            foreach (periods[period]) begin
+                clk_period = periods[period];
+                idle_cycles(4);
+                for (int direction = 0; direction <= 1; direction++) begin
+                    foreach (offsets[offset])
+                        foreach (lows[low]) begin
+                            back_to_back_case(direction, offsets[offset], lows[low], reads[number % 2], writes[number % 2], number);
+                            number++;
+                        end
+                    foreach (late_offsets[offset]) begin
+                        back_to_back_case(direction, late_offsets[offset], 3.9, reads[number % 2], writes[number % 2], number);
+                        number++;
+                    end
+                end
+
+                // The first transfer is a write here, because the master checks a read against
+                // the core registers at its pready edge, and the core reset has cleared them by then.
+                foreach (early_offsets[offset]) begin
+                    back_to_back_case(1, early_offsets[offset], 3.9, reads[number % 2], writes[number % 2], number);
+                    number++;
+                end
+            end
+            clk_period = run_period;
+            idle_cycles(4);
+            $display("apb_reset: core reset between back-to-back transfers, %0d transfers: %0d completed, %0d with pslverr, %0d without pready",
+                     back_cases, back_completed, back_refused, back_hung);
+            $display("apb_reset: core reset between back-to-back transfers, seen %0d before the take, %0d at the take (%0d with E2 before it, %0d with start high, %0d with the first acknowledge still falling), %0d after it, %0d undecided within %0.1f ns",
+                     back_seen_before, back_seen_at_take, back_e2_before_take, back_started, back_ack_falling, back_seen_after, back_undecided, WINDOW);
+            if (back_seen_at_take == 0 || back_e2_before_take == 0 || back_ack_falling == 0)
+                fail($sformatf("core reset between back-to-back transfers: %0d seen at the take, %0d of them with E2 before it and %0d with the first acknowledge still falling, so the cases miss the window",
+                               back_seen_at_take, back_e2_before_take, back_ack_falling));
         end
 
         $display("apb_reset: %0d pclk edges checked, %0d ending a setup phase, %0d at which the request may rise, %0d that may leave the held words mixed",
