@@ -13,8 +13,8 @@
      // words were loaded an edge earlier. A transfer stays taken or active while the master
      // presents it. psel or penable low at an edge after the take means that the master has
 -    // left it.
-+    // left it. A core reset seen at or after the take ends the transfer with an error, and a
-+    // transfer that has met one is never launched, however short the reset was.
++    // left it. A core reset seen at or after the take ends the transfer with an error, however
++    // short the reset was, and in functional mode no request rises once the reset is seen.
      wire running  = settle[1] & transfer_rst_n;
      wire access   = psel & penable & ~done;
      wire idle     = running & core_alive & core_ready & ~request & ~taken & ~active;
