@@ -403,10 +403,10 @@ The fifth patch and the bridge ECO of every revision were reviewed against the b
      - The held words load at every edge while the bridge is idle, a condition of its own flip-flops, and the request rises one edge after the take (``taken``), once the previous acknowledge has fallen and only while the master presents the access phase. Every revision takes the change by functional ECO.
      - ``make apb-reset-check`` (release 2.4's bridge passes, 2.3's and 2.2's fail) and every revision's sign-off
    * - L2
-     - Release 1.1's locked testbench runs its same-edge trial with the second phase-locked write the calibration write's length plus one cycle after the first. With the request an edge later the calibration write takes seven ``pclk`` cycles at 8.85 ns, the trial leaves 15 ``clk`` cycles with ``m_ready`` high before the counted stalls, the output FIFO runs dry in 8 of them, and two planned stalls are not counted: "STALL_MAX write not on the 17th stall of the count". Release 1.2's and 2.2's testbenches, with the same trial, pass on the same bridge.
+     - Release 1.1's locked testbench ran its same-edge trial with the second phase-locked write the calibration write's length plus one cycle after the first. With the request an edge later the calibration write takes seven ``pclk`` cycles at 8.85 ns, the trial left 15 ``clk`` cycles with ``m_ready`` high before the counted stalls, the output FIFO ran dry in 8 of them, and two planned stalls were not counted ("STALL_MAX write not on the 17th stall of the count").
      - high
-     - None in the design, which meets the specification there: the same monitor RTL passes release 1.2's testbench. Rev A1, Rev B1 and Rev B2 fail their sign-off on that run alone, in the bench, the gate-level runs and the coverage and mutant checks that need it (signoff/pending).
-     - the sign-offs of Rev A1, Rev B1 and Rev B2 (failing), and of Rev B3, Rev C and Rev D (same monitor, passing)
+     - None in the design, which meets the specification there. The locked testbench patches of releases 1.1 and 1.2 now count the stalls as one run that ends at the target edge, and move the target on while the FIFO is empty at the run's first edge (release 2.5).
+     - the sign-offs of Rev A1, Rev B1 and Rev B2 (bench 16 of 16)
    * - L3
      - A master that ``presetn`` does not reset goes on presenting a transfer whose ``pready`` the reset cleared in the last three ``pclk`` cycles before the master would have seen it. The core may already have performed it, and the bridge takes and performs it again after the release (768 of 2,400 such trials on release 2.3's bridge and on the mended one). The interface note said "performed once".
      - medium
@@ -427,3 +427,44 @@ The fifth patch and the bridge ECO of every revision were reviewed against the b
      - medium
      - The netlist patch names cells and nets from a prefix (the bridge ECO takes ``bridge_``), and the layout script gives split and leaf buffers the next free number.
      - ``make signoff`` (Rev A1, Rev B1 and the bridge ECO on Rev E1, each a second ECO)
+
+Release 2.5 review
+------------------
+
+The sixth patch was reviewed against the bridge's RTL before and after it, the interface note and the plan's "Clocks", with a sweep bench of the bridge alone written for the review by an author of no RTL: core resets of 0.3 to 400 ns with their fall every 0.9 ns over two transfers (back to back or one idle cycle apart) at ``clk`` 8.85, 8.51, 8.00 and 31 ns, 15,760 cases a run, and the same with ``presetn`` pulses of 12, 40 and 110 ns at eight phases, with a master that ``presetn`` resets and one that it does not, 28,560 cases a run. The mended bridge passed every case of the first kind, where release 2.4's left 19 transfers without ``pready`` at 8.85 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Back-to-back transfers at 8.85 or 8.51 ns, with a core reset of a few nanoseconds early in the second setup cycle whose E2 comes before the setup edge. Release 2.4's bridge takes the transfer with the core status of before the reset, the request waits for the previous acknowledge, and at the launch its asynchronous clear still holds it low while ``core_alive`` is high again, so ``active`` stays set with no request and ``pready`` never comes (25 of 244 cases of the bridge's reset check).
+     - high
+     - A flip-flop (``reset_seen``) marks a core reset that the out-of-reset synchronizer shows while a transfer is taken or active, and keeps the mark through the transfer reset until the transfer ends. ``abandon`` covers taken transfers too, and a transfer is launched only with the core seen alive and no mark. Every revision takes the change by functional ECO.
+     - ``make apb-reset-check`` (case j; release 2.5's bridge passes, 2.4's, 2.3's and 2.2's fail) and every revision's sign-off
+   * - M2
+     - A master that ``presetn`` does not reset, its transfer launched, and the acknowledge back on the APB side while the transfer logic is held by ``presetn``. A core reset then comes before the logic runs again. The bridge ends the transfer with ``pslverr`` although the core performed it (2,443 of 28,560 cases at 8.85 ns). Release 2.4's bridge did the same, or left the transfer without ``pready``. The interface note promised the core's own result once the acknowledge had reached the APB side.
+     - low
+     - The interface note now says that the bridge does not see an acknowledge while its transfer logic is held by ``presetn``. The outcome is one the note already allows for a core reset, which may come after the core performed the access. Holding the acknowledge in one more flip-flop would give the core's result, but changes the layouts for a case that needs both resets at once.
+     - the review's sweep (not kept in the tree)
+   * - M3
+     - With ``scan_mode`` high the request is cleared by the ``rst_n`` pin. A core reset that falls and rises between the take and the next edge lets the request rise at that edge and stay high, and the bridge takes no transfer until the next core reset (352 faults in the sweep's run in scan mode, 574 on release 2.4's bridge).
+     - low
+     - None. APB transfers in scan mode are not functional use, the integration notes hold ``scan_mode`` low in functional mode, and any later core reset clears the request. The RTL comment now says that the request stays low after a seen core reset in functional mode.
+     - the review's sweep (not kept in the tree)
+   * - M4
+     - ``reset_seen`` samples the out-of-reset synchronizer itself, beside ``core_alive``, so a core reset that falls near an edge can reach the two at different edges.
+     - low
+     - None. The review forced both mismatches at the edge of the fall (about 650 each at 8.85, 8.00 and 31 ns), and every case passed: a mismatch moves the abandon by one edge, or lets ``finish`` win where the acknowledge was already seen.
+     - the review's sweep (not kept in the tree)
+   * - M5
+     - The reset check's case j hits the window of M1 only in the ``clk`` phases where the previous acknowledge is still falling at the take, about 15% of the cases that see the core reset at the take, and covers a transfer found in reset in only two decided cases.
+     - low
+     - None. The check fails unless some case sees the core reset at the take with E2 before it and the acknowledge still falling, and release 2.4's bridge fails it at both clocks.
+     - ``make apb-reset-check``
+

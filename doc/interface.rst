@@ -196,7 +196,7 @@ The request rises one ``pclk`` edge after the take, and each crossing of the han
 - A write to ID or BLOCK_COUNT is ignored and completes without error.
 - A transfer that finds the core in reset waits up to five ``pclk`` edges for it to leave reset. It is then served normally, or else it completes with ``pslverr`` = 1, writes nothing and reads 0.
 - The bridge takes a transfer at the edge that ends its setup phase, or later when it comes in the first cycles after either reset ends: from the fifth or sixth ``pclk`` edge after E2 of a core reset (the fourth or fifth at 8.00 ns), and from the seventh ``pclk`` edge at which ``presetn`` is high, the eighth if a transfer cut by ``presetn`` left its request behind (see "Resets" for E2). Its request rises at the next edge, or later while the previous transfer's acknowledge is still falling (directly after it at 8.51 and 8.85 ns, and after one idle cycle too when ``clk`` is slower), and two or three edges later after a request left behind. The bridge sees a core reset at the first ``pclk`` edge after ``rst_n`` falls. A core reset that it sees before it takes the transfer counts as found in reset.
-- A core reset after that, of any length and at any phase, ends the transfer with ``pslverr`` = 1, unless the core's acknowledge has already reached the APB side, in which case the transfer completes with the core's own result (the value read, or the write done). The core may have performed the access although the transfer ends with ``pslverr``. A read never returns data that the core did not read.
+- A core reset that the bridge sees at the edge that takes the transfer or later, of any length and at any phase, ends the transfer with ``pslverr`` = 1, unless the bridge has already seen the core's acknowledge, in which case the transfer completes with the core's own result (the value read, or the write done). The bridge does not see an acknowledge while its transfer logic is held by ``presetn`` (see "Resets"). The core may have performed the access although the transfer ends with ``pslverr``. A read never returns data that the core did not read.
 - While ``presetn`` is low, ``pready`` and ``pslverr`` are low. A master reset by ``presetn`` leaves its transfer: one taken in the cycle before the fall is performed whole with the master's own address, data and direction (or not at all if the fall comes just before the edge that would raise its request), and one taken later is dropped and not performed. A master that ``presetn`` does not reset may go on presenting its transfer. One whose setup phase ends at one of the first two ``pclk`` edges after the fall (three if the reset's synchronizer resolves late) is still taken, and it is performed once and answered once the reset ends. If ``presetn`` falls in the last three ``pclk`` cycles before the edge at which the master would see ``pready`` (four if the synchronizer resolves late), the core may already have performed the transfer, which the bridge then takes and performs again before it answers it.
 
 Where requests meet

@@ -186,6 +186,8 @@ The handshake must survive either reset alone, and an APB reset that also clears
 
 The APB side learns the core's state through two more ``sync_2ff`` on ``pclk`` that the synchronized core reset clears: one says that the core is out of reset, the other carries the core's "request seen low" flag. Because the clear can come at any time, the two outputs are sampled once more by ``pclk`` flip-flops before the transfer logic reads them, so that every flip-flop of that logic sees a core reset at the same edge. A transfer that finds the core in reset ends with ``pslverr`` after five edges, which lets a transfer that starts just as the core leaves reset wait for the synchronizers instead. A new request is raised only once the core has seen the old one low, and the request itself is held clear from the core reset until then.
 
+A core reset seen at or after the take ends the transfer with ``pslverr``, however short it is. The request of a taken transfer waits for the previous acknowledge, or for the transfer reset to end, and a short core reset can be over by then while the request is still held clear. A third flip-flop on the out-of-reset synchronizer (``reset_seen``) therefore marks a core reset shown at any edge while a transfer is taken or active, and keeps the mark, through the transfer reset too, until the transfer ends. A marked transfer is never launched and is answered with ``pslverr`` as soon as the decode runs.
+
 The core's read data and error flag have no reset and load only with a new access. A core reset that comes after the acknowledge has left the core therefore cannot change them while ``pclk`` takes them: the transfer ends either with the value that the core read or, once the sampled core state shows the reset, with ``pslverr``.
 
 With these rules ``presetn`` may fall at any time, with or without the master, and the core performs only accesses that the master issued, each whole and once, or none, as doc/interface.rst states. Neither kind of fault would show in a zero-delay simulation, the constraints time only the reset's path into its synchronizer, and the sign-off does not judge reset-domain crossings, so the bridge's reset check (tests/apb_reset) derives them from the nets that change in the last nanosecond before each ``pclk`` edge. A request left over from before a core reset, whose master was already answered with ``pslverr``, is never acted on.
@@ -824,16 +826,16 @@ Layout and sign-off
 
 Rev E's sign-off configuration, ``channelizer-reve``, includes the locked Rev E limits (``period_ns`` at most 8.00, ``die_area_um2`` at most 2,700,000, ``power_mw`` at most 101.9), with the patched design, the Rev E netlist, ``CLK_PERIOD`` 8.00, the workload at 8.00 ns and a ``[frozen]`` table of ports, pins, pin order, outline and TopMetal1 against Rev C's final DEF. The breakdown is made again from Rev E's sign-off beside Rev D's and Rev C's, with each means' measured saving. If 101.9 mW, 8.00 ns or a bar is missed after three well-founded attempts, each on a different cause, the miss stays in ``signoff/pending`` with its best figure and what limits it, and Rev E is handed off from its best routed database as not signed off.
 
-Releases 2.3 and 2.4: the register bridge under an APB reset
+Releases 2.3 to 2.5: the register bridge under either reset
 ------------------------------------------------------------
 
-Release 2.3 reset the bridge's transfer logic from the synchronized copy of ``presetn`` (``eco/apb_reset.patch``, the fourth RTL patch), and release 2.4 loads the held words while the bridge is idle and raises the request an edge after the take (``eco/apb_request.patch``, the fifth), as described under "Clocks" above. Every revision carries both. A release-2.4 copy of each released design has the two patches applied after its own (``make r24-sources``), and each revision's layout takes the change by release 1.1's functional ECO, so that ports, pins, outline, grid, macros and the clock tree but for the new flip-flops stay as they were:
+Release 2.3 reset the bridge's transfer logic from the synchronized copy of ``presetn`` (``eco/apb_reset.patch``, the fourth RTL patch), release 2.4 loads the held words while the bridge is idle and raises the request an edge after the take (``eco/apb_request.patch``, the fifth), and release 2.5 ends a transfer that meets a core reset after its take with ``pslverr`` (``eco/apb_core_reset.patch``, the sixth), as described under "Clocks" above. Every revision carries all three. A release-2.5 copy of each released design has them applied after its own patches (``make r25-sources``), and each revision's layout takes the change by release 1.1's functional ECO, so that ports, pins, outline, grid, macros and the clock tree but for the new flip-flops stay as they were:
 
 - Rev A, Rev C, Rev D and Rev E: the bridge ECO on the layout of their release (``make reva``, ``revc-bridge``, ``revd-bridge``, ``reve-bridge``), with the reference netlist synthesized as that layout's netlist was, then the revision's rounds at its own clock.
 - Rev B: Rev B's rounds on the mended Rev A. Rev A1 and Rev B1: release 1.1's ECO on the mended Rev A and Rev B. Rev B2 and Rev B3: the spare groups and the metal-only change on those, so the Rev B line keeps its rules.
 - Rev E1: the bridge ECO on release 2.3's Rev E1, which is release 2.2's Rev E with the fourth patch laid in. Its function is now Rev E's, and only its layout differs.
 
-Four flip-flops join ``pclk`` in each revision (two transfer-reset stages, ``done`` and ``taken``; only ``taken`` on Rev E1) and are stitched into chain 7. ``ID`` stays as it is in every revision, since ``ID`` marks the register map.
+Five flip-flops join ``pclk`` in each revision (two transfer-reset stages, ``done``, ``taken`` and ``reset_seen``; only ``taken`` and ``reset_seen`` on Rev E1) and are stitched into chain 7. ``ID`` stays as it is in every revision, since ``ID`` marks the register map.
 
 Verification
 ------------
