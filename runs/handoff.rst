@@ -142,3 +142,25 @@ Rev E1      +0.1551 (flow 0.1545)    +0.0577 (flow 0.0578)    16.7558 (flow 16.7
 
 The setup and hold figures are the plain SDC's in OpenSTA against the flow's timer. The last two columns are the worst optimistic and pessimistic difference of a view against flat timing, at any corner and arc (limits 5 and 50 ps). Rev C's 15.96 ps is the hold of ``m_ready`` at slow, as in release 2.0.
 
+
+Release 2.5
+-----------
+
+``make handoff`` writes the ten folders from the layouts of release 2.5 (R23), from the same variants as in release 2.4, whose bridge ECO folders now carry ``release_2.5_changes.txt`` and ``release_2.5_touched.txt``. The run took 69 minutes beside the sign-offs, on the layouts built from c934a5b, and every check passed: the plain SDC against the flow (functional mode within 1.1 ps, shift mode within 6.9 ps), and the timing views against flat timing of the layout at the three corners.
+
+==========  =======================  =======================  =======================  ========  ========
+revision    setup, slow              hold, fast               shift setup, slow        opt. ps   pess. ps
+==========  =======================  =======================  =======================  ========  ========
+Rev A       +0.4217 (flow 0.4214)    +0.0787 (flow 0.0788)    15.7175 (flow 15.7227)   0.78      7.12
+Rev B       +0.1187 (flow 0.1182)    +0.0787 (flow 0.0788)    15.7175 (flow 15.7227)   0.78      7.12
+Rev A1      +0.4217 (flow 0.4214)    +0.0787 (flow 0.0788)    15.5793 (flow 15.5841)   0.78      6.92
+Rev B1      +0.1187 (flow 0.1182)    +0.0787 (flow 0.0788)    15.5753 (flow 15.5798)   0.78      6.98
+Rev B2      +0.1146 (flow 0.1140)    +0.0787 (flow 0.0788)    15.5742 (flow 15.5787)   0.78      6.98
+Rev B3      +0.1146 (flow 0.1140)    +0.0787 (flow 0.0788)    15.5722 (flow 15.5769)   0.78      7.14
+Rev C       +0.3425 (flow 0.3422)    +0.0369 (flow 0.0369)    14.5585 (flow 14.5641)   0.78      15.96
+Rev D       +0.5304 (flow 0.5293)    +0.0709 (flow 0.0710)    16.5176 (flow 16.5245)   0.92      7.37
+Rev E       +0.1551 (flow 0.1545)    +0.0577 (flow 0.0578)    16.7587 (flow 16.7594)   0.98      6.53
+Rev E1      +0.1551 (flow 0.1545)    +0.0577 (flow 0.0578)    16.7557 (flow 16.7561)   0.98      6.10
+==========  =======================  =======================  =======================  ========  ========
+
+The columns are those of release 2.4. Rev C's 15.96 ps is still the hold of ``m_ready`` at slow.

@@ -116,3 +116,20 @@ Rev E's reference (Rev E, Rev E1)           53,443  1,816,816            53,327,
 
 The bridge patches add 7 to 116 cells and at most 1,190 um\ :sup:`2` where both netlists were built. The sign-off counts 55,242 logic cells for Rev A, 55,533 for Rev B3, 54,096 for Rev C and 51,736 for Rev E.
 
+
+Release 2.5
+-----------
+
+Each release 2.5 design is its release's RTL with the fourth, fifth and sixth patches, synthesized as in release 2.4 (``make r25-synth``). These netlists are the ECOs' references and the sign-off's ``synth`` files.
+
+==========================================  ======  ===================
+netlist                                     cells   area (um\ :sup:`2`)
+==========================================  ======  ===================
+1.0 design (Rev A, Rev B)                   57,478  1,844,543
+1.1 design (Rev A1, Rev B1, Rev B2)         57,659  1,847,210
+1.2 design (Rev B3's cones)                 57,654  1,847,550
+Rev C's reference (Rev C, Rev D)            56,384  1,838,918
+Rev E's reference (Rev E, Rev E1)           53,409  1,815,816
+==========================================  ======  ===================
+
+Each netlist is 34 to 88 cells smaller than release 2.4's, and 522 to 1,000 um\ :sup:`2` smaller but for the 1.1 design's, 397 um\ :sup:`2` larger. The sixth patch adds one flip-flop and a few gates; where the cells were saved was not traced. Rewording the patch's comment at e6b1f2b left all five netlists byte for byte the same.
