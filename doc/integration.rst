@@ -28,7 +28,7 @@ Rev D       8.00 ns (125 MHz)             ``build/handoff/revd``, Rev C's functi
 Rev E       8.00 ns (125 MHz)             ``build/handoff/reve``, Rev D's function within Rev C's
                                           power, by clock gating (release 2.2)
 Rev E1      8.00 ns (125 MHz)             ``build/handoff/reve1``, Rev E's layout with the
-                                          register bridge mended in two ECOs (releases 2.3, 2.4)
+                                          register bridge mended in two ECOs (releases 2.3, 2.5)
 ==========  ============================  ======================================================
 
 Each GDS is signed off only at its own clock, and the chip must use a GDS of the Rev B line (Rev B, B1, B2, B3 or C) to run ``clk`` at 8.51 ns, and Rev D's, Rev E's or Rev E1's to run it at 8.00 ns. Rev B differs from Rev A only in the standard cells that its change list names (``revb_changes.txt``, each cell with its old and new master and place, and ``revb_touched.txt`` with the counts). In the current build one NOR2 on a path of the first twiddle table is sized up and moved by one row. Ports, pins, outline, grid, macros, registers and the clock tree are the same, so a chip floorplan made for one revision takes the other unchanged. README gives every revision's sign-off figures and the commit they come from.
@@ -43,7 +43,7 @@ Release 2.0 adds Rev C, the next all-layer stepping of the Rev B line. It has Re
 - **Pins.** The same edges, layers and order, at new places: ``s_*`` on the west edge from y = 1035.3 to 1089.9 um, ``m_*`` on the east edge from y = 25.6 to 243.2 um, APB on the north edge from x = 729.1 to 1020.0 um and the south pins from x = 25.4 to 1947.4 um.
 - **Grid.** TopMetal1 straps 2.2 um wide, each rail every 75.6 um, 27 VSS straps from x = 19.84 um and 26 VDD straps from x = 57.64 um (centre lines, die coordinates). With the chip's TopMetal2 straps as described under "Power", the sign-off took 234 feed points on VDD and 216 on VSS.
 - **Macros.** The same nine SRAMs in the same two columns and orientations, with channels of 71 to 80 um instead of 80 um.
-- **Scan.** Eight chains, chains 0 to 2 with 1,377 flip-flops, 3 to 6 with 1,376, chain 7 on ``pclk`` with 98.
+- **Scan.** Eight chains, chains 0 to 2 with 1,377 flip-flops, 3 to 6 with 1,376, chain 7 on ``pclk`` with 99.
 - **Spares.** 124 spare groups of Rev B2's make, named ``spare_<column>_<row>_<n>_<cell>``, placed by the flow before the clock tree, 103 in the 150 um grid and 21 over the control units, 2,356 cells. ``spares.rpt`` gives each group's place and region. Rev C's base layers can therefore take a metal-only fix as Rev B3's can.
 - **Views.** Rev C's timing views, LEF, netlist and SPEF are its own, and the chip must be timed again with them.
 
@@ -53,7 +53,7 @@ Release 2.1 adds Rev D, a 125 MHz grade of Rev C for a front end whose converter
 - **Views.** Rev D's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns. A chip timed with Rev C's views must be timed again with Rev D's, since every cell below the top metal is new and the clock arrivals at the registers differ.
 - **Power.** The workload at 8.00 ns draws 109.1 mW, against Rev C's 101.8 mW at 8.51 ns, and the sign-off's static drop from the same 234 VDD and 216 VSS feed points is 0.122% (1.46 mV). The chip's supply and its grid budget must allow for Rev D's figure.
 - **Spares.** Rev D carries 125 spare groups of Rev B2's make (2,375 cells), placed by its own flow, so their places differ from Rev C's. ``spares.rpt`` in its hand-off gives them.
-- **Scan.** The chains are Rev C's in length (1,377 flip-flops in chains 0 to 2, 1,376 in chains 3 to 6, 98 in chain 7 on ``pclk``), and they are stitched on Rev D's own first placement, with the bridge's four flip-flops of release 2.4 added to chain 7.
+- **Scan.** The chains are Rev C's in length (1,377 flip-flops in chains 0 to 2, 1,376 in chains 3 to 6, 99 in chain 7 on ``pclk``), and they are stitched on Rev D's own first placement, with the bridge's five flip-flops of releases 2.4 and 2.5 added to chain 7.
 
 Release 2.2 adds Rev E, the 125 MHz grade within the supply budget that the payload set with Rev C's workload power, 101.9 mW. Its ports, registers, clocks and ``ID`` (0x43484E02) are those of Rev C and Rev D, and every port shows what release 1.2 shows, cycle for cycle. Inside, 70 register banks that load rarely are clocked through gates and stage 4's delay line is an addressed line, so software can't tell Rev E from Rev C or Rev D. Its abstract is Rev C's, which the sign-off's frozen check confirms against Rev C's final layout, so a chip floorplan made for Rev C or Rev D takes Rev E unchanged, with the same feed points. What differs for the chip:
 
@@ -61,18 +61,18 @@ Release 2.2 adds Rev E, the 125 MHz grade within the supply budget that the payl
 - **Clock.** Rev E is signed off with ``clk`` at 8.00 ns, with Rev D's port budgets. The mean register arrival at slow is 1.570 ns after ``clk``'s pin (registers from 1.465 to 1.681 ns), and the SRAM leads are 0.57 to 0.60 ns, 0.42 ns behind the inverse engine's clock gate.
 - **Views.** Rev E's timing views, LEF, netlist and SPEF are its own, written at 8.00 ns, and a chip timed with Rev C's or Rev D's views must be timed again with them.
 - **Spares.** 123 spare groups of Rev B2's make (2,337 cells), placed by Rev E's own flow. ``spares.rpt`` in its hand-off gives them.
-- **Scan.** Eight chains stitched on Rev E's own first placement: 1,378 flip-flops in chain 0, 1,377 in chains 1 to 6 and 98 in chain 7 on ``pclk`` (five more registers than Rev C). ``scan_en`` opens every clock gate, so a shift moves every register as before.
+- **Scan.** Eight chains stitched on Rev E's own first placement: 1,378 flip-flops in chain 0, 1,377 in chains 1 to 6 and 99 in chain 7 on ``pclk`` (five more registers than Rev C). ``scan_en`` opens every clock gate, so a shift moves every register as before.
 
 Release 2.3 adds Rev E1, Rev E's layout with the register bridge's transfer logic reset from a copy of ``presetn`` synchronized to ``pclk``. It keeps Rev E's ports, pins, outline, grid, macros and clock.
 
-- **Change.** A functional ECO on release 2.2's Rev E layout, and the bridge ECO of release 2.4 on its result, 412 cells touched in all against release 2.2's Rev E (0.636%), as ``release_2.3_changes.txt`` and ``release_2.4_changes.txt`` and their ``touched`` lists in its hand-off name. Its function is now Rev E's.
-- **Scan.** Rev E's chains, with the bridge's four new flip-flops in chain 7, which holds 98 flip-flops on ``pclk``. Chains 0 to 6 are unchanged.
+- **Change.** A functional ECO on release 2.2's Rev E layout, and the bridge ECO of release 2.5 on its result, 431 cells touched in all against release 2.2's Rev E (0.665%), as ``release_2.3_changes.txt`` and ``release_2.5_changes.txt`` and their ``touched`` lists in its hand-off name. Its function is now Rev E's.
+- **Scan.** Rev E's chains, with the bridge's five new flip-flops in chain 7, which holds 99 flip-flops on ``pclk``. Chains 0 to 6 are unchanged.
 - **Views.** Rev E1's timing views, LEF, netlist and SPEF are its own. The APB paths differ from Rev E's, so a chip timed with Rev E's views must be timed again with them.
 - **ID.** ``ID`` stays 0x43484E02, as ``ID`` marks the register map. Software cannot tell Rev E1 from Rev E, so the chip must record which it carries.
 
-Release 2.4 re-issues all ten revisions with the register bridge of doc/plan.rst ("Clocks"), under which ``presetn`` needs no care from the chip (see "Clocks and resets"), at one ``pclk`` cycle more per APB transfer (doc/interface.rst, "APB transfers"). Each layout takes the change by functional ECO and keeps its ports, pins, outline, grid, macros and clock tree but for four new flip-flops on ``pclk``, which join chain 7.
+Release 2.4 re-issued all ten revisions with the register bridge of doc/plan.rst ("Clocks"), under which ``presetn`` needs no care from the chip (see "Clocks and resets"), at one ``pclk`` cycle more per APB transfer (doc/interface.rst, "APB transfers"). Release 2.5 re-issues them again with a bridge that also ends with ``pslverr`` a transfer that meets a core reset after its take, however short the reset, where release 2.4's could leave it without ``pready``. Transfer lengths are those of release 2.4. Each layout takes both changes by one functional ECO on the layout of its earlier release and keeps its ports, pins, outline, grid, macros and clock tree but for five new flip-flops on ``pclk``, which join chain 7.
 
-- **Change.** Rev A, Rev C, Rev D and Rev E touch 0.59% to 0.61% of their cells against their earlier release (for example Rev A 240 added and 168 removed of 66,464), listed in ``release_2.4_changes.txt`` and ``release_2.4_touched.txt`` in each hand-off. Rev B, Rev A1, Rev B1, Rev B2 and Rev B3 are made again from the mended Rev A by their own steps, so their change lists are against the mended revisions before them.
+- **Change.** Rev A, Rev C, Rev D and Rev E touch 0.61% to 0.62% of their cells against their earlier release (for example Rev A 247 added and 168 removed of 66,464), listed in ``release_2.5_changes.txt`` and ``release_2.5_touched.txt`` in each hand-off. Rev B, Rev A1, Rev B1, Rev B2 and Rev B3 are made again from the mended Rev A by their own steps, so their change lists are against the mended revisions before them.
 - **Views.** Every revision's timing views, LEF, netlist and SPEF are new, and a chip timed with an earlier release's views must be timed again with them, since the APB paths differ.
 - **ID.** ``ID`` is unchanged in every revision, as ``ID`` marks the register map, so the chip must record which release it carries.
 
@@ -151,7 +151,7 @@ Clocks and resets
 
 Either reset may be used alone:
 
-- ``rst_n`` alone resets the core, its registers included. An APB transfer that finds the core in reset waits up to five ``pclk`` edges and is served if the core has left reset by then, or else ends with ``pslverr``. One that a core reset cuts ends with ``pslverr`` unless the core had already answered it.
+- ``rst_n`` alone resets the core, its registers included. An APB transfer that finds the core in reset waits up to five ``pclk`` edges and is served if the core has left reset by then, or else ends with ``pslverr``. One that a core reset cuts, however short the reset, ends with ``pslverr`` unless the bridge had already seen the core's answer, which it does not see while ``presetn`` holds its transfer logic.
 - ``presetn`` alone resets only the APB side. The core keeps running with its registers, and the next transfer after the release is served normally.
 
 In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pins reach the flip-flops directly, so the tester must hold both high while it shifts.
@@ -159,7 +159,7 @@ In test mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset pi
 Scan
 ----
 
-Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk``, with 1,374 flip-flops in chains 0 and 1 and 1,373 in chains 2 to 6, and chain 7 is on ``pclk`` with 98 flip-flops. In Rev A1 and Rev B1 the monitor's 22 new flip-flops are stitched into the nearest ``clk`` chain, which is chain 4 in both, so chain 4 holds 1,395 flip-flops there and the others are unchanged. Rev B2 and Rev B3 have Rev B1's chains. In shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. No chain mixes clocks or ends on a synchronizer's first stage. The SRAMs are not scanned, and their BIST inputs are tied off inside the block. In functional mode ``scan_en`` and ``scan_mode`` must be held low.
+Eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 are on ``clk``, with 1,374 flip-flops in chains 0 and 1 and 1,373 in chains 2 to 6, and chain 7 is on ``pclk`` with 99 flip-flops. In Rev A1 and Rev B1 the monitor's 22 new flip-flops are stitched into the nearest ``clk`` chain, which is chain 4 in both, so chain 4 holds 1,395 flip-flops there and the others are unchanged. Rev B2 and Rev B3 have Rev B1's chains. In shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The flip-flops behind the clock gates are clocked in shift mode because ``scan_en`` also drives the gates' test enable. No chain mixes clocks or ends on a synchronizer's first stage. The SRAMs are not scanned, and their BIST inputs are tied off inside the block. In functional mode ``scan_en`` and ``scan_mode`` must be held low.
 
 Power
 -----

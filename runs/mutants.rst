@@ -474,3 +474,22 @@ design (revisions)          survivors, all modules                      survivor
 
 Mutants 17, 22, 24 and the ``entry_enable`` mutant are the findings of the earlier draws: 17 is caught by the unit checks and by the extra bench's clock check, 24 by the gate checks, and the registers never reset are loaded again before any output uses them. Mutant 91, the bridge's ``leftover`` condition reduced to the acknowledge, had been caught by the bridge's reset check on release 2.3's bridge, but passed it on release 2.4's, where the request rises an edge later and the pulse case that caught it no longer puts the acknowledge inside the transfer reset. The check gained a master that ``presetn`` does not reset and that keeps presenting its transfer through a one-cycle pulse at seven positions around the acknowledge: the mutant's request is cleared while the transfer reset keeps its transfer, ``finish`` never fires, and 6 of the 14 transfers get no ``pready`` in 64 cycles. Copies that drop only one term of the condition still pass it (review finding L5).
 
+
+Release 2.5
+-----------
+
+The sign-off draws again over each release 2.5 design. Every whole sign-off of release 2.5 counted 27 of 30 over all modules and 19 of 20 in control, Rev A1, Rev B1 and Rev B2 included, whose release 1.1 testbench now passes its back-pressure run.
+
+==================================  ==========================================  ==================================
+design (revisions)                  survivors, all modules                      survivor, control
+==================================  ==========================================  ==================================
+1.0 (Rev A, Rev B)                  17 (inverse engine's gate enable at 1),     91
+                                    22 (``entry_valid`` never reset),
+                                    28 (``entry_enable`` never reset)
+1.1 (Rev A1, Rev B1, Rev B2)        17, 22, 29 (``entry_enable``)               91
+1.2 (Rev B3, Rev C, Rev D)          17, 22, 29 (``entry_enable``)               91
+2.2 (Rev E, Rev E1)                 22, 24 (row 16 of stage 4's line never      91
+                                    reset), 28 (``entry_enable``)
+==================================  ==========================================  ==================================
+
+The survivors are release 2.4's; the sign-off's log names the survivors alone, so which drawn mutants fell in the sixth patch's logic was not read. Mutant 91 still fails the bridge's reset check on release 2.5's bridge (12 faults in 6 cases of case i, each a transfer without ``pready`` in 64 cycles).

@@ -83,3 +83,13 @@ r22 revc,"bridge ECO on release 2.0's Rev C, 8f4dfba (variant base_revc_bridge)"
 r22 revd,"bridge ECO on release 2.1's Rev D, 8f4dfba (variant base_revd_bridge)",final,,,,0.074,,,,,,0,1152973,69.2,0.471,"SIGNOFF PASS: setup +0.471 ns, hold +0.074 ns, 109.13 mW, IR 0.122%"
 r22 reve,"bridge ECO on release 2.2's Rev E, 8f4dfba (variant base_reve_bridge)",final,,,,0.070,,,,,,0,1139641,68.4,0.053,"SIGNOFF PASS: setup +0.053 ns, hold +0.070 ns, 91.37 mW, IR 0.099%"
 r22 reve1,"bridge ECO on release 2.3's Rev E1, 8f4dfba (variant base_reve1_bridge)",final,,,,0.070,,,,,,0,1139824,68.5,0.053,"SIGNOFF PASS: setup +0.053 ns, hold +0.070 ns, 91.37 mW, IR 0.099%"
+r23 reva,"bridge ECO on release 1.0's Rev A, c934a5b (variant base_reva_bridge)",final,0.382,,,0.071,,,,,,0,1137538,59.6,,"SIGNOFF PASS: setup +0.382 ns, hold +0.071 ns, 98.25 mW, IR 0.094%"
+r23 revb,"Rev B rounds on the mended Rev A, c934a5b (variant base_revb)",final,,,0.042,0.071,,,,,,0,1137542,59.6,,"SIGNOFF PASS: setup +0.042 ns, hold +0.071 ns, 102.12 mW, IR 0.098%"
+r23 reva1,"release 1.1 ECO on the mended Rev A, c934a5b (variant base_reva1)",final,0.382,,,0.071,,,,,,0,1140343,59.8,,"SIGNOFF PASS: setup +0.382 ns, hold +0.071 ns, 98.31 mW, IR 0.094%"
+r23 revb1,"release 1.1 ECO on the mended Rev B, c934a5b (variant base_revb1)",final,,,0.042,0.071,,,,,,0,1140347,59.8,,"SIGNOFF PASS: setup +0.042 ns, hold +0.071 ns, 102.21 mW, IR 0.098%"
+r23 revb2,"spare groups on the mended Rev B1, c934a5b (variant base_revb2)",final,,,0.037,0.071,,,,,,0,1161548,60.9,,"SIGNOFF PASS: setup +0.037 ns, hold +0.071 ns, 102.22 mW, IR 0.098%"
+r23 revb3,"metal-only change on the mended Rev B2, c934a5b (variant base_revb3)",final,,,0.037,0.071,,,,,,0,1161548,60.9,,"SIGNOFF PASS: setup +0.037 ns, hold +0.071 ns, 102.22 mW, IR 0.098%"
+r23 revc,"bridge ECO on release 2.0's Rev C, c934a5b (variant base_revc_bridge)",final,,,0.310,0.040,,,,,,0,1147339,68.9,,"SIGNOFF PASS: setup +0.310 ns, hold +0.040 ns, 101.76 mW, IR 0.108%"
+r23 revd,"bridge ECO on release 2.1's Rev D, c934a5b (variant base_revd_bridge)",final,,,,0.074,,,,,,0,1153156,69.3,0.471,"SIGNOFF PASS: setup +0.471 ns, hold +0.074 ns, 109.13 mW, IR 0.122%"
+r23 reve,"bridge ECO on release 2.2's Rev E, c934a5b (variant base_reve_bridge)",final,,,,0.070,,,,,,0,1139801,68.5,0.053,"SIGNOFF PASS: setup +0.053 ns, hold +0.070 ns, 91.38 mW, IR 0.099%"
+r23 reve1,"bridge ECO on release 2.3's Rev E1, c934a5b (variant base_reve1_bridge)",final,,,,0.070,,,,,,0,1140027,68.5,0.053,"SIGNOFF PASS: setup +0.053 ns, hold +0.070 ns, 91.38 mW, IR 0.099%"
